@@ -521,6 +521,12 @@ dropped there. No point is lost inside the top.
 AHB-Lite register map
 ---------------------
 
+While the fabric half is in reset, from the assertion of ``rst_fabric_n``
+until its synchronized release two fabric edges after the pin rises,
+``ahb_hreadyout`` is low and no transfer is accepted. An access whose address
+phase starts in the first cycle after the pin rises is therefore extended
+until the slave is out of reset, and then served normally.
+
 Only 32-bit accesses are defined; ``ahb_hsize`` is not checked. A transfer
 starts when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 1. Reads of
 write-only or unmapped addresses return 0; writes to read-only or unmapped

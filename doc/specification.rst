@@ -43,9 +43,10 @@ at edge t).
 
 * An unsplit cluster is ready at its closing edge c = t_last + 2.
 * A split cluster with its first hit sampled at edge t0 is known to be split
-  once its strip W+T has been accumulated, at edge t0 + W + T + 1. Its
-  sub-cluster j of full width is ready at edge
-  max(t0 + (j+1)W + 1, t0 + W + T + 2); a shorter final sub-cluster is ready
+  in the cycle in which its strip W+T (counting from 0) is in the input
+  register and extends it, so the decision is registered at edge
+  t0 + W + T + 1. Its sub-cluster j of full width is ready at edge
+  max(t0 + (j+1)W + 1, t0 + W + T + 1); a shorter final sub-cluster is ready
   at the cluster's closing edge.
 * A record is loaded into the output register at edge
   max(ready + 1, previous record's edge + 1).
@@ -54,7 +55,11 @@ The splitter's queue holds up to four records, and with at most one hit a
 cycle it cannot overflow. For an unsplit cluster the sub-cluster is in the
 output register at edge t_last + 3. A split cluster's earlier sub-clusters
 wait for the decision, which costs them at most T cycles against an unsplit
-cluster of the same hits.
+cluster of the same hits. For example, with W = 1 and T = 2 and four strips
+sampled at edges 0 to 3, strip 3 shows the cluster to be wider than W + T at
+edge 4, so sub-cluster 0 is ready at edge 4 and in the output register at
+edge 5. A one-strip cluster sampled at edge 0 would have been there at edge 3,
+so the wait is T = 2 cycles.
 
 Window and queues
 ~~~~~~~~~~~~~~~~~
@@ -147,3 +152,202 @@ hit to the edge that writes the point, from which ``rd_valid`` shows it.
 A copy takes two link records because it needs 36 bits (first strip 3, width
 5, charge sum 11, weighted offset sum 14, side 1, tag 2). The tail costs the
 neighbor case one of the two spare cycles, and leaves one.
+
+Clocks, resets and modes
+------------------------
+
+``clk_core`` (80 MHz, 12.5 ns) enters at the southwest corner and clocks the
+partitions, the merger, transform, point queue, the core half of the
+configuration bridge and the status counters. ``clk_fabric`` (40 MHz, 25 ns)
+clocks only the AHB-Lite slave, the fabric half of the bridge and the
+counters' synchronizers, at the west end of the top band. The two clocks are
+asynchronous. Every crossing is one of three kinds: a two-flop synchronizer
+on a level signal (the bridge's request and acknowledge, the core reset state
+seen by the fabric), a Gray-coded counter bit with a two-flop synchronizer,
+or data held steady by the handshake (bridge address, write data and read
+data). The data paths carry a ``set_max_delay`` of one core period.
+
+Resets
+~~~~~~
+
+Both resets are asynchronous and active low. Each is asserted at once and
+released through a two-flop synchronizer in its own domain. The core reset is
+synchronized once at the top and drives every partition's ``rst_n``.
+
+The minimum length of either reset is 200 ns (16 core cycles, 8 fabric
+cycles). That covers the two fabric cycles in which the fabric's synchronizer
+sees a core reset, the two cycles of the synchronizer's own release, and the
+round trip of the bridge handshake, with margin, so that a reset at its
+minimum length always leaves both sides of the bridge idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - core domain
+     - fabric domain
+   * - core reset alone
+     - every partition and top pipeline, queue and counter is cleared;
+       hits are ignored and ``rd_valid`` is low; each side then discards
+       hits until its first ``last``
+     - registers keep their values; counters read as 0; a core-side access
+       in progress or started while the fabric sees the core in reset ends
+       with ERROR; the next access after the fabric sees the release is
+       served normally
+   * - fabric reset alone
+     - unaffected; a bridge access already seen by the core completes from
+       the held address and data, and the core then waits for the request to
+       fall
+     - the AHB-Lite slave holds ``ahb_hreadyout`` low from the reset's
+       assertion until its synchronized release, so an access that starts
+       in the first cycle after ``rst_fabric_n`` rises waits; after release
+       the fabric half waits for the acknowledge to be idle before the next
+       core-side access, which is then served normally
+   * - both
+     - as for a core reset
+     - as for a fabric reset
+
+The hold registers of the bridge have no reset, so a reset on one side never
+changes data that the other side can still take. Each side's synchronizer of
+the other side's handshake signal resets to busy.
+
+Modes
+~~~~~
+
+``func`` has ``scan_en`` and ``test_mode`` at 0. ``shift`` runs both clocks at
+20 MHz (50 ns) with ``scan_en`` and ``test_mode`` at 1. ``test_mode`` bypasses
+the reset synchronizers, so the tester drives the resets from the pins.
+Scan is full: every flop is a scan flop. Each chain stays in one clock
+domain, so no lockup latch is needed. There are 11 chains: two in each
+partition, two in the top's core domain and one in the fabric domain. No
+chain ends on a synchronizer's first stage. Clock gates are the kit's
+``sdlclkp`` behind ``scp_clock_gate``, with ``scan_en`` on SCE.
+
+Floorplan
+---------
+
+The die is a rectangle of about 1,640 x 3,120 um. The four partitions form a
+2x2 array at the south, with 80 um channels (100 um at most):
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - place
+     - orientation
+   * - ``u_part0``
+     - 0
+     - southwest
+     - R0
+   * - ``u_part1``
+     - 1
+     - northwest
+     - R0
+   * - ``u_part2``
+     - 2
+     - northeast
+     - MY
+   * - ``u_part3``
+     - 3
+     - southeast
+     - MY
+
+The ring then runs clockwise, and each partition's inner edge faces the
+centre channel. One partition master serves all four placements. Its hits
+enter on the south edge near the outer end; space points, configuration,
+events and scan leave on the north edge near the outer end; the clock, reset
+and links are on the inner (east) edge, with the clock at its middle. The
+centre channel carries only the clock, the reset and the links, which keeps
+it well inside its 259 vertical tracks on met2 and met4.
+
+Side channels of about 150 um run west and east of the array. The west one
+carries the clock trunk, the AHB-Lite and scan pins and the west partitions'
+traffic; the east one the readout and the east partitions' traffic. A band of
+about 240 um above the array holds the merger at its centre, the transform
+under the tables and the control logic at its west end. Above the band, row
+N3 holds the three 256x32 tables (R0, port-0 pins facing the band, 60 um
+gaps), and rows N2 and N1 the point queue's two banks, with 60 um channels
+between the rows and at the north edge for the port-1 pins. The readout logic
+sits in the east gap beside the queue.
+
+Hits enter on the south edge, the readout leaves on the east edge, and the
+AHB-Lite, scan, resets and ``clk_fabric`` are on the west edge. Partitions route
+met1 to met4; the top adds met5 for its power straps and the H-tree.
+
+Clock tree
+----------
+
+A scripted trunk takes ``clk_core`` from the corner pin up the west side
+channel on met4 and along the band on met5 to the root at the centre of the
+band, halfway up the die. From there one branch is an H-tree of matched
+buffers and wires on met4 and met5 down the centre channel to one tap per
+partition, the partition's ``clk_core`` pin. The other branch is the tool's
+tree for the top's flops and the eleven SRAM clock pins, built below the root
+with its latency matched to the tap latency plus the partition's own
+insertion delay. The trunk and H-tree use double-width, double-spacing
+routing rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate at ss
+     - target
+   * - trunk, about 2.3 mm at about 0.87 ns/mm
+     - 2.0 ns
+     -
+   * - root to tap, about 1.1 mm
+     - 0.95 ns
+     - taps within 0.1 ns
+   * - partition's own tree
+     - 1.3 ns
+     -
+   * - insertion at any flop or SRAM pin
+     - about 4.3 ns
+     - 6.0 ns or less
+   * - skew across both levels
+     -
+     - 0.7 ns or less
+
+The links and the partition-to-top ports launch and capture on different
+branches below the root. About 2.3 ns of each branch is not shared, so 5% OCV
+early and late costs about 0.23 ns of hold, to which the 0.1 ns tap spread
+and 50 ps of uncertainty add. The partition's port budgets therefore carry a
+minimum delay on every clocked input, met by the partition's own hold cells,
+so that one set of budgets holds in all four placements.
+
+Power
+-----
+
+The partition has met1 rails and met4 straps, with its supply pins on the met4
+straps. The top has met4 straps in its own areas and met5 straps across the
+die, joined to the partitions' met4 pins and the SRAMs' met4 supply pins
+(``vccd1``, ``vssd1``) by macro grids. The top's supplies are fed at the west
+and east ends of its met5 straps. The 3% static drop per rail is shared
+between the levels because their drops add: 1.0% inside a partition and 2.0%
+at the top, taking 8 mW for each 512x32 and 6 mW for each 256x32 SRAM.
+SRAM figures rest on typical-only models and are estimates.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - main contents
+   * - ``scp_partition``
+     - 16,000
+     - pairing window and refit, about half
+   * - ``brockville_scp`` own logic
+     - 13,000
+     - transform multipliers, status counters and synchronizers, point
+       queue, control
+   * - all
+     - 77,000 placed, seven SRAMs
+     -
+
+``PAIR_DEPTH`` is set within 6 to 12 at the first synthesis to bring the
+partition nearest 16,000 cells.

@@ -1,0 +1,820 @@
+#!/usr/bin/env python3
+"""Writes the testbench cases of Brockville-SCP to tests/cases/ from the reference model."""
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from scp_model import PAIR_DEPTH, MODULES, ID_VALUE, ModelError, check  # noqa: E402
+from casefile import (Case, CMP_EXACT, RESP_ANY, RESP_ERROR, SEG_EXACT,  # noqa: E402
+                      SEG_PREFIX, SEG_SUBSEQUENCE, COUNT_BASE, QUEUE_LEVEL, count_address,
+                      part_cfg_address, table_address)
+
+EVENT_CYCLES = 64
+REGIONS = (3, 9, 17, 26, 34, 45, 52, 58)
+
+
+def angle(width, tolerance):
+    return (tolerance << 4) | width
+
+
+def pairs_of(case, module):
+    return [p for _, p in case.chip.parts[module].pairs_log]
+
+
+# Design-occupancy traffic
+
+class Occupancy:
+    """Strip allocation of one side in one event, with a free strip around every cluster."""
+
+    def __init__(self):
+        self.used = set()
+
+    def take(self, first, width):
+        span = range(first - 1, first + width + 1)
+        if first < 0 or first + width > 1024 or any(s in self.used for s in span):
+            return False
+        self.used.update(range(first, first + width))
+        return True
+
+
+def design_event(sched, rng, start, length=EVENT_CYCLES, tracks=(4, 8), noise=(1, 4),
+                 regions=REGIONS, edge_rate=0.35, wide_rate=0.1):
+    """One event on all eight streams, inside cycles [start, start + length)."""
+    clusters = {(m, s): [] for m in range(MODULES) for s in (0, 1)}
+    occupied = {(m, s): Occupancy() for m in range(MODULES) for s in (0, 1)}
+
+    def add(module, side, first, charges):
+        if occupied[(module, side)].take(first, len(charges)):
+            clusters[(module, side)].append((first, charges))
+            return True
+        return False
+
+    def charges(width):
+        return [rng.randint(8, 45) for _ in range(width)]
+
+    for module in range(MODULES):
+        for _ in range(rng.randint(*tracks)):
+            region = rng.choice(regions)
+            first = 16 * region + rng.randint(0, 9)
+            width = rng.randint(5, 6) if rng.random() < wide_rate else rng.randint(1, 4)
+            q_a = charges(width)
+            scale = rng.uniform(0.85, 1.15)
+            q_b = [max(1, min(63, int(q * scale))) for q in q_a]
+            if width > 1 and rng.random() < 0.3:
+                q_b = q_b[:-1]
+            elif rng.random() < 0.3:
+                q_b = q_b + [rng.randint(2, 6)]
+            if add(module, 0, first, q_a):
+                add(module, 1, first + rng.randint(-1, 2), q_b)
+        if rng.random() < edge_rate:
+            add(module, rng.randint(0, 1), rng.randint(0, 5), charges(rng.randint(1, 2)))
+            receiver = (module + 1) % MODULES
+            add(receiver, rng.randint(0, 1), rng.randint(1017, 1022), charges(rng.randint(1, 2)))
+        if rng.random() < edge_rate:
+            first = rng.randint(1012, 1019)
+            add(module, 0, first, charges(2))
+            add(module, 1, first + 1, charges(2))
+        for side in (0, 1):
+            for _ in range(rng.randint(*noise)):
+                add(module, side, 16 * rng.choice(regions) + rng.randint(0, 12), charges(1))
+
+    for (module, side), items in clusters.items():
+        cycle = start + rng.randint(0, 3)
+        final = None
+        for first, qs in sorted(items):
+            if cycle + len(qs) >= start + length - 2:
+                break
+            cycle = sched.cluster(cycle, module, side, first, qs)
+            final = cycle - 1
+            cycle += rng.randint(0, 2)
+        if final is not None and rng.random() < 0.5:
+            sched.end(final, module, side)
+        else:
+            sched.end(start + length - 1, module, side)
+
+
+def opening(case, title):
+    """Title, then the transform tables of every segment the case uses."""
+    case.note(title)
+    case.rd_mode_set(1)
+    case.idle(16)
+    case.segment_tables()
+
+
+# Cases
+
+def case_workload(case):
+    opening(case, "workload: design occupancy, full point queue, backed-up window")
+    case.set_first_segment(SEG_SUBSEQUENCE)
+    rng = random.Random(1002 + case.seed_offset)
+
+    case.note("phase 1: design occupancy, rd_ready 3/4 of the cycles")
+    case.rd_mode_set(2, duty=12, seed=0x1D2B)
+    sched = case.schedule()
+    sched.end_all(1)
+    for i in range(14):
+        design_event(sched, rng, 4 + EVENT_CYCLES * i, noise=(0, 2))
+    case.play(sched, tail=20)
+
+    case.note("phase 2: rd_ready low until the point queue is full and the partitions drop")
+    case.rd_mode_set(0)
+    sched = case.schedule()
+
+    def level_check(c):
+        check(len(c.chip.top.queue) == 1027, "point queue not full when QUEUE_LEVEL is read")
+        c.ahb(False, QUEUE_LEVEL, exp0=1027, mask=0x7FF, cmp=CMP_EXACT, blocking=False)
+
+    events = 48
+    for i in range(events):
+        design_event(sched, rng, EVENT_CYCLES * i, tracks=(6, 9), noise=(0, 2))
+    sched.action(EVENT_CYCLES * (events - 2), level_check)
+    case.play(sched, tail=20)
+    check(len(case.chip.top.queue) == 1027, "point queue not full after phase 2")
+    check(any(p.counts[4] for p in case.chip.parts), "no point dropped in phase 2")
+
+    case.note("phase 3: drain at one point a cycle")
+    case.wait_ahb()
+    case.rd_mode_set(1)
+    case.settle()
+    case.idle(1100)
+
+    case.note("phase 4: every partition at one pair a cycle, rd_ready high, window of 200 cycles")
+    sched = case.schedule()
+    burst = 260
+    for module in range(MODULES):
+        for i in range(burst):
+            q = rng.randint(12, 60)
+            sched.hit(4 + i, module, 0, 10 + 2 * i, q)
+            sched.hit(4 + i, module, 1, 10 + 2 * i, q)
+    sched.end_all(4 + burst + 2)
+    backed = []
+
+    def start_window(c):
+        c.window(True)
+        backed.append(c.edge)
+
+    def stop_window(c):
+        c.window(False)
+        backed.append(c.edge)
+
+    sched.action(60, start_window)
+    sched.action(260, stop_window)
+    skid_empty = []
+
+    def watch(c):
+        if backed and len(backed) == 1 and not all(c.chip.top.skid):
+            skid_empty.append(c.edge)
+
+    for cycle in range(60, 260):
+        sched.action(cycle, watch)
+    case.play(sched, tail=40)
+    check(not skid_empty, "a partition ran dry in the measured window")
+    stores = [e for e, _ in case.chip.store_log if backed[0] < e <= backed[1]]
+    check(len(stores) == backed[1] - backed[0], "model does not store one point a cycle in the window")
+
+    case.tolerated = {"output_full_pop"}
+    case.finish(subsequence_modules=range(MODULES))
+
+
+def case_latency(case):
+    opening(case, "latency: sparse input with idle cycles, four probes")
+    case.note("probe 0: unsplit local pair, later hit on side a")
+    case.note("probe 1: split cluster with W 1 and T 2, sub-cluster 0 completes the pair")
+    case.note("probe 2: pair completed by an unsplit copy from module 0 in module 1")
+    case.note("probe 3: pair completed by a split copy (W 1, T 2) from module 1 in module 2")
+    case.cfg(0, 400 >> 4, angle(1, 2))
+    case.cfg(1, 0, angle(1, 2))
+    sched = case.schedule()
+    sched.end_all(1)
+
+    sched.hit(5, 0, 1, 300, 30)
+    sched.hit(20, 0, 0, 301, 30)
+    sched.mark(20, 0)
+    sched.end_all(40)
+
+    sched.hit(50, 0, 1, 400, 30)
+    sched.cluster(60, 0, 0, 400, [30, 5, 55, 9])
+    sched.mark(60, 1)
+    sched.end_all(90)
+
+    sched.hit(100, 1, 1, 1022, 30)
+    sched.hit(120, 0, 0, 3, 30)
+    sched.mark(120, 2)
+    sched.end_all(150)
+
+    sched.hit(160, 2, 1, 1023, 30)
+    sched.cluster(180, 1, 0, 0, [30, 5, 55, 9])
+    sched.mark(180, 3)
+    sched.end_all(210)
+
+    case.play(sched, tail=60)
+    case.probe(0, 0)
+    case.probe(1, 0)
+    case.probe(2, 1)
+    case.probe(3, 2)
+    report = case.latency_report()
+    check([r[1] for r in report] == [16, 18, 19, 21], "model latencies %s" % report)
+    case.finish()
+
+
+def first_segment(case):
+    return min(case.plan) if case.plan else 0
+
+
+def long_event(sched, start, cycles, rng, skip=()):
+    """Single strips on both sides of one module a cycle in turn, which pair, then last.
+    Every fifth cycle is empty, so the top takes the points as they come."""
+    for i in range(cycles):
+        module = i % 5
+        if module == MODULES:
+            continue
+        q = rng.randint(15, 50)
+        for side in (0, 1):
+            if (module, side) not in skip:
+                sched.hit(start + i, module, side, 40 + 2 * i, q)
+    sched.end_all(start + cycles + 1, skip=skip)
+
+
+def case_resets(case):
+    opening(case, "resets: fabric, core and both in mid-traffic, 200 ns each")
+    rng = random.Random(2002 + case.seed_offset)
+    case.note("the run starts from both resets at 200 ns; plusargs may randomize the start state")
+    sched = case.schedule()
+    sched.end_all(1)
+    for i in range(4):
+        design_event(sched, rng, 4 + 48 * i, length=48, tracks=(3, 5))
+    case.rd_mode_set(2, duty=10, seed=0x3C1)
+    case.play(sched, tail=20)
+
+    case.note("fabric reset in mid-traffic: points and counters go on unchanged")
+    case.note("access in the first fabric cycle after it: ID read, then a table read")
+
+    def fabric_reset(c):
+        c.reset(core=False, fabric=True, offset_ps=4100)
+        c.ahb(False, 0x0000, exp0=ID_VALUE, cmp=CMP_EXACT, blocking=False, after_reset=True)
+        segment = first_segment(c)
+        c.ahb(False, table_address(1, segment), exp0=c.chip.top.tables[1][segment],
+              cmp=CMP_EXACT, resp=RESP_ANY, blocking=False)
+
+    sched = case.schedule()
+    long_event(sched, 2, 70, rng)
+    sched.action(30, fabric_reset)
+    for i in range(2):
+        design_event(sched, rng, 76 + 48 * i, length=48, tracks=(3, 5))
+    case.play(sched, tail=20)
+    case.wait_ahb()
+    case.settle()
+
+    case.note("core reset in mid-traffic with module 0 side a one event ahead of side b")
+    case.note("STATUS[0] reads 1 and counters read 0 during it, rd_valid stays low")
+    case.note("after it each side drops its hits up to its first last, then pairing resumes")
+    case.segment(SEG_PREFIX)
+    sched = case.schedule()
+    design_event(sched, rng, 2, length=48, tracks=(3, 5))
+    sched.hit(54, 0, 0, 30, 40)
+    sched.end(58, 0, 0)
+    long_event(sched, 62, 70, rng)
+
+    def core_reset(c):
+        c.reset(core=True)
+
+    def during(c):
+        c.ahb(False, 0x0004, exp0=1, mask=1, cmp=CMP_EXACT, blocking=False)
+        c.ahb(False, count_address(0, 0), exp0=0, cmp=CMP_EXACT, blocking=False)
+        c.ahb(False, count_address(2, 1), exp0=0, cmp=CMP_EXACT, blocking=False)
+        segment = first_segment(c)
+        c.ahb(False, table_address(0, segment), exp0=c.chip.top.tables[0][segment],
+              cmp=CMP_EXACT, resp=RESP_ANY, blocking=False, after_reset=True)
+
+    def switch(c):
+        c.segment(SEG_EXACT, drain=False)
+
+    sched.action(86, core_reset)
+    sched.action(94, during)
+    sched.action(88, switch)
+    t = 136
+    sched.hit(t + 6, 0, 1, 300, 31)
+    sched.end(t + 8, 0, 1)
+    sched.end_all(t + 8, skip=[(0, 1), (0, 0)])
+    sched.hit(t + 20, 0, 0, 400, 30)
+    sched.hit(t + 20, 0, 1, 401, 33)
+    sched.end(t + 32, 0, 0)
+    sched.end(t + 32, 0, 1)
+    for module in range(1, MODULES):
+        sched.hit(t + 22, module, 0, 500 + module, 25)
+        sched.hit(t + 23, module, 1, 501 + module, 27)
+    sched.end_all(t + 30, skip=[(0, 0), (0, 1)])
+    sched.end_all(t + 40, skip=[(0, 0), (0, 1)])
+    sched.end(t + 46, 0, 0)
+    sched.end(t + 46, 0, 1)
+    for i in range(3):
+        design_event(sched, rng, t + 50 + 48 * i, length=48, tracks=(3, 5))
+    case.play(sched, tail=20)
+    case.wait_ahb()
+    recovered = [p for p in pairs_of(case, 0) if p[0].first == 400]
+    check(len(recovered) == 1, "pairing does not recover after the core reset")
+    lost = [p for p in pairs_of(case, 0) if p[1].first == 300]
+    check(not lost, "side b's event after the reset should be unpaired")
+
+    case.note("both resets together in mid-traffic, then an access in the first cycle")
+    case.segment(SEG_PREFIX)
+
+    def both(c):
+        c.reset(core=True, fabric=True, offset_ps=5300)
+        segment = first_segment(c)
+        c.ahb(False, table_address(2, segment), exp0=c.chip.top.tables[2][segment],
+              cmp=CMP_EXACT, resp=RESP_ANY, blocking=False, after_reset=True)
+
+    sched = case.schedule()
+    long_event(sched, 2, 70, rng)
+    sched.action(30, both)
+    sched.action(32, switch)
+    for i in range(3):
+        design_event(sched, rng, 76 + 48 * i, length=48, tracks=(3, 5))
+    case.play(sched, tail=20)
+    case.wait_ahb()
+    case.settle()
+    case.finish()
+
+
+def case_bridge(case):
+    opening(case, "bridge: register map, ERROR in core reset, resets swept over a transfer")
+    entry = 0x47
+    case.note("register map: ID, STATUS, counters, unmapped and read-only addresses")
+    case.read(0x0000, ID_VALUE)
+    case.read(0x0004, 0)
+    case.ahb(True, 0x0000, wdata=0x12345678)
+    case.read(0x0000, ID_VALUE)
+    for address in (0x0008, 0x00FC, 0x0184, 0x0200, 0x0FFC, 0x4000, 0x8000, 0xFFFC):
+        case.ahb(True, address, wdata=0xFFFFFFFF)
+        case.read(address, 0)
+    for kind in range(8):
+        case.read(count_address(3, kind), 0)
+    case.read(COUNT_BASE + 4 * 32, 0)
+    case.ahb(True, count_address(1, 2), wdata=0xFFFF)
+    case.read(count_address(1, 2), 0)
+
+    case.note("core side: table write and read-back, unmapped and write-only addresses")
+    for table in range(3):
+        for e in (0x00, 0x55, 0xAA, 0xFF, entry):
+            value = (0x13579BDF * (table + 3) + e * 0x01010101) & 0xFFFFFFFF
+            case.table(table, e, value)
+    for table in range(3):
+        for e in (0x00, 0x55, 0xAA, 0xFF, entry):
+            case.read(table_address(table, e), case.chip.top.tables[table][e])
+    for address in (0x1000, part_cfg_address(2, 66), part_cfg_address(3, 127), 0x1800, 0x1FFC,
+                    0x2C00, 0x2FFC, 0x3004, 0x3FFC):
+        case.read(address, 0)
+    case.ahb(True, QUEUE_LEVEL, wdata=0x7FF)
+    case.read(QUEUE_LEVEL, 0)
+    case.ahb(True, 0x2C00 + 4 * entry, wdata=0xDEADBEEF)
+    case.ahb(True, 0x3004, wdata=0xDEADBEEF)
+    for table in range(3):
+        case.read(table_address(table, entry), case.chip.top.tables[table][entry])
+
+    case.note("core reset: STATUS[0] reads 1 and a counter reads 0 during it")
+    case.reset(core=True, offset_ps=4000)
+    case.idle(8)
+    case.ahb(False, 0x0004, exp0=1, mask=1, cmp=CMP_EXACT, blocking=False)
+    case.ahb(False, count_address(0, 0), exp0=0, cmp=CMP_EXACT, blocking=False)
+    case.wait_ahb()
+    case.idle(60)
+    case.note("core-side write, then read, 100 ns into a core reset: both end with ERROR")
+    old = case.chip.top.tables[0][0x55]
+    case.reset(core=True, offset_ps=4000)
+    case.idle(8)
+    case.ahb(True, table_address(0, 0x55), wdata=0x0BADF00D, resp=RESP_ERROR, blocking=False)
+    case.wait_ahb()
+    case.idle(60)
+    case.reset(core=True, offset_ps=4000)
+    case.idle(8)
+    case.ahb(False, table_address(1, 0x55), resp=RESP_ERROR, blocking=False)
+    case.wait_ahb()
+    case.idle(60)
+    case.read(table_address(0, 0x55), old)
+    case.read(0x0004, 0, mask=1)
+
+    case.note("core reset swept over every core cycle of a table write")
+    case.sweep(False, table_address(0, entry), case.chip.top.tables[0][entry], 0xC0DE0000, 40)
+    case.note("fabric reset swept over every fabric cycle of a table write")
+    case.sweep(True, table_address(1, entry), case.chip.top.tables[1][entry], 0xFAB00000, 24)
+    case.idle(40)
+    case.finish()
+
+
+def case_window(case):
+    opening(case, "window: same-cycle rule, search order, ties, limits, eviction")
+    sched = case.schedule()
+    sched.end_all(1)
+    marks = {}
+
+    def here(name):
+        def record(c):
+            marks[name] = len(c.chip.parts[0].pairs_log)
+        return record
+
+    case.note("R1: side a 200,201 and side b 201,202 in one event give one point")
+    t = 10
+    sched.action(t, here("r1"))
+    sched.cluster(t, 0, 0, 200, [20, 22], last=True)
+    sched.cluster(t, 0, 1, 201, [21, 20], last=True)
+    sched.end_all(t + 1, skip=[(0, 0), (0, 1)])
+
+    case.note("side a prefers a stored entry over the same-cycle newcomer")
+    t = 40
+    sched.action(t, here("prefer"))
+    sched.hit(t + 5, 0, 1, 300, 40)
+    sched.hit(t + 12, 0, 0, 301, 40)
+    sched.hit(t + 12, 0, 1, 303, 30)
+    case.note("side a finds nothing, side b pairs with a stored side-a entry")
+    sched.hit(t + 15, 0, 0, 400, 30)
+    sched.hit(t + 22, 0, 0, 500, 30)
+    sched.hit(t + 22, 0, 1, 401, 32)
+    case.note("ties: the older entry wins, and an entry beats the newcomer")
+    sched.hit(t + 24, 0, 1, 600, 40)
+    sched.hit(t + 27, 0, 1, 603, 40)
+    sched.hit(t + 32, 0, 0, 601, 40)
+    sched.hit(t + 34, 0, 1, 700, 44)
+    sched.hit(t + 40, 0, 0, 701, 40)
+    sched.hit(t + 40, 0, 1, 702, 36)
+    case.note("two pairs in one cycle leave side a's pair first")
+    sched.hit(t + 43, 0, 0, 800, 20)
+    sched.hit(t + 44, 0, 1, 801, 50)
+    sched.hit(t + 52, 0, 0, 806, 50)
+    sched.hit(t + 52, 0, 1, 807, 20)
+    sched.end_all(t + 60)
+
+    case.note("charge fraction and overlap at their limits")
+    t = 110
+    sched.action(t, here("limits"))
+    sched.hit(t + 3, 0, 0, 100, 50)
+    sched.hit(t + 5, 0, 1, 101, 30)
+    sched.hit(t + 8, 0, 0, 120, 51)
+    sched.hit(t + 10, 0, 1, 121, 30)
+    sched.hit(t + 13, 0, 0, 140, 40)
+    sched.hit(t + 15, 0, 1, 148, 40)
+    sched.hit(t + 17, 0, 0, 160, 40)
+    sched.hit(t + 19, 0, 1, 169, 40)
+    sched.end_all(t + 30)
+
+    depth = case.depth
+    case.note("eviction: %d unmatched side-a entries, then partners of the first two" % (depth + 1))
+    t = 150
+    sched.action(t, here("evict"))
+    for i in range(depth + 1):
+        sched.hit(t + 2 + 2 * i, 0, 0, 200 + 10 * i, 30)
+    u = t + 4 + 2 * (depth + 1)
+    sched.hit(u, 0, 1, 201, 30)
+    sched.hit(u + 2, 0, 1, 211, 30)
+    sched.end_all(u + 10)
+
+    case.note("both sides full: two evictions in one cycle, then %d entries flushed at once" % (2 * depth))
+    t = u + 14
+    sched.action(t, here("both"))
+    for i in range(depth + 1):
+        sched.hit(t + 2 + 2 * i, 0, 0, 300 + 10 * i, 10)
+        sched.hit(t + 2 + 2 * i, 0, 1, 305 + 10 * i, 40)
+    end_both = t + 6 + 2 * (depth + 1)
+    sched.end_all(end_both)
+
+    case.note("three unpaired entries of one event flushed together in module 3")
+    t = end_both + 4
+    sched.hit(t + 2, 3, 0, 250, 30)
+    sched.hit(t + 4, 3, 0, 270, 30)
+    sched.hit(t + 6, 3, 1, 290, 30)
+    sched.end_all(t + 12)
+    case.play(sched, tail=60)
+
+    log = case.chip.parts[0].pairs_log
+    firsts = [(p[0].first, p[1].first) for _, p in log]
+    check((200, 201) in firsts, "R1 gives no pair")
+    check((301, 300) in firsts and (400, 401) in firsts, "search order not as intended")
+    check((601, 600) in firsts and (701, 700) in firsts, "ties not as intended")
+    i = firsts.index((806, 801))
+    check(firsts[i + 1] == (800, 807) and log[i][0] == log[i + 1][0], "two pairs not in one cycle")
+    check((100, 101) in firsts and (120, 121) not in firsts, "charge fraction limit")
+    check((140, 148) in firsts and (160, 169) not in firsts, "overlap limit")
+    check((210, 211) in firsts and (200, 201) not in firsts[marks["evict"]:], "eviction")
+    check(case.chip.parts[0].counts[2] == 1 + 2, "evictions")
+    check(case.chip.parts[3].counts[1] == 3, "three flushed entries")
+    check(("unpaired", 3) in [(k, n) for _, k, n in case.chip.parts[3].multi_log], "three flushed at once")
+    check(("evicted", 2) in [(k, n) for _, k, n in case.chip.parts[0].multi_log], "two evictions at once")
+    case.finish()
+
+
+def case_edge(case):
+    opening(case, "edge: edge zone, module boundary, wide copy, link back-up")
+    case.cfg(0, 0, angle(15, 2))
+    case.cfg(2, 0, angle(1, 0))
+    sched = case.schedule()
+    sched.end_all(1)
+
+    case.note("R2: tracks inside the high-edge zone and across its border pair locally")
+    t = 4
+    sched.hit(t + 2, 2, 0, 1014, 20)
+    sched.cluster(t + 2, 2, 1, 1013, [20, 25])
+    sched.cluster(t + 3, 2, 0, 1015, [30, 12])
+    sched.hit(t + 8, 2, 0, 1019, 33)
+    sched.hit(t + 9, 2, 1, 1021, 30)
+    case.note("R2 and R3: a copy from module 0 waits for module 1's high-edge partner")
+    sched.hit(t + 2, 0, 0, 3, 30)
+    for i in range(36):
+        sched.hit(t + 4 + i, 1, 0, 100 + 3 * i, 20 + (i % 7))
+    sched.hit(t + 44, 1, 1, 1022, 28)
+    sched.end_all(t + 50)
+
+    case.note("R3: a short event in module 1 stores its high-edge entry before the copy")
+    t = 60
+    sched.hit(t + 2, 1, 1, 1020, 25)
+    sched.end(t + 3, 1, 1)
+    sched.end(t + 3, 1, 0)
+    sched.hit(t + 20, 0, 0, 3, 27)
+    sched.end_all(t + 30, skip=[(1, 0), (1, 1)])
+
+    case.note("wide copy: W 15, T 2, 17 strips from module 0 side b pair in module 1")
+    t = 100
+    sched.cluster(t + 2, 0, 1, 0, [15 + (i % 5) for i in range(17)])
+    sched.cluster(t + 24, 1, 0, 1020, [60, 63, 62, 61])
+    sched.end_all(t + 40)
+
+    case.note("copies back up: module 3 has local arrivals on both sides every cycle")
+    case.note("module 2 sends 16 copies, drops two in one cycle, then its end-of-edge records")
+    case.note("module 3 has more copies than foreign entries, evicts two a cycle and still flushes")
+    t = 150
+    for i in range(44):
+        sched.hit(t + 2 + i, 3, 0, 20 + 2 * i, 20 + (i % 5))
+        sched.hit(t + 2 + i, 3, 1, 600 + 2 * i, 50 + (i % 5))
+    sched.cluster(t + 6, 2, 0, 0, [20 + i for i in range(8)])
+    sched.cluster(t + 6, 2, 1, 0, [21 + i for i in range(8)])
+    sched.end_all(t + 60)
+    case.play(sched, tail=80)
+
+    pairs1 = [(p[0].first, p[1].first, p[0].copy, p[1].copy) for p in pairs_of(case, 1)]
+    check((1027, 1022, True, False) in pairs1, "boundary pair")
+    check((1027, 1020, True, False) in pairs1, "copy after the entry")
+    check((1020, 1024, False, True) in pairs1, "wide copy")
+    check(any(p[1].width == 17 for p in pairs_of(case, 1)), "wide copy width")
+    pairs2 = [(p[0].first, p[1].first) for p in pairs_of(case, 2)]
+    check((1014, 1013) in pairs2 and (1019, 1021) in pairs2, "edge zone pairs")
+    check(case.chip.parts[2].counts[5] >= 2 and case.chip.parts[3].counts[5] >= 2, "copy drops")
+    check(case.chip.parts[3].counts[2] > 0, "evictions in module 3")
+    check(("copy_drop", 2) in [(k, n) for _, k, n in case.chip.parts[2].multi_log], "two copy drops at once")
+    check(("evicted", 2) in [(k, n) for _, k, n in case.chip.parts[3].multi_log], "evictions on both sides")
+    check(case.chip.parts[3].counts[1] >= 2 * 4, "foreign entries flushed")
+    case.finish()
+
+
+def case_events(case):
+    opening(case, "events: empty sides, one side ahead, a gap of two, tag wrap")
+    sched = case.schedule()
+    sched.end_all(1)
+
+    case.note("side b ends an event with no hits; its next event still pairs by tag")
+    t = 4
+    sched.end(t + 2, 0, 1)
+    sched.hit(t + 10, 0, 1, 201, 30)
+    sched.hit(t + 12, 0, 0, 200, 30, last=True)
+    sched.end_all(t + 14, skip=[(0, 0), (0, 1)])
+    sched.end(t + 22, 0, 1)
+    sched.hit(t + 30, 0, 0, 202, 30)
+    sched.end_all(t + 40, skip=[(0, 1)])
+
+    case.note("R4: side a one event ahead; side b's older sub-cluster pairs by tag")
+    t = 50
+    sched.hit(t + 2, 0, 0, 402, 20)
+    sched.end(t + 3, 0, 0)
+    sched.hit(t + 6, 0, 0, 400, 30)
+    sched.hit(t + 10, 0, 1, 401, 30)
+    sched.end_all(t + 12, skip=[(0, 0)])
+    sched.hit(t + 20, 0, 1, 401, 30)
+    sched.end_all(t + 30)
+
+    case.note("a gap of two events in module 1 counts one error there and one in module 2")
+    t = 90
+    sched.end_all(t + 2, skip=[(1, 1)])
+    sched.end(t + 10, 1, 0)
+    sched.end(t + 20, 1, 1)
+    sched.end_all(t + 30, skip=[(1, 0)])
+    sched.end_all(t + 40)
+
+    case.note("eight more events with pairs wrap the event tag twice")
+    rng = random.Random(3003 + case.seed_offset)
+    for i in range(8):
+        design_event(sched, rng, t + 44 + 48 * i, length=48, tracks=(2, 4), edge_rate=0.5)
+    case.play(sched, tail=60, allow_gap=True)
+
+    firsts = [(p[0].first, p[1].first) for p in pairs_of(case, 0)]
+    check((202, 201) in firsts and (200, 201) not in firsts, "tags after an empty side")
+    check((402, 401) in firsts and (400, 401) in firsts, "one side ahead")
+    check(case.chip.parts[1].counts[6] == 1 and case.chip.parts[2].counts[6] == 1, "gap errors")
+    check(sum(p.counts[6] for p in case.chip.parts) == 2, "gap errors elsewhere")
+    case.finish()
+
+
+def case_split(case):
+    opening(case, "split: W 1 T 2 back to back, limits of W plus T, clamped values")
+    case.cfg(0, 6, angle(1, 2))
+    case.cfg(0, 12, angle(1, 2))
+    case.cfg(0, 20, angle(3, 1))
+    case.cfg(0, 30, angle(15, 2))
+    case.cfg(0, 31, angle(15, 2))
+    case.cfg(1, 10, 0x30)
+    case.cfg(1, 40, angle(2, 0))
+    sched = case.schedule()
+    sched.end_all(1)
+
+    case.note("R8: W 1, T 2, clusters of 6 strips back to back on both sides")
+    t = 4
+    for side in (0, 1):
+        sched.cluster(t, 0, side, 100, [10, 20, 30, 40, 50, 60])
+        sched.cluster(t + 6, 0, side, 193, [15, 25, 35])
+        sched.cluster(t + 9, 0, side, 200, [61, 51, 41, 31, 21, 11])
+    sched.end_all(t + 30)
+
+    case.note("W 3, T 1: four strips stay whole, five are cut 3 and 2")
+    t = 40
+    for side in (0, 1):
+        sched.cluster(t, 0, side, 320, [20, 30, 40, 25])
+        sched.cluster(t + 6, 0, side, 330, [22, 33, 44, 28, 19])
+    case.note("W 15, T 2: 17 strips stay whole, 18 are cut 15 and 3")
+    for side in (0, 1):
+        sched.cluster(t + 14, 0, side, 480, [20 + (i * 7) % 40 for i in range(17)])
+        sched.cluster(t + 33, 0, side, 500, [25 + (i * 5) % 35 for i in range(18)])
+    case.note("W 0 and T 3 are stored as 1 and 2: four strips are cut in four")
+    for side in (0, 1):
+        sched.cluster(t + 2, 1, side, 160, [30, 31, 32, 33])
+        sched.cluster(t + 8, 1, side, 170, [30, 31, 32])
+    case.note("W 2, T 0: a tail of one strip")
+    for side in (0, 1):
+        sched.cluster(t + 14, 1, side, 640, [20, 40, 30, 50, 35])
+    sched.end_all(t + 60)
+    case.play(sched, tail=60)
+
+    subs = [p[0] for p in pairs_of(case, 0)]
+    widths = {}
+    for s in subs:
+        widths[s.first] = s.width
+    check(all(widths.get(100 + i) == 1 for i in range(6)), "W 1 split")
+    check(widths.get(193) == 3 and widths.get(320) == 4, "unsplit at W plus T")
+    check(widths.get(330) == 3 and widths.get(333) == 2, "W 3 split")
+    check(widths.get(480) == 17 and widths.get(500) == 15 and widths.get(515) == 3, "W 15")
+    subs1 = {p[0].first: p[0].width for p in pairs_of(case, 1)}
+    check(all(subs1.get(160 + i) == 1 for i in range(4)) and subs1.get(170) == 3, "clamp")
+    check(subs1.get(640) == 2 and subs1.get(644) == 1, "W 2 tail")
+    case.finish()
+
+
+def case_burst(case):
+    opening(case, "burst: one partition at full rate, two pairs a cycle, pair queue drops")
+    case.cfg(1, 64, 0)
+    case.cfg(1, 65, 63)
+    sched = case.schedule()
+    sched.end_all(1)
+    rng = random.Random(4004 + case.seed_offset)
+
+    case.note("R7: module 0 makes one pair a cycle for 48 cycles while the others idle")
+    t = 4
+    for i in range(48):
+        q = rng.randint(10, 60)
+        sched.hit(t + i, 0, 0, 10 + 2 * i, q)
+        sched.hit(t + i, 0, 1, 10 + 2 * i, q)
+    sched.end_all(t + 60)
+
+    count = min(8, case.depth)
+    case.note("module 1 (k 0, D 63): %d cycles with two pairs each fill the pair queue" % count)
+    t = 70
+    for i in range(count):
+        sched.hit(t + i, 1, 0, 300 + 2 * i, 10 + i)
+        sched.hit(t + i, 1, 1, 301 + 2 * i, 30 + i)
+    for i in range(count):
+        sched.hit(t + 20 + i, 1, 0, 320 + 2 * i, 30 + i)
+        sched.hit(t + 20 + i, 1, 1, 321 + 2 * i, 10 + i)
+    sched.end_all(t + 40)
+    case.play(sched, tail=60)
+
+    check(case.chip.parts[0].counts[0] == 48 and case.chip.parts[0].counts[4] == 0, "R7 rate")
+    check(case.chip.parts[1].counts[3] > 0, "no pair dropped")
+    case.tolerated = {"pair_full_pop"}
+    case.finish()
+
+
+def case_arith(case):
+    opening(case, "arith: refit and transform corners, random configuration and traffic")
+    special = {}
+    segment = (3 << 6) | 20
+    special[(0, segment)] = (0x7FFFFF << 8) | 0x7F
+    special[(1, segment)] = (0x800000 << 8) | 0xFF
+    special[(2, segment)] = (0xFFFF << 16) | 0x8001
+    segment = (2 << 6) | 21
+    special[(0, segment)] = (0x800001 << 8) | 0x80
+    special[(1, segment)] = (0x7FFFF0 << 8) | 0x00
+    special[(2, segment)] = (0x0000 << 16) | 0x7FFF
+    case.note("table words with extreme offsets and rotations")
+    case.plan_special = special
+    case.segment_tables(special=special)
+
+    case.cfg(2, 65, 63)
+    case.cfg(2, 66, 0xFFFF)
+    case.cfg(3, 66, 0)
+    case.cfg(1, 64, 15)
+    case.cfg(3, 21, angle(15, 2))
+    case.cfg(3, 20, angle(15, 2))
+    sched = case.schedule()
+    sched.end_all(1)
+    case.note("zero charge, v clamped both ways, charge saturated, G 0, x and y wrapped")
+    t = 4
+    sched.cluster(t, 0, 0, 150, [0, 0])
+    sched.cluster(t, 0, 1, 151, [0, 0])
+    sched.hit(t + 4, 2, 0, 340, 40)
+    sched.hit(t + 5, 2, 1, 400, 40)
+    sched.hit(t + 10, 2, 1, 420, 41)
+    sched.hit(t + 14, 2, 0, 470, 40)
+    sched.cluster(t, 3, 0, 320, [63] * 17)
+    sched.cluster(t, 3, 1, 321, [62] * 17)
+    sched.cluster(t + 20, 3, 0, 345, [63, 1])
+    sched.cluster(t + 20, 3, 1, 346, [2, 63])
+    sched.cluster(t + 30, 1, 0, 600, [30])
+    sched.cluster(t + 31, 1, 1, 601, [57])
+    sched.end_all(t + 50)
+    case.play(sched, tail=40)
+
+    case.settle()
+    case.note("random angle table, k, D and G per module, then 10 events")
+    rng = random.Random(5010 + case.seed_offset)
+    for module in range(MODULES):
+        for region in REGIONS:
+            case.cfg(module, region, angle(rng.randint(0, 15), rng.randint(0, 3)))
+        case.cfg(module, 64, rng.randint(2, 8))
+        case.cfg(module, 65, rng.randint(2, 20))
+        case.cfg(module, 66, rng.randint(0x0800, 0x4000))
+    sched = case.schedule()
+    for i in range(10):
+        design_event(sched, rng, 2 + 64 * i, wide_rate=0.3)
+    case.rd_mode_set(2, duty=9, seed=0x77)
+    case.play(sched, tail=40)
+
+    points = [p for _, _, p, _ in case.expected]
+    xs = {(p >> 36) & 0xFFFFF for p in points}
+    check(any(x >= 0x80000 for x in xs) and any(x < 0x80000 for x in xs), "x signs")
+    case.finish()
+
+
+CASES = (
+    ("workload", case_workload),
+    ("latency", case_latency),
+    ("resets", case_resets),
+    ("bridge", case_bridge),
+    ("window", case_window),
+    ("edge", case_edge),
+    ("events", case_events),
+    ("split", case_split),
+    ("burst", case_burst),
+    ("arith", case_arith),
+)
+
+
+def build(name, function, depth, attempts=20):
+    """Runs a case twice: once to find the table entries it uses, then for real. A random
+    case whose traffic meets an ambiguous situation or misses its aim is drawn again."""
+    for offset in range(attempts):
+        try:
+            dry = Case(name, depth)
+            dry.seed_offset = offset
+            function(dry)
+            case = Case(name, depth)
+            case.seed_offset = offset
+            case.plan = set(dry.used_segments)
+            function(case)
+            return case
+        except ModelError as error:
+            failure = error
+    raise failure
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--only", nargs="*")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    for name, function in CASES:
+        if args.only and name not in args.only:
+            continue
+        case = build(name, function, PAIR_DEPTH)
+        header = "case %s, PAIR_DEPTH %d, seed offset %d, %d words, %d points" % (
+            name, PAIR_DEPTH, case.seed_offset, len(case.words), len(case.expected))
+        path = os.path.join(args.out, name + ".mem")
+        with open(path, "w") as handle:
+            handle.write("\n".join(case.lines(header)) + "\n")
+        latency = ""
+        if case.probes:
+            latency = ", latencies %s" % [r[1] for r in case.latency_report()]
+        print("%-9s %6d words %5d points%s" % (name, len(case.words), len(case.expected), latency))
+
+
+if __name__ == "__main__":
+    main()

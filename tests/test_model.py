@@ -1,0 +1,180 @@
+"""Arithmetic and pairing-window checks of the reference model."""
+
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+
+from scp_model import (PartitionConfig, SubCluster, can_pair, centroid, copy_words, refit,  # noqa: E402
+                       pack_space_point, transform, unpack_space_point)
+from casefile import Case  # noqa: E402
+
+
+def sub(side, first, width, q_sum, s_sum, tag=0, k=4, copy=False):
+    return SubCluster(side, tag, first, width, q_sum, s_sum, k, copy=copy)
+
+
+def run(build):
+    """Plays one schedule on a fresh model with every table entry filled."""
+    case = Case("test")
+    case.segment_tables()
+    sched = case.schedule()
+    sched.end_all(1)
+    build(sched)
+    case.play(sched, tail=60)
+    return case
+
+
+# Arithmetic
+
+def test_centroid():
+    assert centroid(100, 0, 0) == 3200
+    assert centroid(100, 60, 30) == 3200 + 16
+    assert centroid(7, 3, 1) == 224 + 10
+
+
+def test_refit_hand_worked():
+    a = sub(0, 301, 1, 30, 0)
+    b = sub(1, 300, 1, 30, 0)
+    assert refit(a, b, 0x1900) == (9616, 400, 7)
+    assert refit(b, a, 0x1900) == (9616, -400, 7)
+
+
+def test_refit_rounding_and_limits():
+    a = sub(0, 300, 1, 40, 0)
+    b = sub(1, 363, 1, 40, 0)
+    assert refit(a, b, 0xFFFF)[1] == -32768
+    assert refit(b, a, 0xFFFF)[1] == 32767
+    assert refit(a, b, 0)[1] == 0
+    wide = sub(0, 320, 17, 1071, 8568)
+    assert refit(wide, wide, 0x1900)[2] == 255
+    odd = sub(1, 300, 2, 3, 1)
+    assert refit(a, odd, 0x100) == ((9600 + 9610) // 2, (-10 * 256 + 256) // 512, 5)
+    half = sub(0, 300, 2, 32, 1)
+    assert refit(half, sub(1, 300, 1, 32, 0), 0x100)[1] == 1
+    assert refit(sub(0, 300, 1, 32, 0), half, 0x100)[1] == 0
+
+
+def test_space_point_fields():
+    word = pack_space_point(2, 45, 0xBEEF, -3, 200)
+    assert unpack_space_point(word) == {"module": 2, "region": 45, "u": 0xBEEF, "v": -3, "charge": 200}
+
+
+def test_transform_hand_worked():
+    tables = [[None] * 256 for _ in range(3)]
+    segment = (1 << 6) | 5
+    c = 5120
+    tables[0][segment] = (0 << 8) | (c >> 8)
+    tables[1][segment] = (0 << 8) | (c & 0xFF)
+    tables[2][segment] = (1234 << 16) | 0
+    point = transform(pack_space_point(1, 5, 3200, 16, 0), tables)
+    assert (point >> 36) & 0xFFFFF == 500
+    assert (point >> 16) & 0xFFFFF == 5
+    assert point & 0xFFFF == 1234
+    assert point >> 56 == segment
+
+    tables[0][segment] = (0xFFFFFF << 8) | 0
+    tables[1][segment] = (0xFFFFF0 << 8) | 0
+    point = transform(pack_space_point(1, 5, 0, 0, 0), tables)
+    assert (point >> 36) & 0xFFFFF == 0
+    assert (point >> 16) & 0xFFFFF == 0xFFFFF
+
+
+def test_pairing_conditions():
+    x = sub(0, 100, 1, 50, 0)
+    assert can_pair(x, sub(1, 101, 1, 30, 0), 8)
+    assert not can_pair(x, sub(1, 101, 1, 29, 0), 8)
+    assert can_pair(sub(0, 140, 1, 40, 0), sub(1, 148, 1, 40, 0), 8)
+    assert not can_pair(sub(0, 140, 1, 40, 0), sub(1, 149, 1, 40, 0), 8)
+    assert not can_pair(x, sub(1, 101, 1, 50, 0, tag=1), 8)
+    copy = sub(0, 1027, 1, 30, 0, copy=True)
+    assert can_pair(copy, sub(1, 1022, 1, 30, 0), 8)
+    assert not can_pair(copy, sub(1, 1010, 2, 30, 0), 30)
+
+
+def test_configuration_clamps():
+    config = PartitionConfig()
+    config.write(10, 0x30)
+    assert (config.width[10], config.tolerance[10]) == (1, 2)
+    assert (config.width[0], config.tolerance[0], config.k, config.overlap, config.gain) == (3, 1, 4, 8, 0x1900)
+
+
+def test_copy_records():
+    head, tail = copy_words(sub(1, 5, 17, 1071, 8568, tag=2))
+    assert head >> 30 == 1 and (head >> 29) & 1 == 1 and (head >> 27) & 3 == 2
+    assert (head >> 24) & 7 == 5 and (head >> 19) & 31 == 17 and (head >> 8) & 2047 == 1071
+    assert tail == (2 << 30) | 8568
+
+
+# Window cases
+
+def test_r1_same_cycle_newcomers_pair():
+    def build(sched):
+        sched.cluster(10, 0, 0, 200, [20, 22], last=True)
+        sched.cluster(10, 0, 1, 201, [21, 20], last=True)
+        sched.end_all(11, skip=[(0, 0), (0, 1)])
+    case = run(build)
+    pairs = [(a.first, b.first) for _, (a, b) in case.chip.parts[0].pairs_log]
+    assert pairs == [(200, 201)]
+    assert case.chip.parts[0].counts[:2] == [1, 0]
+
+
+def test_side_a_prefers_stored_entry():
+    def build(sched):
+        sched.hit(5, 0, 1, 300, 40)
+        sched.hit(12, 0, 0, 301, 40)
+        sched.hit(12, 0, 1, 303, 30)
+        sched.end_all(20)
+    case = run(build)
+    pairs = [(a.first, b.first) for _, (a, b) in case.chip.parts[0].pairs_log]
+    assert pairs == [(301, 300)]
+    assert case.chip.parts[0].counts[1] == 1
+
+
+def test_ties_go_to_the_older_entry():
+    def build(sched):
+        sched.hit(3, 0, 1, 600, 40)
+        sched.hit(6, 0, 1, 603, 40)
+        sched.hit(12, 0, 0, 601, 40)
+        sched.hit(14, 0, 1, 700, 44)
+        sched.hit(20, 0, 0, 701, 40)
+        sched.hit(20, 0, 1, 702, 36)
+        sched.end_all(30)
+    case = run(build)
+    pairs = [(a.first, b.first) for _, (a, b) in case.chip.parts[0].pairs_log]
+    assert pairs == [(601, 600), (701, 700)]
+    assert case.chip.parts[0].counts[1] == 2
+
+
+def test_two_pairs_in_one_cycle_keep_side_a_first():
+    def build(sched):
+        sched.hit(3, 0, 0, 800, 20)
+        sched.hit(4, 0, 1, 801, 50)
+        sched.hit(12, 0, 0, 806, 50)
+        sched.hit(12, 0, 1, 807, 20)
+        sched.end_all(20)
+    case = run(build)
+    log = case.chip.parts[0].pairs_log
+    assert [(a.first, b.first) for _, (a, b) in log] == [(806, 801), (800, 807)]
+    assert log[0][0] == log[1][0]
+    stored = [p for _, m, p, _ in case.expected if m == 0]
+    assert [(p >> 36) & 0xFFFFF for p in stored] == [
+        (transform(pack_space_point(0, 50, *refit(a, b, 0x1900)), case.chip.top.tables) >> 36) & 0xFFFFF
+        for _, (a, b) in log]
+
+
+def test_split_first_sub_cluster_timing():
+    case = Case("test")
+    case.segment_tables()
+    case.chip.parts[0].config.write(25, 0x21)
+    sched = case.schedule()
+    sched.end_all(1)
+    sched.hit(5, 0, 1, 400, 30)
+    sched.cluster(20, 0, 0, 400, [30, 5, 55, 9])
+    sched.mark(20, 0)
+    sched.end_all(40)
+    case.play(sched, tail=60)
+    case.probe(0, 0)
+    assert case.latency_report()[0][1] == 18
+    widths = [a.width for _, (a, b) in case.chip.parts[0].pairs_log]
+    assert widths == [1]
