@@ -46,6 +46,7 @@ module scp_config (
 
   scp_clock_gate u_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (write_enable),
     .scan_en (scan_en),
     .gclk    (table_clock)

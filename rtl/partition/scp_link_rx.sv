@@ -122,6 +122,7 @@ module scp_link_rx (
 
   scp_clock_gate u_head_gate (
     .clk     (clk),
+    .rst_n   (1'b1),
     .enable  (head_enable),
     .scan_en (scan_en),
     .gclk    (head_clock)
@@ -129,6 +130,7 @@ module scp_link_rx (
 
   scp_clock_gate u_tail_gate (
     .clk     (clk),
+    .rst_n   (1'b1),
     .enable  (tail_enable),
     .scan_en (scan_en),
     .gclk    (tail_clock)

@@ -139,6 +139,7 @@ module scp_link_tx (
 
     scp_clock_gate u_gate (
       .clk     (clk),
+      .rst_n   (1'b1),
       .enable  (entry_enable[i]),
       .scan_en (scan_en),
       .gclk    (entry_clock[i])

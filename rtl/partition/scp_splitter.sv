@@ -120,6 +120,7 @@ module scp_splitter (
 
     scp_clock_gate u_head_gate (
       .clk     (clk),
+      .rst_n   (1'b1),
       .enable  (head_enable[i]),
       .scan_en (scan_en),
       .gclk    (head_clock[i])
@@ -127,6 +128,7 @@ module scp_splitter (
 
     scp_clock_gate u_body_gate (
       .clk     (clk),
+      .rst_n   (1'b1),
       .enable  (body_enable[i]),
       .scan_en (scan_en),
       .gclk    (body_clock[i])

@@ -1,0 +1,600 @@
+// Pairing window. Each side keeps a pool of slots for up to PAIR_DEPTH local
+// and four foreign entries, plus one slot that is always free, so a
+// newcomer's data is written before the pairing outcome is known and only
+// its valid bit waits for it. Every cycle the side-a newcomer searches the
+// side-b entries and the side-b newcomer, and the side-b newcomer searches
+// the side-a entries. All candidates' charge differences are compared
+// against each other at once, so the best match costs one compare level.
+module scp_pair_window #(
+  parameter int PAIR_DEPTH = 8
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        a_valid,
+  input  logic        a_end,
+  input  logic [1:0]  a_tag,
+  input  logic [9:0]  a_first,
+  input  logic [4:0]  a_width,
+  input  logic [10:0] a_q,
+  input  logic [13:0] a_s,
+  input  logic [15:0] a_lo,
+  input  logic [15:0] a_hi,
+
+  input  logic        b_valid,
+  input  logic        b_end,
+  input  logic [1:0]  b_tag,
+  input  logic [9:0]  b_first,
+  input  logic [4:0]  b_width,
+  input  logic [10:0] b_q,
+  input  logic [13:0] b_s,
+  input  logic [15:0] b_lo,
+  input  logic [15:0] b_hi,
+
+  input  logic        copy_valid,
+  input  logic        copy_side,
+  input  logic [1:0]  copy_tag,
+  input  logic [10:0] copy_first,
+  input  logic [10:0] copy_last,
+  input  logic [10:0] copy_q,
+  input  logic [13:0] copy_s,
+  input  logic [15:0] copy_lo,
+  input  logic [15:0] copy_hi,
+
+  input  logic        nbr_end_valid,
+  input  logic        nbr_end_side,
+  input  logic [1:0]  nbr_end_tag,
+
+  input  logic [5:0]  overlap_d,
+
+  output logic        pair0_valid,
+  output logic [10:0] pair0_a_first,
+  output logic [10:0] pair0_a_q,
+  output logic [13:0] pair0_a_s,
+  output logic [10:0] pair0_b_first,
+  output logic [10:0] pair0_b_q,
+  output logic [13:0] pair0_b_s,
+  output logic [5:0]  pair0_region,
+
+  output logic        pair1_valid,
+  output logic [10:0] pair1_a_first,
+  output logic [10:0] pair1_a_q,
+  output logic [13:0] pair1_a_s,
+  output logic [10:0] pair1_b_first,
+  output logic [10:0] pair1_b_q,
+  output logic [13:0] pair1_b_s,
+  output logic [5:0]  pair1_region,
+
+  output logic [1:0]  evicted_count,
+  output logic [5:0]  unpaired_count,
+  output logic [1:0]  foreign_drop_count,
+  output logic [2:0]  gap_error_count
+);
+
+  localparam int FOREIGN = 4;
+  localparam int SLOTS = PAIR_DEPTH + FOREIGN + 1;
+  localparam int CANDIDATES = SLOTS + 1;
+  localparam int AGE_BITS = SLOTS * (SLOTS - 1) / 2;
+  localparam int BEAT_BITS = CANDIDATES * (CANDIDATES - 1) / 2;
+  localparam logic [10:0] HIGH_EDGE = 11'd1016;
+
+  // Bit of a packed upper triangle for the pair (row, column), row < column
+  function automatic int pair_index(int row, int column, int size);
+    return row * size - (row * (row + 1)) / 2 + column - row - 1;
+  endfunction
+
+  // Local records by side
+  logic        local_valid [2];
+  logic [1:0]  local_tag   [2];
+  logic [9:0]  local_first [2];
+  logic [4:0]  local_width [2];
+  logic [10:0] local_q     [2];
+  logic [13:0] local_s     [2];
+  logic [15:0] local_lo    [2];
+  logic [15:0] local_hi    [2];
+
+  assign local_valid[0] = a_valid;
+  assign local_tag[0]   = a_tag;
+  assign local_first[0] = a_first;
+  assign local_width[0] = a_width;
+  assign local_q[0]     = a_q;
+  assign local_s[0]     = a_s;
+  assign local_lo[0]    = a_lo;
+  assign local_hi[0]    = a_hi;
+
+  assign local_valid[1] = b_valid;
+  assign local_tag[1]   = b_tag;
+  assign local_first[1] = b_first;
+  assign local_width[1] = b_width;
+  assign local_q[1]     = b_q;
+  assign local_s[1]     = b_s;
+  assign local_lo[1]    = b_lo;
+  assign local_hi[1]    = b_hi;
+
+  // Newcomers: the local record, else a waiting copy of that side
+  logic        new_local      [2];
+  logic        new_copy       [2];
+  logic        new_valid      [2];
+  logic [1:0]  new_tag        [2];
+  logic [10:0] new_first      [2];
+  logic [10:0] new_last       [2];
+  logic [10:0] new_q          [2];
+  logic [13:0] new_s          [2];
+  logic [15:0] new_lo         [2];
+  logic [15:0] new_hi         [2];
+  logic        new_high       [2];
+  logic [11:0] new_low_reach  [2];
+  logic [11:0] new_high_reach [2];
+
+  for (genvar s = 0; s < 2; s++) begin : g_newcomer
+    logic [10:0] last_local;
+
+    assign last_local = {1'b0, local_first[s]} + {6'b0, local_width[s]} - 11'd1;
+
+    assign new_local[s] = local_valid[s];
+    assign new_copy[s]  = copy_valid & (copy_side == 1'(s)) & !local_valid[s];
+    assign new_valid[s] = new_local[s] | new_copy[s];
+    assign new_tag[s]   = new_local[s] ? local_tag[s] : copy_tag;
+    assign new_first[s] = new_local[s] ? {1'b0, local_first[s]} : copy_first;
+    assign new_last[s]  = new_local[s] ? last_local : copy_last;
+    assign new_q[s]     = new_local[s] ? local_q[s] : copy_q;
+    assign new_s[s]     = new_local[s] ? local_s[s] : copy_s;
+    assign new_lo[s]    = new_local[s] ? local_lo[s] : copy_lo;
+    assign new_hi[s]    = new_local[s] ? local_hi[s] : copy_hi;
+    assign new_high[s]  = new_local[s] & (last_local >= HIGH_EDGE);
+
+    // Overlap reach, first - D and last + D; bit 11 of the low reach is its sign
+    assign new_low_reach[s]  = {1'b0, new_first[s]} - {6'b0, overlap_d};
+    assign new_high_reach[s] = {1'b0, new_last[s]} + {6'b0, overlap_d};
+  end
+
+  // Slot views; a slot holds a local or a foreign entry
+  logic [SLOTS-1:0] slot_valid   [2];
+  logic [SLOTS-1:0] slot_foreign [2];
+  logic [SLOTS-1:0] slot_high    [2];
+  logic [1:0]       slot_tag     [2][SLOTS];
+  logic [10:0]      slot_first   [2][SLOTS];
+  logic [10:0]      slot_last    [2][SLOTS];
+  logic [10:0]      slot_q       [2][SLOTS];
+  logic [13:0]      slot_s       [2][SLOTS];
+  logic [15:0]      slot_lo      [2][SLOTS];
+  logic [15:0]      slot_hi      [2][SLOTS];
+  logic [SLOTS-1:0] slot_older   [2][SLOTS];
+
+  // Candidates of each search: the other side's slots, then its newcomer.
+  // Search 0 belongs to the side-a newcomer, search 1 to the side-b newcomer,
+  // which never sees the side-a newcomer.
+  logic [1:0]            cand_tag     [2][CANDIDATES];
+  logic [10:0]           cand_first   [2][CANDIDATES];
+  logic [10:0]           cand_last    [2][CANDIDATES];
+  logic [10:0]           cand_q       [2][CANDIDATES];
+  logic [15:0]           cand_lo      [2][CANDIDATES];
+  logic [15:0]           cand_hi      [2][CANDIDATES];
+  logic [CANDIDATES-1:0] cand_valid   [2];
+  logic [CANDIDATES-1:0] cand_foreign [2];
+  logic [CANDIDATES-1:0] cand_high    [2];
+  logic [CANDIDATES-1:0] eligible     [2];
+  logic [CANDIDATES-1:0] win          [2];
+  logic [10:0]           distance     [2][CANDIDATES];
+  logic [BEAT_BITS-1:0]  beats        [2];
+
+  for (genvar s = 0; s < 2; s++) begin : g_search
+    localparam int OTHER = 1 - s;
+
+    for (genvar i = 0; i < CANDIDATES; i++) begin : g_candidate
+      logic tag_match;
+      logic charge_match;
+      logic overlap_match;
+      logic edge_match;
+
+      if (i < SLOTS) begin : g_slot
+        assign cand_valid[s][i]   = slot_valid[OTHER][i];
+        assign cand_tag[s][i]     = slot_tag[OTHER][i];
+        assign cand_first[s][i]   = slot_first[OTHER][i];
+        assign cand_last[s][i]    = slot_last[OTHER][i];
+        assign cand_q[s][i]       = slot_q[OTHER][i];
+        assign cand_lo[s][i]      = slot_lo[OTHER][i];
+        assign cand_hi[s][i]      = slot_hi[OTHER][i];
+        assign cand_foreign[s][i] = slot_foreign[OTHER][i];
+        assign cand_high[s][i]    = slot_high[OTHER][i];
+      end else begin : g_newcomer
+        assign cand_valid[s][i]   = (s == 0) & new_valid[OTHER];
+        assign cand_tag[s][i]     = new_tag[OTHER];
+        assign cand_first[s][i]   = new_first[OTHER];
+        assign cand_last[s][i]    = new_last[OTHER];
+        assign cand_q[s][i]       = new_q[OTHER];
+        assign cand_lo[s][i]      = new_lo[OTHER];
+        assign cand_hi[s][i]      = new_hi[OTHER];
+        assign cand_foreign[s][i] = new_copy[OTHER];
+        assign cand_high[s][i]    = new_high[OTHER];
+      end
+
+      // Pairing rules
+      assign tag_match    = (new_tag[s] == cand_tag[s][i]);
+      assign charge_match = (new_lo[s] <= cand_hi[s][i]) & (cand_lo[s][i] <= new_hi[s]);
+      assign overlap_match = (new_low_reach[s][11] | (new_low_reach[s][10:0] <= cand_last[s][i]))
+                           & ({1'b0, cand_first[s][i]} <= new_high_reach[s]);
+      assign edge_match = new_copy[s] ? cand_high[s][i] : (!cand_foreign[s][i] | new_high[s]);
+
+      assign eligible[s][i] = new_valid[s] & cand_valid[s][i] & tag_match & charge_match
+                            & overlap_match & edge_match;
+
+      assign distance[s][i] = (new_q[s] >= cand_q[s][i]) ? new_q[s] - cand_q[s][i]
+                                                         : cand_q[s][i] - new_q[s];
+    end
+
+    // All-pairs compare. Candidate i beats j when its distance is smaller, or
+    // equal and i is older; the age bit enters as the carry into one compare.
+    for (genvar i = 0; i < CANDIDATES; i++) begin : g_row
+      for (genvar j = i + 1; j < CANDIDATES; j++) begin : g_column
+        logic        i_older;
+        // verilator lint_off UNUSEDSIGNAL
+        // Only the carry out of the compare is used
+        logic [11:0] margin;
+        // verilator lint_on UNUSEDSIGNAL
+
+        if (j == SLOTS) begin : g_with_newcomer
+          assign i_older = 1'b1;
+        end else begin : g_with_slot
+          assign i_older = slot_older[OTHER][i][j];
+        end
+
+        assign margin = {1'b0, distance[s][j]} + {1'b0, ~distance[s][i]} + {11'b0, i_older};
+        assign beats[s][pair_index(i, j, CANDIDATES)] = margin[11];
+      end
+    end
+
+    // Winner beats every other eligible candidate
+    for (genvar i = 0; i < CANDIDATES; i++) begin : g_winner
+      logic [CANDIDATES-1:0] cleared;
+
+      for (genvar j = 0; j < CANDIDATES; j++) begin : g_other
+        if (j == i) begin : g_self
+          assign cleared[j] = 1'b1;
+        end else if (j > i) begin : g_after
+          assign cleared[j] = !eligible[s][j] | beats[s][pair_index(i, j, CANDIDATES)];
+        end else begin : g_before
+          assign cleared[j] = !eligible[s][j] | !beats[s][pair_index(j, i, CANDIDATES)];
+        end
+      end
+
+      assign win[s][i] = eligible[s][i] & (&cleared);
+    end
+  end
+
+  // Outcome of both searches. A winner exists exactly when some candidate is
+  // eligible, which is known before the compare matrix settles.
+  logic             found [2];
+  logic             take_newcomer;
+  logic             unmatched [2];
+  logic [SLOTS-1:0] claimed [2];
+
+  assign found[0] = |eligible[0];
+  assign found[1] = |eligible[1];
+  assign take_newcomer = win[0][SLOTS];
+
+  assign claimed[1] = win[0][SLOTS-1:0];
+  assign claimed[0] = win[1][SLOTS-1:0] & {SLOTS{!take_newcomer}};
+
+  assign unmatched[0] = new_valid[0] & !found[0];
+  assign unmatched[1] = new_valid[1] & !found[1] & !take_newcomer;
+
+  // Done tags: local a, local b, neighbor a, neighbor b
+  logic [3:0] done_known;
+  logic [1:0] done_tag [4];
+  logic [3:0] done_update;
+  logic [1:0] update_tag [4];
+  logic [3:0] known_next;
+  logic [1:0] tag_next [4];
+  logic [3:0] gap;
+  logic [3:0] finished;
+
+  assign done_update[0] = a_end;
+  assign done_update[1] = b_end;
+  assign done_update[2] = nbr_end_valid & !nbr_end_side;
+  assign done_update[3] = nbr_end_valid & nbr_end_side;
+  assign update_tag[0] = a_tag;
+  assign update_tag[1] = b_tag;
+  assign update_tag[2] = nbr_end_tag;
+  assign update_tag[3] = nbr_end_tag;
+
+  for (genvar k = 0; k < 4; k++) begin : g_stream
+    logic [3:0] apart;
+
+    assign known_next[k] = done_known[k] | done_update[k];
+    assign tag_next[k] = done_update[k] ? update_tag[k] : done_tag[k];
+
+    for (genvar r = 0; r < 4; r++) begin : g_against
+      if (r == k) begin : g_self
+        assign apart[r] = 1'b0;
+      end else begin : g_other
+        assign apart[r] = known_next[r] & (update_tag[k] - tag_next[r] == 2'd2);
+      end
+    end
+
+    assign gap[k] = done_update[k] & (|apart);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        done_known[k] <= 1'b0;
+        done_tag[k] <= 2'd0;
+      end else begin
+        done_known[k] <= known_next[k];
+        done_tag[k] <= tag_next[k];
+      end
+    end
+  end
+
+  // Tag t is finished when every stream's done tag is t or t + 1
+  for (genvar t = 0; t < 4; t++) begin : g_finished
+    logic [3:0] passed;
+
+    for (genvar k = 0; k < 4; k++) begin : g_stream_passed
+      assign passed[k] = done_known[k]
+                       & ((done_tag[k] == 2'(t)) | (done_tag[k] == 2'(t + 1)));
+    end
+
+    assign finished[t] = &passed;
+  end
+
+  // Slot pools, writes and flush
+  logic [SLOTS-1:0] flush [2];
+  logic             evict [2];
+  logic             copy_drop [2];
+  logic [1:0]       flush_kept [2];
+
+  for (genvar s = 0; s < 2; s++) begin : g_side
+    logic [SLOTS-1:0]    slot_free;
+    logic [SLOTS-1:0]    slot_target;
+    logic [SLOTS-1:0]    slot_local;
+    logic [SLOTS-1:0]    local_oldest;
+    logic [SLOTS-1:0]    evicted;
+    logic [SLOTS-1:0]    valid_next;
+    logic [SLOTS-1:0]    written;
+    logic [3:0]          local_count;
+    logic [2:0]          foreign_count;
+    logic                local_full;
+    logic                foreign_full;
+    logic                local_reuse;
+    logic                foreign_reuse;
+    logic                keep;
+    logic [AGE_BITS-1:0] age;
+    logic [AGE_BITS-1:0] age_next;
+
+    // The newcomer always goes to the first free slot; there is one more
+    // slot than entries, so one is free.
+    assign slot_free = ~slot_valid[s];
+    assign slot_target = slot_free & (~slot_free + 1'b1);
+    assign slot_local = slot_valid[s] & ~slot_foreign[s];
+
+    always_comb begin
+      local_count = '0;
+      foreign_count = '0;
+      for (int i = 0; i < SLOTS; i++) begin
+        local_count = local_count + {3'b0, slot_local[i]};
+        foreign_count = foreign_count + {2'b0, slot_valid[s][i] & slot_foreign[s][i]};
+      end
+    end
+
+    assign local_full = (local_count == 4'(PAIR_DEPTH));
+    assign foreign_full = (foreign_count == 3'(FOREIGN));
+
+    for (genvar i = 0; i < SLOTS; i++) begin : g_oldest
+      logic [SLOTS-1:0] elder;
+
+      for (genvar j = 0; j < SLOTS; j++) begin : g_elder
+        if (j == i) begin : g_self
+          assign elder[j] = 1'b1;
+        end else begin : g_other
+          assign elder[j] = !slot_local[j] | slot_older[s][i][j];
+        end
+      end
+
+      assign local_oldest[i] = slot_local[i] & (&elder);
+    end
+
+    // An entry claimed by the other side's newcomer in this cycle makes room
+    // for this side's own newcomer, as the pairing steps run in that order.
+    assign local_reuse = |(claimed[s] & ~slot_foreign[s]);
+    assign foreign_reuse = |(claimed[s] & slot_foreign[s]);
+
+    assign keep = unmatched[s] & (new_local[s] | !foreign_full | foreign_reuse);
+    assign evict[s] = unmatched[s] & new_local[s] & local_full & !local_reuse;
+    assign copy_drop[s] = unmatched[s] & new_copy[s] & foreign_full & !foreign_reuse;
+
+    assign written = slot_target & {SLOTS{keep}};
+    assign evicted = local_oldest & {SLOTS{evict[s]}};
+
+    // Flush of finished events. Entries that pair or are evicted in this
+    // cycle are freed anyway and are not counted as unpaired.
+    for (genvar i = 0; i < SLOTS; i++) begin : g_flush
+      assign flush[s][i] = slot_valid[s][i] & finished[slot_tag[s][i]];
+    end
+
+    assign flush_kept[s][0] = |(flush[s] & claimed[s]);
+    assign flush_kept[s][1] = |(flush[s] & evicted);
+
+    assign valid_next = written | (slot_valid[s] & ~claimed[s] & ~flush[s] & ~evicted);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_valid[s] <= '0;
+      end else begin
+        slot_valid[s] <= valid_next;
+      end
+    end
+
+    // Age order: the target slot becomes younger than every other slot. It
+    // is updated whether or not the newcomer stays, as the order of a free
+    // slot is never used.
+    for (genvar i = 0; i < SLOTS; i++) begin : g_age_row
+      for (genvar j = 0; j < SLOTS; j++) begin : g_age_column
+        if (j == i) begin : g_self
+          assign slot_older[s][i][j] = 1'b0;
+        end else if (j > i) begin : g_upper
+          assign slot_older[s][i][j] = age[pair_index(i, j, SLOTS)];
+          assign age_next[pair_index(i, j, SLOTS)] = (new_valid[s] & slot_target[j])
+                                                   | (!(new_valid[s] & slot_target[i]) & age[pair_index(i, j, SLOTS)]);
+        end else begin : g_lower
+          assign slot_older[s][i][j] = !age[pair_index(j, i, SLOTS)];
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        age <= '0;
+      end else begin
+        age <= age_next;
+      end
+    end
+
+    // Slot storage, one clock gate per slot opened for the newcomer's target
+    for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+      logic       slot_clock;
+      logic       foreign_stored;
+      logic [1:0] tag_stored;
+      logic [9:0] first_stored;
+      logic [9:0] last_stored;
+      logic [10:0] q_stored;
+      logic [13:0] s_stored;
+      logic [15:0] lo_stored;
+      logic [15:0] hi_stored;
+
+      scp_clock_gate u_gate (
+        .clk     (clk),
+        .rst_n   (1'b1),
+        .enable  (new_valid[s] & slot_target[i]),
+        .scan_en (scan_en),
+        .gclk    (slot_clock)
+      );
+
+      // A copy lies at 1024 + first, so the foreign flag is bit 10 of its
+      // first and last strips.
+      always_ff @(posedge slot_clock) begin
+        foreign_stored <= new_copy[s];
+        tag_stored <= new_tag[s];
+        first_stored <= new_first[s][9:0];
+        last_stored <= new_last[s][9:0];
+        q_stored <= new_q[s];
+        s_stored <= new_s[s];
+        lo_stored <= new_lo[s];
+        hi_stored <= new_hi[s];
+      end
+
+      assign slot_foreign[s][i] = foreign_stored;
+      assign slot_high[s][i] = !foreign_stored & (last_stored >= HIGH_EDGE[9:0]);
+      assign slot_tag[s][i] = tag_stored;
+      assign slot_first[s][i] = {foreign_stored, first_stored};
+      assign slot_last[s][i] = {foreign_stored, last_stored};
+      assign slot_q[s][i] = q_stored;
+      assign slot_s[s][i] = s_stored;
+      assign slot_lo[s][i] = lo_stored;
+      assign slot_hi[s][i] = hi_stored;
+    end
+  end
+
+  // Pair register. The winners are kept as one-hot selects, and a partner's
+  // fields are read from its slot during the next cycle. A claimed slot was
+  // not free when this cycle's write target was chosen, so it keeps its data
+  // until the edge after the pair register's.
+  logic              pair_clock;
+  logic [SLOTS:0]    pick_a;
+  logic [SLOTS-1:0]  pick_b;
+  logic [10:0]       held_first [2];
+  logic [10:0]       held_q     [2];
+  logic [13:0]       held_s     [2];
+
+  scp_clock_gate u_pair_gate (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .enable  (new_valid[0] | new_valid[1]),
+    .scan_en (scan_en),
+    .gclk    (pair_clock)
+  );
+
+  always_ff @(posedge pair_clock) begin
+    pick_a <= win[0];
+    pick_b <= win[1][SLOTS-1:0];
+    held_first[0] <= new_first[0];
+    held_q[0] <= new_q[0];
+    held_s[0] <= new_s[0];
+    held_first[1] <= new_first[1];
+    held_q[1] <= new_q[1];
+    held_s[1] <= new_s[1];
+  end
+
+  assign pair0_a_first = held_first[0];
+  assign pair0_a_q = held_q[0];
+  assign pair0_a_s = held_s[0];
+  assign pair1_b_first = held_first[1];
+  assign pair1_b_q = held_q[1];
+  assign pair1_b_s = held_s[1];
+
+  always_comb begin
+    pair0_b_first = {11{pick_a[SLOTS]}} & held_first[1];
+    pair0_b_q = {11{pick_a[SLOTS]}} & held_q[1];
+    pair0_b_s = {14{pick_a[SLOTS]}} & held_s[1];
+    pair1_a_first = '0;
+    pair1_a_q = '0;
+    pair1_a_s = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      pair0_b_first = pair0_b_first | ({11{pick_a[i]}} & slot_first[1][i]);
+      pair0_b_q = pair0_b_q | ({11{pick_a[i]}} & slot_q[1][i]);
+      pair0_b_s = pair0_b_s | ({14{pick_a[i]}} & slot_s[1][i]);
+      pair1_a_first = pair1_a_first | ({11{pick_b[i]}} & slot_first[0][i]);
+      pair1_a_q = pair1_a_q | ({11{pick_b[i]}} & slot_q[0][i]);
+      pair1_a_s = pair1_a_s | ({14{pick_b[i]}} & slot_s[0][i]);
+    end
+  end
+
+  // Region of the local sub-cluster, side a's when both are local
+  assign pair0_region = pair0_a_first[10] ? pair0_b_first[9:4] : pair0_a_first[9:4];
+  assign pair1_region = pair1_a_first[10] ? pair1_b_first[9:4] : pair1_a_first[9:4];
+
+  // Event counts. Events that depend on the pairing outcome are registered
+  // as single bits and added after the flops, which keeps the late outcome
+  // off the adders.
+  logic [5:0] flush_total;
+  logic [5:0] flush_total_reg;
+  logic [3:0] flush_kept_reg;
+  logic [1:0] evict_reg;
+  logic       copy_drop_reg;
+
+  always_comb begin
+    flush_total = '0;
+    for (int s = 0; s < 2; s++) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        flush_total = flush_total + {5'b0, flush[s][i]};
+      end
+    end
+  end
+
+  assign unpaired_count = flush_total_reg - {5'b0, flush_kept_reg[0]} - {5'b0, flush_kept_reg[1]}
+                        - {5'b0, flush_kept_reg[2]} - {5'b0, flush_kept_reg[3]};
+  assign evicted_count = {evict_reg[0] & evict_reg[1], evict_reg[0] ^ evict_reg[1]};
+  assign foreign_drop_count = {1'b0, copy_drop_reg};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair0_valid <= 1'b0;
+      pair1_valid <= 1'b0;
+      flush_total_reg <= 6'd0;
+      flush_kept_reg <= 4'd0;
+      evict_reg <= 2'd0;
+      copy_drop_reg <= 1'b0;
+      gap_error_count <= 3'd0;
+    end else begin
+      pair0_valid <= found[0];
+      pair1_valid <= found[1] & !take_newcomer;
+      flush_total_reg <= flush_total;
+      flush_kept_reg <= {flush_kept[1], flush_kept[0]};
+      evict_reg <= {evict[1], evict[0]};
+      // Only one copy arrives in a cycle
+      copy_drop_reg <= copy_drop[0] | copy_drop[1];
+      gap_error_count <= {2'b0, gap[0]} + {2'b0, gap[1]} + {2'b0, gap[2]} + {2'b0, gap[3]};
+    end
+  end
+
+endmodule

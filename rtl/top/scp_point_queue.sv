@@ -1,0 +1,189 @@
+// Point queue of 1,024 x 64 bits in two banks of two 512x32 SRAMs, written on
+// port 0 and read on port 1, with a 3-entry read-ahead that drives rd_* from
+// flops. An SRAM read takes two edges to reach the read-ahead (the macro,
+// then the bank register), and a read is issued only while the read-ahead
+// and the reads in flight leave room for it. A point that finds the SRAMs
+// and the reads in flight empty is written straight into the read-ahead.
+module scp_point_queue (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        write_valid,
+  input  logic [63:0] write_data,
+
+  output logic [63:0] rd_data,
+  output logic        rd_valid,
+  input  logic        rd_ready,
+
+  output logic [10:0] level
+);
+
+  // SRAM pointers carry a wrap bit above the 10-bit address
+  logic [10:0] write_pointer;
+  logic [10:0] read_pointer;
+  logic        stored;
+
+  // reads in flight: macro stage and bank register stage
+  logic        read_stage1;
+  logic        read_bank1;
+  logic        read_stage2;
+  logic        read_bank2;
+  logic [63:0] bank_data [2];
+  logic [63:0] port1_data [2];
+
+  // read-ahead: head register and two spares
+  logic        head_clk;
+  logic [1:0]  spare_count;
+  logic        spare_write_pointer;
+  logic        spare_read_pointer;
+  logic [63:0] spare [2];
+
+  logic        pop;
+  logic [1:0]  reserved;
+  logic        read_issue;
+  logic        write_through;
+  logic        arrival_valid;
+  logic [63:0] arrival_data;
+  logic        head_load;
+  logic        head_from_spare;
+  logic        spare_push;
+  logic        spare_pop;
+
+  assign pop = rd_valid && rd_ready;
+  assign stored = write_pointer != read_pointer;
+
+  // read-ahead entries plus reads in flight, at most 3
+  assign reserved = 2'(rd_valid) + spare_count + 2'(read_stage1) + 2'(read_stage2);
+
+  assign read_issue = stored && (reserved != 2'd3 || pop);
+  assign write_through = write_valid && !stored && !read_stage1 && !read_stage2 && (reserved != 2'd3 || pop);
+
+  // SRAM banks. Every pin comes from a flop, so rd_ready never reaches the
+  // macros: every point is written, and a point that goes straight to the
+  // read-ahead moves the read pointer past its entry. A read is made whenever
+  // the SRAMs hold a point, and the read pointer moves only when it is taken.
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic        write_bank;
+    logic        read_bank;
+    logic        bank_clk;
+    logic [63:0] bank_register;
+
+    assign write_bank = write_valid && write_pointer[9] == 1'(b);
+    assign read_bank = stored && read_pointer[9] == 1'(b);
+
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      scp_sram_512x32 u_sram (
+        .clk       (clk),
+        .p0_enable (write_bank),
+        .p0_write  (1'b1),
+        .p0_addr   (write_pointer[8:0]),
+        .p0_wdata  (write_data[32*h+:32]),
+        .p0_rdata  (),
+        .p1_enable (read_bank),
+        .p1_addr   (read_pointer[8:0]),
+        .p1_rdata  (port1_data[b][32*h+:32])
+      );
+    end
+
+    // port 1 data leaves after the falling edge, so it is registered here
+    scp_clock_gate u_bank_gate (
+      .clk     (clk),
+      .rst_n   (1'b1),
+      .enable  (read_stage1 && read_bank1 == 1'(b)),
+      .scan_en (scan_en),
+      .gclk    (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      bank_register <= port1_data[b];
+    end
+
+    assign bank_data[b] = bank_register;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      read_stage1 <= 1'b0;
+      read_bank1 <= 1'b0;
+      read_stage2 <= 1'b0;
+      read_bank2 <= 1'b0;
+      level <= '0;
+    end else begin
+      if (write_valid) begin
+        write_pointer <= write_pointer + 11'd1;
+      end
+      if (read_issue || write_through) begin
+        read_pointer <= read_pointer + 11'd1;
+      end
+      read_stage1 <= read_issue;
+      read_bank1 <= read_pointer[9];
+      read_stage2 <= read_stage1;
+      read_bank2 <= read_bank1;
+      level <= level + 11'(write_valid) - 11'(pop);
+    end
+  end
+
+  // one arrival a cycle at most: write-through needs no read in flight
+  assign arrival_valid = read_stage2 || write_through;
+  assign arrival_data = write_through ? write_data : bank_data[read_bank2];
+
+  assign head_load = (!rd_valid || pop) && (spare_count != 2'd0 || arrival_valid);
+  assign head_from_spare = spare_count != 2'd0;
+  assign spare_pop = (!rd_valid || pop) && head_from_spare;
+  assign spare_push = arrival_valid && !(head_load && !head_from_spare);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_valid <= 1'b0;
+      spare_count <= 2'd0;
+      spare_write_pointer <= 1'b0;
+      spare_read_pointer <= 1'b0;
+    end else begin
+      if (!rd_valid || pop) begin
+        rd_valid <= head_from_spare || arrival_valid;
+      end
+      spare_count <= spare_count + 2'(spare_push) - 2'(spare_pop);
+      spare_write_pointer <= spare_write_pointer ^ spare_push;
+      spare_read_pointer <= spare_read_pointer ^ spare_pop;
+    end
+  end
+
+  scp_clock_gate u_head_gate (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .enable  (head_load),
+    .scan_en (scan_en),
+    .gclk    (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (head_from_spare) begin
+      rd_data <= spare[spare_read_pointer];
+    end else begin
+      rd_data <= arrival_data;
+    end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_spare
+    logic        spare_clk;
+    logic [63:0] spare_register;
+
+    scp_clock_gate u_spare_gate (
+      .clk     (clk),
+      .rst_n   (1'b1),
+      .enable  (spare_push && spare_write_pointer == 1'(e)),
+      .scan_en (scan_en),
+      .gclk    (spare_clk)
+    );
+
+    always_ff @(posedge spare_clk) begin
+      spare_register <= arrival_data;
+    end
+
+    assign spare[e] = spare_register;
+  end
+
+endmodule

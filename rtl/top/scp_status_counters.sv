@@ -1,0 +1,72 @@
+// Status counters: one Gray-coded counter per partition event kind and one
+// for points stored, counted in the core domain. The fabric side takes every
+// bit through a two-flop synchronizer and converts only the counter that is
+// read back to binary. A counter steps at most once per core cycle, so the
+// skew between its bits must stay below one core period.
+module scp_status_counters (
+  input  logic             clk_core,
+  input  logic             rst_core_n,
+  input  logic             clk_fabric,
+  input  logic             rst_fabric_n,
+  input  logic             scan_en,
+  input  logic [3:0][6:0]  partition_event,
+  input  logic             point_stored,
+  input  logic [5:0]       read_index,
+  output logic [15:0]      read_value
+);
+
+  localparam int COUNTERS = 29;
+  localparam int POINT_COUNTER = 28;
+
+  logic [COUNTERS-1:0] increment;
+  logic [15:0]         count_gray [COUNTERS];
+  logic [15:0]         synced_gray [COUNTERS];
+  logic [15:0]         selected_gray;
+
+  // core side, counter 7p + k for partition p and event kind k
+  assign increment = {point_stored, partition_event};
+
+  for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
+    scp_gray_counter #(
+      .WIDTH (16)
+    ) u_counter (
+      .clk        (clk_core),
+      .rst_n      (rst_core_n),
+      .scan_en    (scan_en),
+      .increment  (increment[c]),
+      .count_gray (count_gray[c])
+    );
+
+    for (genvar b = 0; b < 16; b++) begin : g_bit
+      scp_sync u_sync (
+        .clk   (clk_fabric),
+        .rst_n (rst_fabric_n),
+        .d     (count_gray[c][b]),
+        .q     (synced_gray[c][b])
+      );
+    end
+  end
+
+  // fabric side read: COUNT[n] with n = 8p + k, and n = 32 for points stored
+  always_comb begin
+    selected_gray = '0;
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 7; k++) begin
+        if (read_index == 6'(8 * p + k)) begin
+          selected_gray = synced_gray[7*p+k];
+        end
+      end
+    end
+    if (read_index == 6'd32) begin
+      selected_gray = synced_gray[POINT_COUNTER];
+    end
+  end
+
+  // binary bit i is the parity of Gray bits 15 to i
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      read_value[i] = ^(selected_gray >> i);
+    end
+  end
+
+endmodule
