@@ -12,7 +12,7 @@ module scp_divider (
   output logic [4:0]  quotient_low
 );
 
-  // One radix-4 step: {digit, remainder} from the shifted remainder
+  // One radix-4 step, returning {digit, remainder}
   function automatic logic [12:0] divide_step(
     input logic [12:0] shifted,
     input logic [10:0] single,

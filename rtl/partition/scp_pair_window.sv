@@ -1,10 +1,11 @@
 // Pairing window. Each side keeps a pool of slots for up to PAIR_DEPTH local
-// and four foreign entries, plus one slot that is always free, so a
-// newcomer's data is written before the pairing outcome is known and only
-// its valid bit waits for it. Every cycle the side-a newcomer searches the
-// side-b entries and the side-b newcomer, and the side-b newcomer searches
-// the side-a entries. All candidates' charge differences are compared
-// against each other at once, so the best match costs one compare level.
+// and four foreign entries, plus one slot that is always free, so that a
+// newcomer's data is written before the pairing outcome is known. Every cycle
+// the side-a newcomer searches the side-b entries and the side-b newcomer,
+// and the side-b newcomer searches the side-a entries. All candidates' charge
+// differences are compared against each other at once, so the best match
+// costs one compare level, and the outcome reaches the valid bits through
+// registered one-hot selects in the next cycle.
 module scp_pair_window #(
   parameter int PAIR_DEPTH = 8
 ) (
@@ -112,7 +113,7 @@ module scp_pair_window #(
   assign local_lo[1]    = b_lo;
   assign local_hi[1]    = b_hi;
 
-  // Newcomers: the local record, else a waiting copy of that side
+  // Newcomers, the local record or else a waiting copy of that side
   logic        new_local      [2];
   logic        new_copy       [2];
   logic        new_valid      [2];
@@ -144,12 +145,12 @@ module scp_pair_window #(
     assign new_hi[s]    = new_local[s] ? local_hi[s] : copy_hi;
     assign new_high[s]  = new_local[s] & (last_local >= HIGH_EDGE);
 
-    // Overlap reach, first - D and last + D; bit 11 of the low reach is its sign
+    // Overlap reach first - D and last + D, with the sign in bit 11 of the low reach
     assign new_low_reach[s]  = {1'b0, new_first[s]} - {6'b0, overlap_d};
     assign new_high_reach[s] = {1'b0, new_last[s]} + {6'b0, overlap_d};
   end
 
-  // Slot views; a slot holds a local or a foreign entry
+  // Slot views, each slot holding a local or a foreign entry
   logic [SLOTS-1:0] slot_valid   [2];
   logic [SLOTS-1:0] slot_foreign [2];
   logic [SLOTS-1:0] slot_high    [2];
@@ -225,7 +226,7 @@ module scp_pair_window #(
     end
 
     // All-pairs compare. Candidate i beats j when its distance is smaller, or
-    // equal and i is older; the age bit enters as the carry into one compare.
+    // equal and i is older. The age bit enters as the carry into one compare.
     for (genvar i = 0; i < CANDIDATES; i++) begin : g_row
       for (genvar j = i + 1; j < CANDIDATES; j++) begin : g_column
         logic        i_older;
@@ -265,20 +266,41 @@ module scp_pair_window #(
 
   // Outcome of both searches. A winner exists exactly when some candidate is
   // eligible, which is known before the compare matrix settles.
-  logic             found [2];
-  logic             take_newcomer;
-  logic             unmatched [2];
-  logic [SLOTS-1:0] claimed [2];
+  logic found [2];
+  logic take_newcomer;
+  logic unmatched [2];
 
   assign found[0] = |eligible[0];
   assign found[1] = |eligible[1];
   assign take_newcomer = win[0][SLOTS];
 
-  assign claimed[1] = win[0][SLOTS-1:0];
-  assign claimed[0] = win[1][SLOTS-1:0] & {SLOTS{!take_newcomer}};
-
   assign unmatched[0] = new_valid[0] & !found[0];
   assign unmatched[1] = new_valid[1] & !found[1] & !take_newcomer;
+
+  // The winners are registered as one-hot selects. The state changes they
+  // cause, claimed and evicted entries and kept newcomers, are applied to the
+  // slot valid bits through these registers one cycle on, which keeps the
+  // late pairing outcome off every wide fanout.
+  logic             pair_clock;
+  logic [SLOTS:0]   pick_a;
+  logic [SLOTS-1:0] pick_b;
+  logic [SLOTS-1:0] claimed [2];
+
+  scp_clock_gate u_pair_gate (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .enable  (new_valid[0] | new_valid[1]),
+    .scan_en (scan_en),
+    .gclk    (pair_clock)
+  );
+
+  always_ff @(posedge pair_clock) begin
+    pick_a <= win[0];
+    pick_b <= win[1][SLOTS-1:0];
+  end
+
+  assign claimed[1] = pick_a[SLOTS-1:0] & {SLOTS{pair0_valid}};
+  assign claimed[0] = pick_b & {SLOTS{pair1_valid}};
 
   // Done tags: local a, local b, neighbor a, neighbor b
   logic [3:0] done_known;
@@ -342,28 +364,44 @@ module scp_pair_window #(
   logic [SLOTS-1:0] flush [2];
   logic             evict [2];
   logic             copy_drop [2];
-  logic [1:0]       flush_kept [2];
+  logic             oldest_flush_reg [2];
 
   for (genvar s = 0; s < 2; s++) begin : g_side
+    logic [SLOTS-1:0]    valid_reg;
+    logic [SLOTS-1:0]    target_reg;
+    logic                unmatched_reg;
+    logic                copy_reg;
+    logic                local_full_reg;
+    logic                foreign_full_reg;
+    logic [SLOTS-1:0]    oldest_reg;
+    logic                local_reuse;
+    logic                foreign_reuse;
+    logic                kept;
     logic [SLOTS-1:0]    slot_free;
     logic [SLOTS-1:0]    slot_target;
     logic [SLOTS-1:0]    slot_local;
     logic [SLOTS-1:0]    local_oldest;
-    logic [SLOTS-1:0]    evicted;
-    logic [SLOTS-1:0]    valid_next;
-    logic [SLOTS-1:0]    written;
     logic [3:0]          local_count;
     logic [2:0]          foreign_count;
     logic                local_full;
     logic                foreign_full;
-    logic                local_reuse;
-    logic                foreign_reuse;
-    logic                keep;
     logic [AGE_BITS-1:0] age;
     logic [AGE_BITS-1:0] age_next;
 
-    // The newcomer always goes to the first free slot; there is one more
-    // slot than entries, so one is free.
+    // Previous cycle's outcome. An entry claimed by the other side's newcomer
+    // made room for this side's own newcomer, as the pairing steps run in
+    // that order. Otherwise a full side evicted its oldest local entry.
+    assign local_reuse = |(claimed[s] & ~slot_foreign[s]);
+    assign foreign_reuse = |(claimed[s] & slot_foreign[s]);
+    assign kept = unmatched_reg & (!copy_reg | !foreign_full_reg | foreign_reuse);
+    assign evict[s] = unmatched_reg & !copy_reg & local_full_reg & !local_reuse;
+    assign copy_drop[s] = unmatched_reg & copy_reg & foreign_full_reg & !foreign_reuse;
+
+    assign slot_valid[s] = (valid_reg | (target_reg & {SLOTS{kept}})) & ~claimed[s]
+                         & ~(oldest_reg & {SLOTS{evict[s]}});
+
+    // The newcomer always goes to the first free slot. There is one slot
+    // more than entries, so one is always free.
     assign slot_free = ~slot_valid[s];
     assign slot_target = slot_free & (~slot_free + 1'b1);
     assign slot_local = slot_valid[s] & ~slot_foreign[s];
@@ -394,34 +432,30 @@ module scp_pair_window #(
       assign local_oldest[i] = slot_local[i] & (&elder);
     end
 
-    // An entry claimed by the other side's newcomer in this cycle makes room
-    // for this side's own newcomer, as the pairing steps run in that order.
-    assign local_reuse = |(claimed[s] & ~slot_foreign[s]);
-    assign foreign_reuse = |(claimed[s] & slot_foreign[s]);
-
-    assign keep = unmatched[s] & (new_local[s] | !foreign_full | foreign_reuse);
-    assign evict[s] = unmatched[s] & new_local[s] & local_full & !local_reuse;
-    assign copy_drop[s] = unmatched[s] & new_copy[s] & foreign_full & !foreign_reuse;
-
-    assign written = slot_target & {SLOTS{keep}};
-    assign evicted = local_oldest & {SLOTS{evict[s]}};
-
-    // Flush of finished events. Entries that pair or are evicted in this
-    // cycle are freed anyway and are not counted as unpaired.
+    // Flush of finished events
     for (genvar i = 0; i < SLOTS; i++) begin : g_flush
       assign flush[s][i] = slot_valid[s][i] & finished[slot_tag[s][i]];
     end
 
-    assign flush_kept[s][0] = |(flush[s] & claimed[s]);
-    assign flush_kept[s][1] = |(flush[s] & evicted);
-
-    assign valid_next = written | (slot_valid[s] & ~claimed[s] & ~flush[s] & ~evicted);
-
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        slot_valid[s] <= '0;
+        valid_reg <= '0;
+        target_reg <= '0;
+        unmatched_reg <= 1'b0;
+        copy_reg <= 1'b0;
+        local_full_reg <= 1'b0;
+        foreign_full_reg <= 1'b0;
+        oldest_reg <= '0;
+        oldest_flush_reg[s] <= 1'b0;
       end else begin
-        slot_valid[s] <= valid_next;
+        valid_reg <= slot_valid[s] & ~flush[s];
+        target_reg <= slot_target & {SLOTS{new_valid[s]}};
+        unmatched_reg <= unmatched[s];
+        copy_reg <= new_copy[s];
+        local_full_reg <= local_full;
+        foreign_full_reg <= foreign_full;
+        oldest_reg <= local_oldest;
+        oldest_flush_reg[s] <= |(local_oldest & flush[s]);
       end
     end
 
@@ -495,28 +529,14 @@ module scp_pair_window #(
     end
   end
 
-  // Pair register. The winners are kept as one-hot selects, and a partner's
-  // fields are read from its slot during the next cycle. A claimed slot was
-  // not free when this cycle's write target was chosen, so it keeps its data
-  // until the edge after the pair register's.
-  logic              pair_clock;
-  logic [SLOTS:0]    pick_a;
-  logic [SLOTS-1:0]  pick_b;
-  logic [10:0]       held_first [2];
-  logic [10:0]       held_q     [2];
-  logic [13:0]       held_s     [2];
-
-  scp_clock_gate u_pair_gate (
-    .clk     (clk),
-    .rst_n   (1'b1),
-    .enable  (new_valid[0] | new_valid[1]),
-    .scan_en (scan_en),
-    .gclk    (pair_clock)
-  );
+  // Pair register. A partner's fields are read from its slot during the
+  // next cycle. A claimed slot was not free when this cycle's write target
+  // was chosen, so it keeps its data until the edge after the pair register's.
+  logic [10:0] held_first [2];
+  logic [10:0] held_q     [2];
+  logic [13:0] held_s     [2];
 
   always_ff @(posedge pair_clock) begin
-    pick_a <= win[0];
-    pick_b <= win[1][SLOTS-1:0];
     held_first[0] <= new_first[0];
     held_q[0] <= new_q[0];
     held_s[0] <= new_s[0];
@@ -553,14 +573,12 @@ module scp_pair_window #(
   assign pair0_region = pair0_a_first[10] ? pair0_b_first[9:4] : pair0_a_first[9:4];
   assign pair1_region = pair1_a_first[10] ? pair1_b_first[9:4] : pair1_a_first[9:4];
 
-  // Event counts. Events that depend on the pairing outcome are registered
-  // as single bits and added after the flops, which keeps the late outcome
-  // off the adders.
+  // Event counts, formed after the flops from the registered outcome. An
+  // entry claimed in the flush cycle carries its claimer's tag, so whether it
+  // was flushing is known from that tag alone.
   logic [5:0] flush_total;
   logic [5:0] flush_total_reg;
-  logic [3:0] flush_kept_reg;
-  logic [1:0] evict_reg;
-  logic       copy_drop_reg;
+  logic [1:0] claimed_flush_reg;
 
   always_comb begin
     flush_total = '0;
@@ -571,28 +589,25 @@ module scp_pair_window #(
     end
   end
 
-  assign unpaired_count = flush_total_reg - {5'b0, flush_kept_reg[0]} - {5'b0, flush_kept_reg[1]}
-                        - {5'b0, flush_kept_reg[2]} - {5'b0, flush_kept_reg[3]};
-  assign evicted_count = {evict_reg[0] & evict_reg[1], evict_reg[0] ^ evict_reg[1]};
-  assign foreign_drop_count = {1'b0, copy_drop_reg};
+  assign unpaired_count = flush_total_reg - {5'b0, claimed_flush_reg[0]} - {5'b0, claimed_flush_reg[1]}
+                        - {5'b0, evict[0] & oldest_flush_reg[0]} - {5'b0, evict[1] & oldest_flush_reg[1]};
+  assign evicted_count = {evict[0] & evict[1], evict[0] ^ evict[1]};
+  // Only one copy arrives in a cycle
+  assign foreign_drop_count = {1'b0, copy_drop[0] | copy_drop[1]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair0_valid <= 1'b0;
       pair1_valid <= 1'b0;
       flush_total_reg <= 6'd0;
-      flush_kept_reg <= 4'd0;
-      evict_reg <= 2'd0;
-      copy_drop_reg <= 1'b0;
+      claimed_flush_reg <= 2'd0;
       gap_error_count <= 3'd0;
     end else begin
       pair0_valid <= found[0];
       pair1_valid <= found[1] & !take_newcomer;
       flush_total_reg <= flush_total;
-      flush_kept_reg <= {flush_kept[1], flush_kept[0]};
-      evict_reg <= {evict[1], evict[0]};
-      // Only one copy arrives in a cycle
-      copy_drop_reg <= copy_drop[0] | copy_drop[1];
+      claimed_flush_reg[1] <= found[0] & !take_newcomer & finished[new_tag[0]];
+      claimed_flush_reg[0] <= found[1] & !take_newcomer & finished[new_tag[1]];
       gap_error_count <= {2'b0, gap[0]} + {2'b0, gap[1]} + {2'b0, gap[2]} + {2'b0, gap[3]};
     end
   end

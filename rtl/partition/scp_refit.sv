@@ -1,7 +1,7 @@
 // Refit of a pair into a space point, five stages from the pair queue's head
 // to the result register. Stages 1 to 3 divide for both centroids, m = 32 *
 // first + q. We split m into 32 * (first + q[9:5]) + q[4:0], so the product
-// for v is formed in stage 4 as two smaller products, added and clamped in
+// for v is formed in stage 4 as four smaller products, added and clamped in
 // stage 5. Each stage's clock gate opens on the previous stage's valid flop.
 module scp_refit (
   input  logic        clk,
@@ -78,7 +78,7 @@ module scp_refit (
     .quotient_low  (quotient_low_b)
   );
 
-  // Stage 1: charge
+  // Stage 1, charge
   logic [8:0] charge_eighth;
   logic [7:0] charge;
 
@@ -110,7 +110,7 @@ module scp_refit (
     charge2 <= charge1;
   end
 
-  // Stage 3: coarse strip positions, first + q[9:5]
+  // Stage 3, coarse strip positions first + q[9:5]
   logic [10:0] coarse_a;
   logic [10:0] coarse_b;
 
@@ -129,42 +129,55 @@ module scp_refit (
     charge3 <= charge2;
   end
 
-  // Stage 4: u, and the two products of (ma - mb) * G
-  logic signed [16:0] gain;
-  logic signed [5:0]  fine_difference;
-  logic signed [27:0] coarse_product;
-  logic signed [21:0] fine_product;
+  // Stage 4, u and the partial products of (ma - mb) * G. The coarse part is
+  // split by gain byte and the fine part by side, as one full product with
+  // its carry adder does not fit the cycle.
+  logic signed [8:0]  gain_low;
+  logic signed [8:0]  gain_high;
+  logic signed [19:0] coarse_low;
+  logic signed [19:0] coarse_high;
+  logic [20:0]        fine_a;
+  logic [20:0]        fine_b;
   logic [16:0]        position_sum;
 
-  assign gain = {1'b0, stereo_gain};
-  assign fine_difference = {1'b0, quotient_low_a} - {1'b0, quotient_low_b};
-  assign coarse_product = coarse_difference3 * gain;
-  assign fine_product = fine_difference * gain;
+  assign gain_low = {1'b0, stereo_gain[7:0]};
+  assign gain_high = {1'b0, stereo_gain[15:8]};
+  assign coarse_low = coarse_difference3 * gain_low;
+  assign coarse_high = coarse_difference3 * gain_high;
+  assign fine_a = quotient_low_a * stereo_gain;
+  assign fine_b = quotient_low_b * stereo_gain;
   assign position_sum = {coarse_sum3, 5'b0} + {12'b0, quotient_low_a} + {12'b0, quotient_low_b};
 
-  logic signed [27:0] coarse_product4;
-  logic signed [21:0] fine_product4;
+  logic signed [19:0] coarse_low4;
+  logic signed [19:0] coarse_high4;
+  logic [20:0]        fine_a4;
+  logic [20:0]        fine_b4;
   logic [15:0]        u4;
   logic [5:0]         region4;
   logic [7:0]         charge4;
 
   always_ff @(posedge stage_clock[4]) begin
-    coarse_product4 <= coarse_product;
-    fine_product4 <= fine_product;
+    coarse_low4 <= coarse_low;
+    coarse_high4 <= coarse_high;
+    fine_a4 <= fine_a;
+    fine_b4 <= fine_b;
     u4 <= 16'(position_sum >> 1);
     region4 <= region3;
     charge4 <= charge3;
   end
 
-  // Stage 5: v = floor((32 * coarse + fine + 256) / 512), clamped
+  // Stage 5, v = floor((32 * (256 * high + low) + fine_a - fine_b + 256) / 512),
+  // clamped
   logic signed [33:0] rounded;
   logic signed [24:0] v_wide;
   logic               above;
   logic               below;
   logic [15:0]        v;
 
-  assign rounded = {coarse_product4[27], coarse_product4, 5'b0}
-                 + {{12{fine_product4[21]}}, fine_product4}
+  assign rounded = {coarse_high4[19], coarse_high4, 13'b0}
+                 + {{9{coarse_low4[19]}}, coarse_low4, 5'b0}
+                 + {13'b0, fine_a4}
+                 - {13'b0, fine_b4}
                  + 34'sd256;
   assign v_wide = 25'(rounded >>> 9);
   assign above = !v_wide[24] & (|v_wide[23:15]);
