@@ -65,7 +65,9 @@
       "+test=events",
       "+test=split",
       "+test=burst",
-      "+test=arith"
+      "+test=arith",
+      "+test=tables",
+      "+test=regions"
     ],
     "timescale": "1ns/1ps"
   },

@@ -337,9 +337,11 @@ class Case:
         for _ in range(40):
             self._step(None)
 
-    def cfg(self, module, address, value):
+    def cfg(self, module, address, value, blocking=True):
+        """A configuration write. Writes that do not block must be followed by wait_ahb()
+        before any traffic."""
         check(self.chip.quiet(), "configuration written while the pipelines are busy")
-        self.ahb(True, part_cfg_address(module, address), wdata=value)
+        self.ahb(True, part_cfg_address(module, address), wdata=value, blocking=blocking)
         self.chip.parts[module].config.write(address, value)
 
     def cfg_all(self, address, value):

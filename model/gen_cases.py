@@ -8,7 +8,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from scp_model import PAIR_DEPTH, MODULES, ID_VALUE, ModelError, check  # noqa: E402
+from scp_model import (PAIR_DEPTH, MODULES, ID_VALUE, ModelError, SubCluster, check,  # noqa: E402
+                       from_hits, refit, signed, unpack_space_point)
 from casefile import (Case, CMP_EXACT, RESP_ANY, RESP_ERROR, SEG_EXACT,  # noqa: E402
                       SEG_PREFIX, SEG_SUBSEQUENCE, COUNT_BASE, QUEUE_LEVEL, count_address,
                       part_cfg_address, table_address)
@@ -182,10 +183,12 @@ def case_workload(case):
 
 def case_latency(case):
     opening(case, "latency: sparse input with idle cycles, four probes")
+    case.note("R6: each latency counts from the later hit of its pair to rd_valid, in edges")
     case.note("probe 0: unsplit local pair, later hit on side a")
     case.note("probe 1: split cluster with W 1 and T 2, sub-cluster 0 completes the pair")
     case.note("probe 2: pair completed by an unsplit copy from module 0 in module 1")
     case.note("probe 3: pair completed by a split copy (W 1, T 2) from module 1 in module 2")
+    case.note("R12: probes 2 and 3 cross the link, head, tail and assembly stage")
     case.cfg(0, 400 >> 4, angle(1, 2))
     case.cfg(1, 0, angle(1, 2))
     sched = case.schedule()
@@ -250,7 +253,7 @@ def case_resets(case):
     case.rd_mode_set(2, duty=10, seed=0x3C1)
     case.play(sched, tail=20)
 
-    case.note("fabric reset in mid-traffic: points and counters go on unchanged")
+    case.note("R5: fabric reset in mid-traffic, points and counters go on unchanged")
     case.note("access in the first fabric cycle after it: ID read, then a table read")
 
     def fabric_reset(c):
@@ -269,7 +272,7 @@ def case_resets(case):
     case.wait_ahb()
     case.settle()
 
-    case.note("core reset in mid-traffic with module 0 side a one event ahead of side b")
+    case.note("N4: core reset in mid-traffic with module 0 side a one event ahead of side b")
     case.note("STATUS[0] reads 1 and counters read 0 during it, rd_valid stays low")
     case.note("after it each side drops its hits up to its first last, then pairing resumes")
     case.segment(SEG_PREFIX)
@@ -398,12 +401,148 @@ def case_bridge(case):
     case.read(table_address(0, 0x55), old)
     case.read(0x0004, 0, mask=1)
 
-    case.note("core reset swept over every core cycle of a table write")
+    case.note("R5: core reset swept over every core cycle of a table write")
     case.sweep(False, table_address(0, entry), case.chip.top.tables[0][entry], 0xC0DE0000, 40)
-    case.note("fabric reset swept over every fabric cycle of a table write")
+    case.note("R5: fabric reset swept over every fabric cycle of a table write")
     case.sweep(True, table_address(1, entry), case.chip.top.tables[1][entry], 0xFAB00000, 24)
     case.idle(40)
     case.finish()
+
+
+def second_pair_alone(case):
+    """Two pairs in one cycle leave one in the pair queue, and a side-b pair follows
+    alone in the next cycle. With k 0 only equal charges pair."""
+    case.note("every module: two pairs in one cycle, then a side-b pair alone behind them")
+    case.cfg_all(64, 0)
+    sched = case.schedule()
+    sched.end_all(1)
+    for module in range(MODULES):
+        sched.hit(3, module, 0, 600, 20)
+        sched.hit(5, module, 0, 602, 30)
+        sched.hit(7, module, 1, 601, 50)
+        sched.hit(12, module, 0, 604, 50)
+        sched.hit(12, module, 1, 603, 20)
+        sched.hit(13, module, 1, 605, 30)
+    sched.end_all(30)
+    case.play(sched, tail=40)
+    case.settle()
+    for part in case.chip.parts:
+        log = part.pairs_log[-3:]
+        firsts = [(a.first, b.first) for _, (a, b) in log]
+        check(firsts == [(604, 601), (600, 603), (602, 605)], "second pair: %s" % firsts)
+        check(log[0][0] == log[1][0] == log[2][0] - 1, "second pair: timing")
+
+
+def flush_eviction(case):
+    """Both sides hold eight unpaired entries when their own last finishes the event, and
+    the next hit of each side, one cycle after that last, evicts the oldest entry in the
+    cycle in which the flush frees it. The neighbors finish the event earlier. Before
+    that, `slot` entries of another charge come first and are then paired away, so the
+    oldest entry is the one written after them."""
+    case.note("eviction of an entry in the cycle in which its event is flushed, both sides")
+    case.note("it counts as evicted and not as unpaired; the neighbor has finished earlier")
+    case.note("0 to 7 entries paired away first put the oldest entry in every place")
+    case.cfg_all(64, 0)
+    case.cfg_all(65, 63)
+    for slot in range(case.depth):
+        for group in ((0, 2), (1, 3)):
+            before = [p.counts[:] for p in case.chip.parts]
+            notes = len(case.chip.notes)
+            sched = case.schedule()
+            sched.end_all(1)
+            for module in range(MODULES):
+                if module not in group:
+                    sched.end(16, module, 0)
+                    sched.end(16, module, 1)
+                    continue
+                cycle = 3
+                strip = 100
+                for i in range(slot):
+                    sched.hit(cycle, module, 0, strip, 20)
+                    sched.hit(cycle, module, 1, strip, 25)
+                    cycle += 2
+                    strip += 3
+                sched.hit(cycle, module, 0, strip, 10)
+                sched.hit(cycle, module, 1, strip, 50)
+                cycle += 4
+                strip += 3
+                for i in range(slot):
+                    sched.hit(cycle, module, 0, strip, 25)
+                    sched.hit(cycle, module, 1, strip, 20)
+                    cycle += 2
+                    strip += 3
+                cycle = max(cycle + 4, 36)
+                for i in range(case.depth - 1):
+                    sched.hit(cycle, module, 0, strip, 10)
+                    sched.hit(cycle, module, 1, strip, 50)
+                    cycle += 2
+                    strip += 3
+                sched.end(cycle + 2, module, 0)
+                sched.end(cycle + 2, module, 1)
+                sched.hit(cycle + 3, module, 0, 500, 30)
+                sched.hit(cycle + 3, module, 1, 500, 55)
+            sched.end_all(72)
+            case.play(sched, tail=40)
+            case.settle()
+            flagged = {(m, text) for _, m, kind, text in case.chip.notes[notes:]
+                       if kind == "evict_flushing_entry"}
+            for module in group:
+                check(flagged >= {(module, "side 0"), (module, "side 1")},
+                      "flush eviction: module %d" % module)
+                counts = case.chip.parts[module].counts
+                check(counts[2] - before[module][2] == 2, "flush eviction: evictions in module %d" % module)
+    case.cfg_all(64, 4)
+    case.cfg_all(65, 8)
+
+
+def tie_storm(case, rng):
+    """Single strips on both sides with k 0 and D 63, so every stored entry of the other
+    side with the same charge ties and the oldest wins. In a storm, with one charge,
+    entries pile up on one side and then the other. In a rotation one side gets a long
+    run of unmatched strips, each evicting the oldest entry, and the odd strip on the
+    other side takes the oldest entry of its charge, which leaves holes out of age order.
+    Each module's first strips also reach its neighbor as copies, so up to four local
+    and four foreign entries come before the run and move it through every slot."""
+    case.note("tie storm: k 0, D 63, one charge, entries taken oldest first on both sides")
+    case.note("rotations: long runs of unmatched strips on one side, each evicting the oldest")
+    case.note("in a rotation three charges let the other side take entries out of age order")
+    case.note("edge strips first, kept locally and as copies next door, shift the entries' places")
+    case.cfg_all(64, 0)
+    case.cfg_all(65, 63)
+    for event in range(32):
+        sched = case.schedule()
+        sched.end_all(1)
+        for module in range(MODULES):
+            for side in (0, 1):
+                for i in range(rng.randint(0, 4)):
+                    sched.hit(2 + 2 * i + side, module, side, 2 * i, 5 + 4 * i + side)
+            strip = [100, 100]
+            cycle = 14 + rng.randint(0, 8)
+            mode = rng.choice(("storm", 0, 1))
+            while cycle < 84 and max(strip) < 156:
+                if mode == "storm":
+                    heavy = rng.random() < 0.5
+                    run = rng.randint(2, 9)
+                else:
+                    heavy = mode == 1
+                    run = 1
+                for _ in range(run):
+                    side = 1 if heavy else 0
+                    if rng.random() < (0.25 if mode == "storm" else 0.15):
+                        side = 1 - side
+                    if strip[side] < 156:
+                        charge = 30 if mode == "storm" else rng.choice((30, 30, 31, 32))
+                        sched.hit(cycle, module, side, strip[side], charge)
+                        strip[side] += 2
+                    if mode == "storm" and rng.random() < 0.3 and strip[1 - side] < 156:
+                        sched.hit(cycle, module, 1 - side, strip[1 - side], 30)
+                        strip[1 - side] += 2
+                    cycle += rng.randint(1, 3)
+        sched.end_all(90)
+        case.play(sched, tail=30)
+    case.settle()
+    case.cfg_all(64, 4)
+    case.cfg_all(65, 8)
 
 
 def case_window(case):
@@ -481,7 +620,7 @@ def case_window(case):
     end_both = t + 6 + 2 * (depth + 1)
     sched.end_all(end_both)
 
-    case.note("three unpaired entries of one event flushed together in module 3")
+    case.note("N5: three unpaired entries of one event flushed together in module 3")
     t = end_both + 4
     sched.hit(t + 2, 3, 0, 250, 30)
     sched.hit(t + 4, 3, 0, 270, 30)
@@ -503,7 +642,71 @@ def case_window(case):
     check(case.chip.parts[3].counts[1] == 3, "three flushed entries")
     check(("unpaired", 3) in [(k, n) for _, k, n in case.chip.parts[3].multi_log], "three flushed at once")
     check(("evicted", 2) in [(k, n) for _, k, n in case.chip.parts[0].multi_log], "two evictions at once")
+    case.settle()
+    second_pair_alone(case)
+    tie_storm(case, random.Random(8008 + case.seed_offset))
+    flush_eviction(case)
+    case.tolerated |= {"evict_flushing_entry"}
     case.finish()
+
+
+def queue_fill(case):
+    """Senders put eight one-strip copies a side into the transmit queue while the
+    receiver holds their high-edge partners, one of exactly equal charge each."""
+    case.note("transmit queue: rounds of 8 copies from strips 0 to 7 of one side, then of both")
+    case.note("side a and side b are each written at all 8 places, and all 8 are held at once")
+    case.note("each copy pairs in the receiver with the one high-edge entry of equal charge")
+    for module in range(MODULES):
+        case.cfg(module, 0, angle(1, 0))
+        case.cfg(module, 63, angle(1, 0))
+    start = [len(p.tx_log) for p in case.chip.parts]
+    for sides in ((0,), (0,), (1,), (1,), (0, 1)):
+        for senders in ((0, 2), (1, 3)):
+            sched = case.schedule()
+            sched.end_all(1)
+            for sender in senders:
+                receiver = (sender + 1) % MODULES
+                for side in sides:
+                    base = 40 if side == 0 else 10
+                    sched.cluster(3, receiver, 1 - side, 1016, [base + i for i in range(8)])
+                    sched.cluster(16 + side, sender, side, 0, [base + i for i in range(8)])
+            sched.end_all(40)
+            case.play(sched, tail=60)
+            case.settle()
+
+    # Each side's copy has been written at each of the eight queue places
+    for module, part in enumerate(case.chip.parts):
+        places = set()
+        count = start[module]
+        for _, side, depth in part.tx_log[start[module]:]:
+            places.add((count % 8, side))
+            count += 1
+        check(len(places) == 16, "queue fill: module %d wrote only %s" % (module, sorted(places)))
+        check(max(depth for _, _, depth in part.tx_log[start[module]:]) == 8,
+              "queue fill: module %d never held 8 copies" % module)
+
+
+def large_copies(case):
+    """Copies with charge sums of 512 and more pair with a 16-strip high-edge cluster."""
+    case.note("large copies: Q of 1023 and 1071 from side b, 567 and 1020 from side a")
+    for module in range(MODULES):
+        case.cfg(module, 0, angle(15, 2))
+        case.cfg(module, 63, angle(15, 2))
+    for side, sums in ((1, ([60, 61, 60, 61, 60, 60, 60, 60, 60, 60, 60, 60, 60, 60, 60, 61, 60], [63] * 17)),
+                       (0, ([63] * 9, [60] * 17))):
+        for charges in sums:
+            total = sum(charges)
+            sched = case.schedule()
+            sched.end_all(1)
+            for module in range(MODULES):
+                sched.cluster(3, module, side, 0, charges)
+                sched.cluster(30, module, 1 - side, 1008, [min(63, (total + 8) // 16)] * 16)
+            sched.end_all(60)
+            case.play(sched, tail=60)
+            case.settle()
+            for part in case.chip.parts:
+                copy = part.pairs_log[-1][1][side]
+                check(copy.copy and copy.q_sum == total, "large copies: Q %d did not pair" % total)
 
 
 def case_edge(case):
@@ -535,13 +738,13 @@ def case_edge(case):
     sched.hit(t + 20, 0, 0, 3, 27)
     sched.end_all(t + 30, skip=[(1, 0), (1, 1)])
 
-    case.note("wide copy: W 15, T 2, 17 strips from module 0 side b pair in module 1")
+    case.note("N3: wide copy in two records, W 15, T 2, 17 strips from module 0 side b pair in module 1")
     t = 100
     sched.cluster(t + 2, 0, 1, 0, [15 + (i % 5) for i in range(17)])
     sched.cluster(t + 24, 1, 0, 1020, [60, 63, 62, 61])
     sched.end_all(t + 40)
 
-    case.note("copies back up: module 3 has local arrivals on both sides every cycle")
+    case.note("N2: copies back up, module 3 has local arrivals on both sides every cycle")
     case.note("module 2 sends 16 copies, drops two in one cycle, then its end-of-edge records")
     case.note("module 3 has more copies than foreign entries, evicts two a cycle and still flushes")
     t = 150
@@ -565,7 +768,43 @@ def case_edge(case):
     check(("copy_drop", 2) in [(k, n) for _, k, n in case.chip.parts[2].multi_log], "two copy drops at once")
     check(("evicted", 2) in [(k, n) for _, k, n in case.chip.parts[3].multi_log], "evictions on both sides")
     check(case.chip.parts[3].counts[1] >= 2 * 4, "foreign entries flushed")
+
+    case.settle()
+    queue_fill(case)
+    large_copies(case)
+    case.tolerated |= {"tx_full_pop"}
     case.finish()
+
+
+def double_gap(case, module):
+    """Both sides of `module` finish an event two ahead of its neighbor's side a and one
+    ahead of its side b in the same cycle, which counts two gap errors at once. The other
+    modules keep within one event of what they see, and all catch up afterwards."""
+    case.note("N5: module %d, both sides two events ahead of the neighbor's side a, two gap "
+              "errors in one cycle, one pulse a cycle" % module)
+    sender = (module - 1) % MODULES
+    others = [m for m in range(MODULES) if m not in (module, sender)]
+    before = case.chip.parts[module].counts[6]
+    logged = len(case.chip.parts[module].multi_log)
+    sched = case.schedule()
+    sched.end_all(1)
+    sched.end(10, sender, 1)
+    for other in others:
+        sched.end(10, other, 0)
+        sched.end(10, other, 1)
+    sched.end(12, module, 0)
+    sched.end(12, module, 1)
+    sched.end(30, module, 0)
+    sched.end(30, module, 1)
+    sched.end(50, sender, 0)
+    for other in [sender] + others:
+        sched.end(60, other, 0)
+        sched.end(60, other, 1)
+    sched.end_all(80)
+    case.play(sched, tail=40, allow_gap=True)
+    part = case.chip.parts[module]
+    check(part.counts[6] - before == 2, "double gap: module %d counts %d" % (module, part.counts[6] - before))
+    check(("gap_error", 2) in [(k, n) for _, k, n in part.multi_log[logged:]], "double gap: not at once")
 
 
 def case_events(case):
@@ -573,7 +812,7 @@ def case_events(case):
     sched = case.schedule()
     sched.end_all(1)
 
-    case.note("side b ends an event with no hits; its next event still pairs by tag")
+    case.note("N1: side b ends an event with no hits, and its next event still pairs by tag")
     t = 4
     sched.end(t + 2, 0, 1)
     sched.hit(t + 10, 0, 1, 201, 30)
@@ -612,6 +851,9 @@ def case_events(case):
     check((402, 401) in firsts and (400, 401) in firsts, "one side ahead")
     check(case.chip.parts[1].counts[6] == 1 and case.chip.parts[2].counts[6] == 1, "gap errors")
     check(sum(p.counts[6] for p in case.chip.parts) == 2, "gap errors elsewhere")
+    case.settle()
+    for module in range(MODULES):
+        double_gap(case, module)
     case.finish()
 
 
@@ -763,6 +1005,251 @@ def case_arith(case):
     case.finish()
 
 
+# Transform points on a rounding boundary
+
+def boundary_words(rng, u, v, coordinate, target):
+    """Table values (c, s, x0, y0) that put the rounding input of one coordinate at
+    `target` modulo 2^15, or None. Near 0 a partial product lost anywhere lowers the
+    result by one LSB, near 2^15 - 1 one gained raises it."""
+    low = target & 2047
+    v_bits = v & 0xFFFF
+    for _ in range(64):
+        c = rng.getrandbits(16)
+        s = rng.getrandbits(16)
+        options = []
+        if u & 1:
+            options.append("u")
+        if v_bits & 1 and ((low - s * u) if coordinate == "y" else (c * u - low)) % 2 == 0:
+            options.append("v")
+        if not options:
+            return None
+
+        # Solve the low bits of c or s for the wanted remainder modulo 2048
+        pick = rng.choice(options)
+        if coordinate == "y" and pick == "u":
+            s = (s & ~2047) | ((low - 2 * c * v_bits) * pow(u, -1, 2048)) % 2048
+        elif coordinate == "y":
+            c = (c & ~1023) | (((low - s * u) // 2) * pow(v_bits, -1, 1024)) % 1024
+        elif pick == "u":
+            c = (c & ~2047) | ((low + 2 * s * v_bits) * pow(u, -1, 2048)) % 2048
+        else:
+            s = (s & ~1023) | (((c * u - low) // 2) * pow(v_bits, -1, 1024)) % 1024
+
+        if coordinate == "y":
+            rest = (signed(s, 16) * u + 2 * signed(c, 16) * v + 16384) % 32768
+        else:
+            rest = (signed(c, 16) * u - 2 * signed(s, 16) * v + 16384) % 32768
+        if rest % 2048 != low:
+            continue
+        x0 = rng.getrandbits(24)
+        y0 = rng.getrandbits(24)
+        offset = ((target - rest) >> 11) & 15
+        if coordinate == "y":
+            y0 = (y0 & ~15) | offset
+        else:
+            x0 = (x0 & ~15) | offset
+        return c, s, x0, y0
+    return None
+
+
+def boundary_table(words, rng):
+    c, s, x0, y0 = words
+    return [(x0 << 8) | (c >> 8), (y0 << 8) | (c & 0xFF), (rng.getrandbits(16) << 16) | s]
+
+
+TABLES_K = 15
+TABLES_D = 3
+BOUNDARY_TARGETS = (("x", 0), ("x", 32767), ("y", 0), ("y", 32767))
+
+
+def boundary_local(rng, module, region, gain, index):
+    """A local pair in one region whose point lands on a boundary."""
+    while True:
+        first_a = 16 * region + rng.randint(0, 12)
+        first_b = first_a + rng.randint(-1, 2)
+        charges_a = [rng.randint(3, 63) for _ in range(rng.randint(1, 3))]
+        charges_b = [rng.randint(3, 63) for _ in range(rng.randint(1, 3))]
+        a = from_hits(0, 0, [(first_a + i, q) for i, q in enumerate(charges_a)], TABLES_K)
+        b = from_hits(1, 0, [(first_b + i, q) for i, q in enumerate(charges_b)], TABLES_K)
+        u, v, _ = refit(a, b, gain)
+        coordinate, target = BOUNDARY_TARGETS[index % 4]
+        target ^= rng.randint(0, 1)
+        words = boundary_words(rng, u, v, coordinate, target)
+        if words:
+            return {"module": module, "segment": (module << 6) | region, "a": (first_a, charges_a),
+                    "b": (first_b, charges_b), "u": u, "v": v, "coordinate": coordinate,
+                    "target": target, "words": words}
+
+
+def boundary_copy(rng, module, gain, index):
+    """Side a at 1022 or 1023 with a side-b copy from the neighbor's strips 1 and 2,
+    which puts u at 32768 or more."""
+    while True:
+        first_a = rng.randint(1022, 1023)
+        charges_a = [rng.randint(3, 63) for _ in range(1024 - first_a)]
+        first_b = rng.randint(1, 2)
+        charges_b = [rng.randint(3, 63) for _ in range(3 - first_b)]
+        a = from_hits(0, 0, [(first_a + i, q) for i, q in enumerate(charges_a)], TABLES_K)
+        b = from_hits(1, 0, [(first_b + i, q) for i, q in enumerate(charges_b)], TABLES_K)
+        b = SubCluster(1, 0, 1024 + first_b, b.width, b.q_sum, b.s_sum, TABLES_K, copy=True)
+        u, v, _ = refit(a, b, gain)
+        coordinate, target = BOUNDARY_TARGETS[index % 4]
+        target ^= rng.randint(0, 1)
+        words = boundary_words(rng, u, v, coordinate, target) if u >= 32768 else None
+        if words:
+            return {"module": module, "segment": (module << 6) | 63, "a": (first_a, charges_a),
+                    "b": (first_b, charges_b), "u": u, "v": v, "coordinate": coordinate,
+                    "target": target, "words": words}
+
+
+def boundary_hits(sched, cycle, point, sender):
+    """Hits of one boundary point. A copy point's side b comes from the sender."""
+    first_a, charges_a = point["a"]
+    first_b, charges_b = point["b"]
+    if sender is None:
+        sched.cluster(cycle, point["module"], 0, first_a, charges_a)
+        sched.cluster(cycle + 1, point["module"], 1, first_b, charges_b)
+    else:
+        sched.cluster(2, sender, 1, first_b, charges_b)
+        sched.cluster(cycle, point["module"], 0, first_a, charges_a)
+
+
+def case_tables(case):
+    """Points whose x or y sits exactly on a rounding boundary, with dense c, s, u and v."""
+    rng = random.Random(6006 + case.seed_offset)
+    gains = [rng.randint(0x0400, 0xFFFF) for _ in range(MODULES)]
+    points = []
+    for module in range(MODULES):
+        for region in sorted(rng.sample(range(1, 63), 30)):
+            points.append(boundary_local(rng, module, region, gains[module], len(points)))
+    copies = [[boundary_copy(rng, module, gains[module], 4 * phase + module) for module in range(MODULES)]
+              for phase in range(2)]
+    special = {}
+    for point in points + copies[0]:
+        for table, word in enumerate(boundary_table(point["words"], rng)):
+            special[(table, point["segment"])] = word
+    second = {}
+    for point in copies[1]:
+        for table, word in enumerate(boundary_table(point["words"], rng)):
+            second[(table, point["segment"])] = word
+
+    case.note("tables: transform of points exactly on a rounding boundary")
+    case.rd_mode_set(1)
+    case.idle(16)
+    case.segment_tables(special=special)
+    case.note("k 15, D 3 and a random G per module; tables solved for each point")
+    for module in range(MODULES):
+        case.cfg(module, 64, TABLES_K)
+        case.cfg(module, 65, TABLES_D)
+        case.cfg(module, 66, gains[module])
+
+    case.note("%d local points with c s u v dense, half on each side of a boundary" % len(points))
+    case.note("copies from strips 1 and 2 give u of 32768 and more in region 63")
+    sched = case.schedule()
+    sched.end_all(1)
+    for module in range(MODULES):
+        mine = [p for p in points if p["module"] == module]
+        for i, point in enumerate(mine):
+            boundary_hits(sched, 6 + 5 * i, point, None)
+        boundary_hits(sched, 6 + 5 * len(mine), copies[0][module], (module - 1) % MODULES)
+    sched.end_all(6 + 5 * 31 + 6)
+    case.play(sched, tail=60)
+
+    case.settle()
+    case.note("second copy point per module after new words in region 63")
+    for (table, segment), word in sorted(second.items()):
+        case.table(table, segment, word)
+    sched = case.schedule()
+    for module in range(MODULES):
+        boundary_hits(sched, 12, copies[1][module], (module - 1) % MODULES)
+    sched.end_all(20)
+    case.play(sched, tail=60)
+
+    # Every planned pair gives its point with the u and v that the words were solved for
+    fitted = [unpack_space_point(p) for part in case.chip.parts for _, p in part.refit_log]
+    check(len(fitted) == len(points) + 2 * MODULES, "tables: %d points" % len(fitted))
+    for point in points + copies[0] + copies[1]:
+        found = [(f["u"], f["v"]) for f in fitted if (f["module"] << 6 | f["region"]) == point["segment"]]
+        check((point["u"], point["v"]) in found, "tables: segment %d off its boundary" % point["segment"])
+    case.finish()
+
+
+# Angle table at every region
+
+def region_values(rng, avoid):
+    """(W, T) for the 64 regions, each different in both fields from its entry in
+    `avoid`. W + T is at most 6 so that both probe clusters fit in the region's 16
+    strips, and at most 3 in region 0, whose probes start at strip 8 to make no copy."""
+    values = [(w, t) for t in range(3) for w in range(1, 7 - t)]
+    table = []
+    for region in range(64):
+        old_w, old_t = avoid[region]
+        limit = 3 if region == 0 else 6
+        choices = [(w, t) for w, t in values if w != old_w and t != old_t and w + t <= limit]
+        if old_t == 0:
+            choices = [(w, t) for w, t in choices if t != 2]
+        table.append(rng.choice(choices))
+    return table
+
+
+def angle_word(rng, width, tolerance):
+    """Angle entry with random unused bits, and sometimes the clamped codes W 0 and T 3."""
+    if width == 1 and rng.random() < 0.3:
+        width = 0
+    if tolerance == 2 and rng.random() < 0.3:
+        tolerance = 3
+    return (rng.getrandbits(10) << 6) | angle(width, tolerance)
+
+
+def region_probes(sched, module, values, charges):
+    """Identical clusters on both sides: W + T strips, which stay whole, then W + T + 1,
+    which are cut at W. Each region takes 16 cycles."""
+    for region, (width, tolerance) in enumerate(values):
+        size = width + tolerance
+        cycle = 4 + 16 * region
+        first = 16 * region + (8 if region == 0 else 0)
+        whole = charges(size)
+        cut = charges(size + 1)
+        for side in (0, 1):
+            sched.cluster(cycle, module, side, first, whole)
+            sched.cluster(cycle + size + 2, module, side, first + size + 1, cut)
+
+
+def case_regions(case):
+    opening(case, "regions: angle table written at every region, W and T shown by splits")
+    rng = random.Random(7007 + case.seed_offset)
+    values = [[(3, 1)] * 64 for _ in range(MODULES)]
+    for round_index, final in enumerate((0x1908, 0x1926)):
+        values = [region_values(rng, values[module]) for module in range(MODULES)]
+        case.note("round %d: regions 0 to 63 of every module, then G 0x%04X, whose W and T no "
+                  "region has" % (round_index + 1, final))
+        for module in range(MODULES):
+            for region in range(64):
+                case.cfg(module, region, angle_word(rng, *values[module][region]), blocking=False)
+            case.cfg(module, 66, final, blocking=False)
+        case.wait_ahb()
+
+        before = [len(part.pairs_log) for part in case.chip.parts]
+        sched = case.schedule()
+        sched.end_all(1)
+        for module in range(MODULES):
+            region_probes(sched, module, values[module],
+                          lambda count: [rng.randint(4, 60) for _ in range(count)])
+        sched.end_all(4 + 16 * 64 + 4)
+        case.play(sched, tail=60)
+        case.settle()
+
+        # Every sub-cluster of the probes pairs with its twin
+        for module, part in enumerate(case.chip.parts):
+            count = sum(1 + -(-(w + t + 1) // w) for w, t in values[module])
+            pairs = part.pairs_log[before[module]:]
+            check(len(pairs) == count and part.counts[1] == 0 and part.counts[4] == 0,
+                  "regions: module %d lost a probe" % module)
+            check(all(a.first == b.first and a.width == b.width for _, (a, b) in pairs),
+                  "regions: a probe pairs off its twin in module %d" % module)
+    case.finish()
+
+
 CASES = (
     ("workload", case_workload),
     ("latency", case_latency),
@@ -774,6 +1261,8 @@ CASES = (
     ("split", case_split),
     ("burst", case_burst),
     ("arith", case_arith),
+    ("tables", case_tables),
+    ("regions", case_regions),
 )
 
 

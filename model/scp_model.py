@@ -346,6 +346,7 @@ class Partition:
         self.pairs_log = []
         self.refit_log = []
         self.multi_log = []
+        self.tx_log = []
 
     # visible outputs after the last edge
     @property
@@ -449,8 +450,10 @@ class Partition:
         self.counts[1] += len(flushed)
 
         # Writes of unmatched newcomers
-        # A slot is free only if it was empty at the start of the cycle. An entry that
-        # pairs or is flushed in the same cycle is not reused before the next edge.
+        # The pairing steps come before the writes, so an entry freed by a pair in this
+        # cycle is free for its own side's newcomer. An entry of a finished event is
+        # freed only at the next edge, so a full side still evicts or drops. An evicted
+        # entry is replaced rather than freed by the flush, so it counts as evicted only.
         writes = []
         for side in (0, 1):
             sub = newcomer[side]
@@ -460,22 +463,18 @@ class Partition:
                 array, kind, depth = self.foreign[side], "f", FOREIGN_DEPTH
             else:
                 array, kind, depth = self.local[side], "l", self.depth
-            free = [i for i in range(depth) if array[i] is None]
-            leaving = [i for i in range(depth) if (kind, side, i) in freed or (kind, side, i) in flushed]
+            free = [i for i in range(depth) if array[i] is None or (kind, side, i) in freed]
             if free:
                 writes.append((kind, side, free[0], sub))
             elif kind == "l":
-                if leaving:
-                    self.note(edge, "evict_while_leaving", "side %d" % side)
                 oldest = min(range(depth), key=lambda i: array[i].age)
                 if (kind, side, oldest) in flushed:
+                    self.note(edge, "evict_flushing_entry", "side %d" % side)
                     flushed.discard((kind, side, oldest))
                     self.counts[1] -= 1
                 self.counts[2] += 1
                 writes.append((kind, side, oldest, sub))
             else:
-                if leaving:
-                    self.note(edge, "copy_drop_while_leaving", "side %d" % side)
                 self.counts[5] += 1
 
         for kind, side, i in freed | flushed:
@@ -592,6 +591,7 @@ class Partition:
         for words in new_copies:
             if len(self.tx_queue) < TX_DEPTH:
                 self.tx_queue.append(words)
+                self.tx_log.append((edge, (words[0] >> 29) & 1, len(self.tx_queue)))
             else:
                 self.counts[5] += 1
         for side in (0, 1):

@@ -1,13 +1,15 @@
 """Arithmetic and pairing-window checks of the reference model."""
 
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 
 from scp_model import (PartitionConfig, SubCluster, can_pair, centroid, copy_words, refit,  # noqa: E402
-                       pack_space_point, transform, unpack_space_point)
+                       pack_space_point, signed, transform, unpack_space_point)
 from casefile import Case  # noqa: E402
+from gen_cases import boundary_words  # noqa: E402
 
 
 def sub(side, first, width, q_sum, s_sum, tag=0, k=4, copy=False):
@@ -178,3 +180,53 @@ def test_split_first_sub_cluster_timing():
     assert case.latency_report()[0][1] == 18
     widths = [a.width for _, (a, b) in case.chip.parts[0].pairs_log]
     assert widths == [1]
+
+
+def test_entry_freed_by_a_pair_takes_the_newcomer():
+    def build(sched):
+        for i in range(8):
+            sched.hit(2 + 2 * i, 0, 1, 100 + 4 * i, 50)
+        sched.hit(30, 0, 0, 126, 50)
+        sched.hit(30, 0, 1, 200, 10)
+        sched.end_all(40)
+    case = run(build)
+    part = case.chip.parts[0]
+    assert [(a.first, b.first) for _, (a, b) in part.pairs_log] == [(126, 120)]
+    assert part.counts[:3] == [1, 8, 0]
+
+
+def test_entry_evicted_in_its_flush_cycle_counts_once():
+    def build(sched):
+        for i in range(8):
+            sched.hit(2 + 2 * i, 0, 0, 100 + 4 * i, 10)
+        sched.end(20, 0, 1)
+        for module in range(1, 4):
+            sched.end(20, module, 0)
+            sched.end(20, module, 1)
+        sched.end(30, 0, 0)
+        sched.hit(31, 0, 0, 300, 20)
+        sched.end_all(50)
+    case = run(build)
+    assert case.chip.parts[0].counts[1:3] == [8, 1]
+    assert "evict_flushing_entry" in {kind for _, _, kind, _ in case.chip.notes}
+
+
+def test_boundary_words_put_the_rounding_input_on_target():
+    rng = random.Random(11)
+    solved = 0
+    for _ in range(200):
+        u = rng.randint(0, 65535)
+        v = rng.randint(-32768, 32767)
+        coordinate = rng.choice("xy")
+        target = rng.choice((0, 1, 32766, 32767))
+        words = boundary_words(rng, u, v, coordinate, target)
+        if words is None:
+            continue
+        c, s, x0, y0 = (signed(w, b) for w, b in zip(words, (16, 16, 24, 24)))
+        if coordinate == "x":
+            total = x0 * 2048 + c * u - 2 * s * v + 16384
+        else:
+            total = y0 * 2048 + s * u + 2 * c * v + 16384
+        assert total % 32768 == target
+        solved += 1
+    assert solved > 100
