@@ -390,6 +390,11 @@ In each cycle, with newcomers A (side a) and B (side b):
    foreign entry of its side; if none is free it is dropped and counted as a
    copy drop.
 
+A local entry taken by the other side's newcomer in step 3 is free for its
+own side's newcomer in step 5 of the same cycle, so no entry is evicted then.
+An entry evicted in the cycle in which its event is flushed is counted as
+evicted only.
+
 When two pairs form in one cycle, A's pair is ahead of B's in the pair queue.
 
 Events and flushing
@@ -453,6 +458,10 @@ Queues
   empty. A pair that finds it full is dropped and counted.
 * Output queue, 8 entries, drives ``sp_*``. A point that finds it full is
   dropped and counted.
+
+A queue is full for a newcomer only if it stays full at that edge: when its
+oldest entry leaves at the same edge, the newcomer is taken. This holds for
+the pair, output and transmit queues.
 
 Event pulses
 ~~~~~~~~~~~~

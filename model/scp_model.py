@@ -1,7 +1,7 @@
 """Reference model of Brockville-SCP, bit-accurate to the interface document and
 cycle-accurate to the pipeline timing of the specification."""
 
-PAIR_DEPTH = 8
+PAIR_DEPTH = 6
 
 FOREIGN_DEPTH = 4
 SPLIT_DEPTH = 4

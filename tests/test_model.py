@@ -6,7 +6,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 
-from scp_model import (PartitionConfig, SubCluster, can_pair, centroid, copy_words, refit,  # noqa: E402
+from scp_model import (PAIR_DEPTH, PartitionConfig, SubCluster, can_pair, centroid, copy_words, refit,  # noqa: E402
                        pack_space_point, signed, transform, unpack_space_point)
 from casefile import Case  # noqa: E402
 from gen_cases import boundary_words  # noqa: E402
@@ -184,7 +184,7 @@ def test_split_first_sub_cluster_timing():
 
 def test_entry_freed_by_a_pair_takes_the_newcomer():
     def build(sched):
-        for i in range(8):
+        for i in range(PAIR_DEPTH):
             sched.hit(2 + 2 * i, 0, 1, 100 + 4 * i, 50)
         sched.hit(30, 0, 0, 126, 50)
         sched.hit(30, 0, 1, 200, 10)
@@ -192,12 +192,12 @@ def test_entry_freed_by_a_pair_takes_the_newcomer():
     case = run(build)
     part = case.chip.parts[0]
     assert [(a.first, b.first) for _, (a, b) in part.pairs_log] == [(126, 120)]
-    assert part.counts[:3] == [1, 8, 0]
+    assert part.counts[:3] == [1, PAIR_DEPTH, 0]
 
 
 def test_entry_evicted_in_its_flush_cycle_counts_once():
     def build(sched):
-        for i in range(8):
+        for i in range(PAIR_DEPTH):
             sched.hit(2 + 2 * i, 0, 0, 100 + 4 * i, 10)
         sched.end(20, 0, 1)
         for module in range(1, 4):
@@ -207,7 +207,7 @@ def test_entry_evicted_in_its_flush_cycle_counts_once():
         sched.hit(31, 0, 0, 300, 20)
         sched.end_all(50)
     case = run(build)
-    assert case.chip.parts[0].counts[1:3] == [8, 1]
+    assert case.chip.parts[0].counts[1:3] == [PAIR_DEPTH, 1]
     assert "evict_flushing_entry" in {kind for _, _, kind, _ in case.chip.notes}
 
 

@@ -1,7 +1,7 @@
 // Partition for one stereo strip module: both side front ends, the link to
 // the neighbors, the pairing window, refit and queues, and the event pulses.
 module scp_partition #(
-  parameter int PAIR_DEPTH = 8
+  parameter int PAIR_DEPTH = 6
 ) (
   input  logic        clk_core,
   input  logic        rst_n,

@@ -1,0 +1,195 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. A second reading of the plan added N1 to
+N5, and the design work itself added D1 to D4. Each row gives the failing
+case, its severity, the fix or the reason for none, and the test or run that
+covers it. Bench runs are named by their plusargs (``test=...``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Sub-clusters of one track reaching the window in the same cycle were
+       never compared. Side a strips 200 and 201 with side b 201 and 202, both
+       ending with ``last``, gave no point and two unpaired entries.
+     - serious
+     - Each newcomer's candidates include the other side's newcomer. Side a
+       decides first; if it takes side b's newcomer, side b does not search.
+     - ``test=window``, check "R1: side a 200,201 and side b 201,202 in one event give one point"
+   * - R2
+     - Edge sub-clusters were not paired locally and foreign entries could
+       not pair with each other, so a track with both sides in the edge zone
+       (strips 1019 and 1021) was lost, as was one straddling the zone's
+       border.
+     - serious
+     - Edge sub-clusters pair locally as usual and a copy goes to the
+       neighbor, which pairs copies only with its own high-edge sub-clusters
+       of the other side.
+     - ``test=edge``, check "R2: tracks inside the high-edge zone and across its border pair locally"
+   * - R3
+     - Edge copies reached the neighbor after it had flushed the event.
+       With equal 40-hit events the copy arrived at about edge 45, after the
+       flush at about edge 43.
+     - serious
+     - Strip 0 is the edge shared with the clockwise neighbor, so copies
+       leave at the start of the sender's event and wait in four foreign
+       entries per side that local eviction does not touch. An event is
+       flushed only when both local sides and both neighbor sides have
+       finished it.
+     - ``test=edge``, checks "R2 and R3: a copy from module 0 waits for module 1's high-edge partner" and "R3: a short event in module 1 stores its high-edge entry before the copy"
+   * - R4
+     - Entries had no event tag, so a side-b sub-cluster of event N paired
+       with a side-a one of event N+1 and the flush removed the wrong
+       entries.
+     - serious
+     - A 2-bit event tag on every entry and link record; only equal tags
+       pair; flush by tag; a gap of two events is counted.
+     - ``test=events``, check "R4: side a one event ahead"
+   * - R5
+     - A fabric reset 10 ns after a bridge request cleared the address and
+       data while the core still saw the request, so the core wrote 0 to
+       angle region 0. A core reset cleared read data that the fabric then
+       returned as OKAY.
+     - serious
+     - Hold registers have no reset; each side's synchronizer of the other's
+       handshake signal resets to busy; a side leaving reset waits for an
+       idle handshake; a core reset ends a pending access with ERROR; each
+       reset is at least 200 ns.
+     - ``test=bridge`` and ``test=resets``: core and fabric reset swept over every cycle of a table write, table read back
+   * - R6
+     - Latency was counted from the hit that closes a cluster. With the next
+       side-a hit 40 cycles later, a point stored 59 cycles after the pair's
+       later hit still passed.
+     - serious
+     - A cluster's strips arrive in consecutive cycles, a cluster closes in
+       the first cycle with no adjacent hit, and latency counts from the
+       pair's later hit, in edges.
+     - ``test=latency``: each probe counts from the later hit of its pair, against the model
+   * - R7
+     - With ready registered again at the sender, the space-point port's
+       round trip was four edges and a 2-entry skid gave half rate. A 24-pair
+       burst from one partition stored 20 points and dropped 4.
+     - serious
+     - The receiver drives ready from a flop and the sender uses it
+       directly, so a 2-entry skid covers the round trip. The same on the
+       link.
+     - ``test=burst`` (one pair a cycle for 48 cycles from module 0) and ``test=workload`` (store rate 100 per 100 cycles)
+   * - R8
+     - One pending register was too few for the splitter. With W = 1 and
+       T = 1, a three-strip cluster had three sub-clusters due in one cycle.
+     - serious
+     - Tolerance 0 to 2 strips, a four-record splitter queue released one a
+       cycle, and the latency table carries the wait.
+     - ``test=split``: W 1, T 2, six-strip clusters back to back on both sides
+   * - R9
+     - The centre channel could not carry the 243 signals that the first
+       plan put through it, against about 259 tracks in 80 um.
+     - serious
+     - Space points, configuration, events and scan leave the partition's
+       north edge near the outer end and use the side channels; the centre
+       channel keeps the clock, the reset and the links.
+     - not run yet: needs the top's global route with the congestion map
+   * - R10
+     - The window's compare and select in one cycle took about 15.6 ns at ss
+       against 11.5 ns.
+     - serious
+     - One compare level: an all-pairs matrix of the candidates' charge
+       differences.
+     - placed timing of the partition at ss (runs/ records)
+   * - R11
+     - With the root at the centre of the array, the farthest SRAM clock pin
+       was about 0.9 ns later than the partitions' flops, breaking the skew
+       target or the half-cycle queue read.
+     - serious
+     - The root is at the centre of the band, halfway up the die, and the
+       queue's read data is registered beside each bank.
+     - not run yet: needs the clock tree and flat timing
+   * - R12
+     - The latency table left out the link, about 3 cycles for a pair
+       completed by a neighbor's copy.
+     - minor
+     - A column for that case; 21 cycles with T = 2 and two-record copies.
+     - ``test=latency``, probes 2 and 3 cross the link (21 cycles with T = 2)
+   * - N1
+     - An event with no hits on one side never advanced that side's tag, so
+       every later event paired one event off without a gap error.
+     - serious
+     - Every event ends with one ``last`` on each side, with ``valid`` low
+       when the side has no further hit; tags come from the event number.
+     - ``test=events``, check "N1: side b ends an event with no hits"
+   * - N2
+     - With W = 1 and T = 0 a sender made eight copies against four foreign
+       entries, and the fifth waited with the end-of-edge record behind it.
+       With local arrivals every cycle, the end-of-edge record met a full
+       queue and was dropped, so the event never flushed.
+     - serious
+     - An unmatched copy that finds its side's foreign entries full is
+       dropped and counted. End-of-edge records are never dropped: each waits
+       pending in the sender until no copy is queued.
+     - ``test=edge``, checks "N2: copies back up" and "more copies than foreign entries ... still flushes"
+   * - N3
+     - A sub-cluster copy needs 36 bits (first strip 3, width 5, charge sum
+       11, weighted offset sum 14, side 1, tag 2), but a link record has 32.
+     - serious
+     - A copy is sent as a head and a tail record; the neighbor case takes
+       21 of the 22 cycles and the transmit queue has 8 entries.
+     - ``test=edge``: a 17-strip copy with W 15 and T 2, rounds of eight queued copies, copies with Q up to 1,071
+   * - N4
+     - A core reset released while side a sent event 9 and side b finished
+       event 8 gave both the same tag for different events, misaligning the
+       sides until the next lucky reset.
+     - serious
+     - Each hit stream carries a 2-bit event number, used as the tag; after
+       a core reset each side discards hits until its first ``last``.
+     - ``test=resets``, check "N4: core reset in mid-traffic with module 0 side a one event ahead of side b"
+   * - N5
+     - Three unpaired entries flushed together raised the count by one; a
+       counter stepping by three would break its Gray code and the fabric's
+       per-bit synchronizers.
+     - serious
+     - The partition keeps a pending count for each kind of event and sends
+       one pulse a cycle until it is empty, so each Gray counter steps by
+       one.
+     - ``test=window`` (three unpaired entries flushed together) and ``test=events`` (two gap errors in one cycle), counters read back exactly
+   * - D1
+     - A side that ends two events a few cycles apart can be counted as a gap
+       error at its neighbor, because the neighbor's end-of-edge record for
+       the first event is still on the link, although the hit streams keep
+       within one event. Seen in the reference model only.
+     - minor
+     - none yet; the counter over-counts, pairing is not affected
+     - open: no bench case exercises it on the RTL
+   * - D2
+     - The core reset was low from the start of simulation, so registers
+       behind a closed clock gate never saw a reset edge and kept random
+       values; the partition's configuration came up as zero.
+     - serious (simulation and gate-level)
+     - Each clock gate with resettable registers behind it opens while its
+       reset is low.
+     - every bench run starts from reset; ``test=resets`` from a random
+       state
+   * - D3
+     - An AHB access whose address phase started in the first fabric cycle
+       after ``rst_fabric_n`` rose was taken while the slave's synchronized
+       reset still held it, and returned 0 with OKAY.
+     - serious
+     - ``ahb_hreadyout`` is low while the fabric half is in reset.
+     - ``test=resets`` and ``test=bridge``: an access in the first cycle
+       after each reset
+   * - D4
+     - With the split decision registered after strip W+T had been
+       accumulated, a split cluster's first sub-cluster waited T+1 cycles,
+       giving 19 and 22 cycles against the budget's 18 and 21.
+     - minor
+     - The decision is registered as strip W+T extends the cluster.
+     - ``test=latency``, probe 1 (split cluster, T = 2): 18 cycles
