@@ -73,7 +73,10 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/scp_model.py",
-  "macros": [],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
   "flow": {
     "config": "flow/scp_partition/config.mk",

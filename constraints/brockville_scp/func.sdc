@@ -1,0 +1,20 @@
+# brockville_scp, functional mode
+
+set core_period 12.5
+set fabric_period 25.0
+
+# clk_core
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup 0.4 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+# clk_fabric
+create_clock -name clk_fabric -period $fabric_period [get_ports clk_fabric]
+set_clock_uncertainty -setup 0.75 [get_clocks clk_fabric]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_fabric]
+
+# Mode: scan and test off
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [file normalize [info script]]] interface.sdc]

@@ -1,0 +1,54 @@
+# scp_partition interface, after a mode file has set the clock
+
+# Every port is registered at the pin, so each budget is the outside share of
+# a flop-to-flop path with the top or a neighbor, and one set holds in all
+# four placements. Every clocked input has a minimum delay of -0.33 ns, the
+# spread between the H-tree taps under OCV (0.23 ns) and between taps (0.1 ns),
+# which the partition closes with its own hold cells.
+set tap_spread 0.33
+
+# Drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Derates: 5% OCV on every cell and net
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Budgets count from the mean clock arrival at this partition's registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+
+# clk_core: hits, straight from the top's pins (top budget 5.6 ns plus up to 1.3 mm of wire)
+set hits [get_ports {hit_a_* hit_b_*}]
+set_input_delay {*}$core -max 7.1 $hits
+set_input_delay {*}$core -min -$tap_spread $hits
+
+# clk_core: links to and from the neighbors, both directions alike (up to 0.9 mm of wire)
+set link_inputs [get_ports {lnk_in_data* lnk_in_valid lnk_out_ready}]
+set_input_delay {*}$core -max 3.0 $link_inputs
+set_input_delay {*}$core -min -$tap_spread $link_inputs
+set link_outputs [get_ports {lnk_out_data* lnk_out_valid lnk_in_ready}]
+set_output_delay {*}$core -max 3.0 $link_outputs
+set_output_delay {*}$core -min 0.0 $link_outputs
+
+# clk_core: space points, configuration, events and reset, to and from the
+# top's band (up to 2.2 mm of wire through a side channel)
+set band_inputs [get_ports {sp_ready cfg_* module_id* rst_n}]
+set_input_delay {*}$core -max 4.0 $band_inputs
+set_input_delay {*}$core -min -$tap_spread $band_inputs
+set band_outputs [get_ports {sp_data* sp_valid evt_*}]
+set_output_delay {*}$core -max 4.0 $band_outputs
+set_output_delay {*}$core -min 0.0 $band_outputs
+
+# clk_core: scan, from and to the top's west pins (top budget 40% of the
+# period plus up to 2.3 mm of wire)
+set scan_budget [expr {0.4 * $core_period + 2.5}]
+if {![info exists control_budget]} { set control_budget $scan_budget }
+set_input_delay {*}$core -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$core -max $control_budget [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min -$tap_spread [get_ports {scan_in* scan_en test_mode}]
+set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$core -min 0.0 [get_ports scan_out*]

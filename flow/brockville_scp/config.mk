@@ -1,0 +1,42 @@
+# brockville_scp: the top level, with the four partitions as macros from
+# their placed abstract and the seven SRAMs
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../settings.mk
+
+export DESIGN_NAME = brockville_scp
+export DESIGN_NICKNAME = brockville_scp
+TOP_RTL ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
+export VERILOG_FILES = $(TOP_RTL)
+export SDC_FILE = $(PROJECT_DIR)/constraints/brockville_scp/flow.sdc
+export SCP_CONSTRAINTS = $(PROJECT_DIR)/constraints/brockville_scp
+
+# Macros: run-time copies of the SRAM views and the partition's abstract
+TABLE_SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
+QUEUE_SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+MACRO_LIBS = $(VIEWS_DIR)/$(TABLE_SRAM).lib $(VIEWS_DIR)/$(QUEUE_SRAM).lib
+MACRO_SLOW_LIBS = $(VIEWS_DIR)/scp_partition_slow.lib
+MACRO_FAST_LIBS = $(VIEWS_DIR)/scp_partition_fast.lib
+export ADDITIONAL_LEFS = $(VIEWS_DIR)/$(TABLE_SRAM).lef $(VIEWS_DIR)/$(QUEUE_SRAM).lef $(VIEWS_DIR)/scp_partition.lef
+
+# Floorplan: channels of the plan, the die from the macros' sizes
+export TOP_SIDE_CHANNEL = 150
+export TOP_PARTITION_CHANNEL = 80
+export TOP_SOUTH_MARGIN = 40
+export TOP_BAND = 240
+export TOP_SRAM_GAP = 60
+export TOP_MACRO_HALO = 10
+TOP_OUTLINE := $(shell python3 $(PROJECT_DIR)/flow/floorplan/top_outline.py $(VIEWS_DIR)/scp_partition.lef \
+	$(VIEWS_DIR)/$(TABLE_SRAM).lef $(VIEWS_DIR)/$(QUEUE_SRAM).lef 2>/dev/null)
+export DIE_AREA = 0 0 $(TOP_OUTLINE)
+export CORE_AREA = 10.12 10.88 $(shell python3 -c "print(round($(word 1,$(TOP_OUTLINE)) - 10.12, 2), round($(word 2,$(TOP_OUTLINE)) - 10.88, 2))" 2>/dev/null)
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan/top_floorplan.tcl
+export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/floorplan/top_pins.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/floorplan/top_tapcell.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/floorplan/top_pdn.tcl
+export MACRO_PLACE_HALO = 10 10
+export MAX_ROUTING_LAYER = met5
+export MIN_ROUTING_LAYER = met1
+
+# Placement
+export PLACE_DENSITY = 0.50
+export SCAN_CHAINS = clk_core {8 9} clk_fabric {10}

@@ -1,0 +1,28 @@
+# scp_partition: one per module, hardened and placed four times at the top
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../settings.mk
+
+export DESIGN_NAME = scp_partition
+export DESIGN_NICKNAME = scp_partition
+PARTITION_RTL ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) $(sort $(wildcard $(PROJECT_DIR)/rtl/partition/*.sv))
+export VERILOG_FILES = $(PARTITION_RTL)
+export SDC_FILE = $(PROJECT_DIR)/constraints/scp_partition/flow.sdc
+export SCP_CONSTRAINTS = $(PROJECT_DIR)/constraints/scp_partition
+
+# Floorplan: a square outline sized for 50% utilization after placement. The
+# width is kept on the met4 pitch and the height on the row pitch, so pins stay
+# on tracks when the top mirrors the block.
+export PARTITION_SIDE ?= 880
+export PARTITION_WIDTH := $(shell python3 -c "print(round(round($(PARTITION_SIDE) / 0.92) * 0.92, 2))")
+export PARTITION_HEIGHT := $(shell python3 -c "print(round(round($(PARTITION_SIDE) / 2.72) * 2.72, 2))")
+export DIE_AREA = 0 0 $(PARTITION_WIDTH) $(PARTITION_HEIGHT)
+export CORE_AREA = 5.52 5.44 $(shell python3 -c "print(round($(PARTITION_WIDTH) - 5.52, 2), round($(PARTITION_HEIGHT) - 5.44, 2))")
+export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/floorplan/partition_pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan/scan_replace.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/floorplan/partition_pdn.tcl
+export MAX_ROUTING_LAYER = met4
+export MIN_ROUTING_LAYER = met1
+
+# Placement
+export PLACE_DENSITY = 0.58
+export SCAN_CHAINS = clk_core {0 1}

@@ -1,0 +1,41 @@
+# Settings shared by both levels, by stage of the flow
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+VIEWS_DIR = $(PROJECT_DIR)/build/views
+KIT_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SLOW_CELLS = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_CELLS = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+export PLATFORM = sky130hd
+export FLOW_VARIANT = base
+
+# Corners: ss for setup, ff for hold. Macros have a typical view only, which
+# the SDC derates by 10%.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(SLOW_CELLS) $(MACRO_LIBS) $(MACRO_SLOW_LIBS)
+export FAST_LIB_FILES = $(FAST_CELLS) $(MACRO_LIBS) $(MACRO_FAST_LIBS)
+
+# Synthesis maps against the slow corner, because that is where the period binds.
+# The platform sets LIB_FILES to its typical corner, hence the override.
+override export LIB_FILES = $(SLOW_CELLS) $(MACRO_LIBS) $(MACRO_SLOW_LIBS)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 2000
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 11500
+
+# Floorplan
+export TIE_SEPARATION = 10
+export PLACE_SITE = unithd
+
+# Placement
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place/padding.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place/scan_stitch.tcl
+
+# Repair and reports
+export HOLD_SLACK_MARGIN = 0.1
+export SKIP_REPORT_METRICS = 0

@@ -1,0 +1,35 @@
+# Test and sign-off targets, included by the Makefile
+
+SIGNOFF_JOBS ?= 8
+
+.PHONY: test test-model cases check-cases signoff-function-partition signoff-function-top \
+	signoff-partition signoff-top
+
+test: test-model check-cases signoff-function-partition signoff-function-top
+
+test-model:
+	python3 -m pytest -q tests/test_model.py
+
+# Generated test cases, rebuilt from the model
+cases:
+	python3 model/gen_cases.py --out tests/cases
+
+# The committed cases must equal a fresh generation
+check-cases:
+	rm -rf build/cases && mkdir -p build/cases
+	python3 model/gen_cases.py --out build/cases
+	diff -r tests/cases build/cases
+
+signoff-function-partition:
+	signoff run signoff/scp_partition.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+		--out build/signoff/function_partition
+
+signoff-function-top:
+	signoff run signoff/brockville_scp.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+		--out build/signoff/function_top
+
+signoff-partition:
+	signoff run signoff/scp_partition.toml -j $(SIGNOFF_JOBS)
+
+signoff-top:
+	signoff run signoff/brockville_scp.toml -j $(SIGNOFF_JOBS)
