@@ -33,3 +33,8 @@ signoff-partition:
 
 signoff-top:
 	signoff run signoff/brockville_scp.toml -j $(SIGNOFF_JOBS)
+
+# Early sign-off of the top on its synthesized netlist, for CI, which places
+# only the partition
+early-top-synth: abstract-partition synth-top
+	signoff run signoff/brockville_scp.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_top

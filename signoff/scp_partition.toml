@@ -15,6 +15,53 @@ sdc = ["constraints/scp_partition/func.sdc"]
 name = "shift"
 sdc = ["constraints/scp_partition/shift.sdc"]
 
+# Port budgets, derived in the specification from the floorplan: every port
+# is registered at the pin, and clocked inputs carry -0.33 ns for hold between
+# taps under OCV
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "hit_*"
+input_ns = [-0.33, 7.1]
+
+[[timing.port]]
+name = "lnk_*"
+input_ns = [-0.33, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "sp_*"
+input_ns = [-0.33, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [-0.33, 4.0]
+
+[[timing.port]]
+name = "module_id*"
+input_ns = [-0.33, 4.0]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [-0.33, 4.0]
+
+[[timing.port]]
+name = "evt_*"
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [-0.33, 7.5]
+output_ns = [0.0, 7.5]
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [-0.33, 7.5]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
