@@ -351,3 +351,68 @@ Sizes
 
 ``PAIR_DEPTH`` is set within 6 to 12 at the first synthesis to bring the
 partition nearest 16,000 cells.
+
+At the first synthesis the partition came to 47,174 cells at ``PAIR_DEPTH``
+6 (4,923 flops, 67 clock gates), about three times the plan, and the top's
+own logic to about 12,000. The window's slot storage alone is about 2,100
+flops at depth 6, so no accepted depth brings the partition near 16,000. We
+keep depth 6, the nearest, and list the miss rather than cut function. The
+partition's outline is 880 x 880 um for 50% utilization after placement,
+which makes the die larger than the first plan's.
+
+Partition port budgets
+----------------------
+
+Every partition port is registered at the pin, so each budget is the outside
+share of a flop-to-flop path with the top or a neighbor. One set holds in all
+four placements because it is written for the longest wire that any placement
+gives, and counts from the mean clock arrival at the partition's registers.
+Every clocked input also carries a minimum delay of -0.33 ns: the tap spread
+under OCV (0.23 ns on the 2.3 ns of each branch that the two ends do not
+share) plus the 0.1 ns between taps. The partition meets it with its own hold
+cells, so hold between taps closes whichever tap launches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - max (ns)
+     - min (ns)
+     - derivation
+   * - ``hit_*``
+     - in
+     - 7.1
+     - -0.33
+     - the top's 5.6 ns input budget plus up to 1.3 mm of wire to an upper
+       partition, about 1.5 ns with buffers
+   * - ``lnk_in_*``, ``lnk_out_ready``
+     - in
+     - 3.0
+     - -0.33
+     - the neighbor's output flop and up to 0.9 mm across or along the centre
+       channel
+   * - ``lnk_out_*``, ``lnk_in_ready``
+     - out
+     - 3.0
+     - 0.0
+     - the same path seen from the sender
+   * - ``sp_ready``, ``cfg_*``, ``module_id``, ``rst_n``
+     - in
+     - 4.0
+     - -0.33
+     - the top's flops in the band and up to 2.2 mm through a side channel
+   * - ``sp_*``, ``evt_*``
+     - out
+     - 4.0
+     - 0.0
+     - the same path towards the band
+   * - ``scan_*``, ``test_mode``
+     - in/out
+     - 0.4 of the period plus 2.5
+     - -0.33
+     - the top's west pins and up to 2.3 mm of wire
+
+Each budget leaves the partition at least 5.4 ns of the 12.5 ns period for
+the path from its pin to its first flop or from its last flop to its pin,
+which holds only a buffer and the pin's own wire.

@@ -10,14 +10,38 @@ four space-point streams, applies each sensor segment's transform from three
 for a 64-bit readout port. Control and status use an AHB-Lite slave on a
 40 MHz fabric clock.
 
-LAYOUT_PICTURE
+![Top level at global route: congestion over the four partitions (south), the
+band, the three tables and the point queue (north)](runs/top_global_route.png)
+
+*Top level at a trial global route on the placed top, congestion map
+(`flow/report/congestion_image.tcl`); the partitions and SRAMs are the dark
+blocks. No overflow in any layer.*
 
 The design is **not signed off**. Both levels are synthesized and placed;
 clock trees, routing, GDS and the full sign-off runs have not been made yet.
 
 ## Targets and results
 
-RESULTS_TABLE
+Figures marked "placed" are estimates from placement parasitics with ideal
+clocks; SRAM figures rest on typical-only views.
+
+| target | limit | measured | run | commit |
+|---|---|---|---|---|
+| latency, later hit to stored point | 22 cycles at most | 21 (neighbor copy, T = 2); 18 split; 16 unsplit | `signoff --only bench` (`FIGURE latency_cycles`) | 3c04177 |
+| store rate, all partitions backed up | 100 per 100 cycles at least | 100 | `signoff --only bench` (`FIGURE store_rate_pct`) | 3c04177 |
+| bench runs | all pass | 12 of 12 | `signoff --only bench` | 3c04177 |
+| mutants, top draw | 85% all, 70% control | 30 of 30, 20 of 20 | `signoff --only mutants` | 3c04177 |
+| mutants, partition draw | 85% all, 70% control | 24 of 30 (open), control passes | `make signoff-function-partition` | 3c04177 |
+| coverage, lines and branches | 90% | 99.3%, 98.5% | `signoff --only coverage` | 3c04177 |
+| partition size | 16,000 cells planned, 32,000 ceiling | 47,174 cells, 4,923 flops (ORFS synthesis with `-noabc`) | `make synth-partition` | 3c04177 |
+| top's own size | 13,000 cells planned | 12,009 (smoke synthesis, partitions and SRAMs as black boxes) | unit synthesis of `rtl/top` | fa018e2 |
+| `PAIR_DEPTH` | 6 to 12 | 6, the nearest to the planned size | | 3c04177 |
+| partition placed setup at ss, scan, clock gates, 5% OCV, 0.4 ns | -0.63 ns or better | -0.017 ns (window compare, R10) | `make place-partition` | 3c04177 |
+| partition placed hold at ff | 0 or better | 0.00 ns | `make place-partition` | 3c04177 |
+| partition utilization after placement | 50% | 49% | `make place-partition` | 3c04177 |
+| early sign-off, partition | pass | sdc, constrained, exceptions, taps pass | `make early-partition` | 3c04177 |
+| top channels at global route (R9) | no overflow | 0 overflow on every layer (trial) | `make route-top` | 02cbfdd |
+| insertion delay, skew, tap spread, hold buffers, IR drop | 6.0 ns, 0.7 ns, 0.1 ns, 8%, 3% | not run: no clock tree or routing yet | | |
 
 ## What is closed and what is open
 
@@ -29,7 +53,16 @@ levels and the flow through placement.
 
 Open, each with its figure in `signoff/pending`:
 
-OPEN_LIST
+- The partition is about three times its planned 16,000 cells at the
+  smallest accepted `PAIR_DEPTH`. The pairing window alone is about 11,600
+  cells at depth 6. The figure stands as it is; no function was cut.
+- The partition's own mutant draw catches 24 of 30 (`signoff/pending`).
+- No clock tree, routing, GDS, abstracts for hand-off, flat timing, scan
+  shift simulation or four-state simulation yet, so every layout, timing,
+  IR-drop and deck check of the full sign-off is still to be run.
+- The top's placed timing is being closed (see `runs/runs.rst`).
+
+RTL is not frozen.
 
 ## Layout of the repository
 
