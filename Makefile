@@ -63,6 +63,7 @@ place-partition: floorplan-partition
 
 # Abstract of the placed partition for the top, one corner a session
 abstract-partition: place-partition
+	@mkdir -p $(VIEWS)
 	$(call orfs,scp_partition) do-generate_abstract ABSTRACT_SOURCE=3_6_place_repair_timing CORNERS=slow
 	python3 flow/views/runtime_views.py liberty --ideal-clock $(PARTITION_RESULTS)/scp_partition_slow.lib $(VIEWS)/scp_partition_slow.lib
 	$(call orfs,scp_partition) do-generate_abstract ABSTRACT_SOURCE=3_6_place_repair_timing CORNERS=fast
