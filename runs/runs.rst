@@ -48,3 +48,14 @@ Runs
      -
      - 369,293 um2, 49%
      - partition_place_pd6.rst
+   * - top placement
+     - 3c04177
+     - top
+     - placement
+     - 0.00 (func), -1.00 (flow SDC, test pins free)
+     - 0.00 (func)
+     -
+     - 0 (trial global route, earlier placement)
+     -
+     - 5,153,137 um2, 69%
+     - top_place.rst

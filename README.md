@@ -39,6 +39,7 @@ clocks; SRAM figures rest on typical-only views.
 | partition placed setup at ss, scan, clock gates, 5% OCV, 0.4 ns | -0.63 ns or better | -0.017 ns (window compare, R10) | `make place-partition` | 3c04177 |
 | partition placed hold at ff | 0 or better | 0.00 ns | `make place-partition` | 3c04177 |
 | partition utilization after placement | 50% | 49% | `make place-partition` | 3c04177 |
+| top placed setup at ss, functional mode | -0.63 ns or better | 0.00 ns (worst +0.06 ns, point queue level) | `make place-top`, timed with scan_en and test_mode at 0 | 3c04177 |
 | early sign-off, partition | pass | sdc, constrained, exceptions, taps pass | `make early-partition` | 3c04177 |
 | top channels at global route (R9) | no overflow | 0 overflow on every layer (trial) | `make route-top` | 02cbfdd |
 | insertion delay, skew, tap spread, hold buffers, IR drop | 6.0 ns, 0.7 ns, 0.1 ns, 8%, 3% | not run: no clock tree or routing yet | | |
@@ -60,7 +61,8 @@ Open, each with its figure in `signoff/pending`:
 - No clock tree, routing, GDS, abstracts for hand-off, flat timing, scan
   shift simulation or four-state simulation yet, so every layout, timing,
   IR-drop and deck check of the full sign-off is still to be run.
-- The top's placed timing is being closed (see `runs/runs.rst`).
+- The top flow's SDC still lets the free test pins steer repair (-1.00 ns
+  on paths from `test_mode` and `scan_en`; `runs/top_place.rst`).
 
 RTL is not frozen.
 
