@@ -226,8 +226,9 @@ chain ends on a synchronizer's first stage. Clock gates are the kit's
 Floorplan
 ---------
 
-The die is a rectangle of about 1,640 x 3,120 um. The four partitions form a
-2x2 array at the south, with 80 um channels (100 um at most):
+The die is a rectangle of 2,141.76 x 3,557.76 um, sized around the 880 um
+partition outline (the first plan had about 1,640 x 3,120 um). The four
+partitions form a 2x2 array at the south, with 80 um channels (100 um at most):
 
 .. list-table::
    :header-rows: 1

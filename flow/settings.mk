@@ -9,8 +9,8 @@ FAST_CELLS = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 export PLATFORM = sky130hd
 export FLOW_VARIANT = base
 
-# Corners: ss for setup, ff for hold. Macros have a typical view only, which
-# the SDC derates by 10%.
+# Corners: ss for setup, ff for hold. The SRAMs have a typical view only, in
+# both lists, which the SDC derates by 10%.
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(SLOW_CELLS) $(MACRO_LIBS) $(MACRO_SLOW_LIBS)
 export FAST_LIB_FILES = $(FAST_CELLS) $(MACRO_LIBS) $(MACRO_FAST_LIBS)
@@ -36,6 +36,5 @@ export GPL_TIMING_DRIVEN = 1
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place/scan_stitch.tcl
 
-# Repair and reports
+# Repair
 export HOLD_SLACK_MARGIN = 0.1
-export SKIP_REPORT_METRICS = 0

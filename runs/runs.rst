@@ -59,3 +59,14 @@ Runs
      -
      - 5,153,137 um2, 69%
      - top_place.rst
+   * - top placement, test pins without budget
+     - after 5de0326
+     - top
+     - global route
+     - -0.425
+     - -1.80
+     - 0.00
+     - 28 gcells, none in the partition channels
+     -
+     - 69%
+     - top_place.rst

@@ -38,3 +38,28 @@ congestion map is ``top_global_route.png``. The global route has not been
 repeated on this placement.
 
 Not run: clock tree, the H-tree, routing, extraction.
+
+Second run: test pins without a budget
+--------------------------------------
+
+Run: ``make place-top`` on the same RTL with ``control_budget`` 0 in the top's
+flow SDC (the commit after 5de0326), so the static test pins no longer steer
+repair. The fabric domain's scan chain is now timed on ``clk_fabric``.
+Placed timing at ss with the flow SDC::
+
+    wns max -0.43
+    tns max -1.80
+    Startpoint: ahb_haddr[4]   Endpoint: u_ahb.ahb_hrdata[2]   slack -0.425
+
+The worst path is the fabric-side counter read select: 10 ns of input budget,
+then about 20 levels of nand4/nor2 through ``u_counters`` to the AHB read
+data. It is within the 5% allowance (-0.63 ns) but is the first RTL path to
+shorten. The worst core path is ``rd_ready`` to ``u_queue.rd_data[4]`` at
+-0.027 ns. Hold at ff: no violation. Cells: 34,754 of the top's own after
+the flow's synthesis (``-noabc``), 2,682 flops, 49 clock gates.
+
+Global route of this placement: 28 overflowed gcells (met2 17, met4 6, met1
+3, met3 2), none in the partition channels (R9 holds). 22 lie in the SRAM
+rows and 6 at the top of the band, mostly at the mouth of the gap between
+tables 0 and 1. The die is 2,141.76 x 3,557.76 um because the partition
+outline is 880 um.

@@ -83,7 +83,7 @@ def pin_edge(block, bterm):
 BUFFER = re.compile(r"__(buf|clkbuf|dlygate|dlymetal)\w*_\d+$")
 
 
-def scan_loads(net, depth=4):
+def scan_loads(net, depth=40):
     """SCD pins and ports that a net reaches, directly or through buffers that repair added."""
     pins, ports = [], list(net.getBTerms())
     for iterm in net.getITerms():
@@ -217,12 +217,15 @@ def check_top(path):
 
     # orientation and quadrant of each partition
     boxes = {m: inst.getBBox() for m, inst in partitions.items()}
-    centre_x = sum(um(block, b.xCenter()) for b in boxes.values()) / 4
-    centre_y = sum(um(block, b.yCenter()) for b in boxes.values()) / 4
+    def middle(low, high):
+        return um(block, (low + high) / 2)
+
+    centre_x = sum(middle(b.xMin(), b.xMax()) for b in boxes.values()) / 4
+    centre_y = sum(middle(b.yMin(), b.yMax()) for b in boxes.values()) / 4
     for module, (corner, orientation) in PARTITION_SLOTS.items():
         inst, box = partitions[module], boxes[module]
-        vertical = "N" if um(block, box.yCenter()) > centre_y else "S"
-        horizontal = "E" if um(block, box.xCenter()) > centre_x else "W"
+        vertical = "N" if middle(box.yMin(), box.yMax()) > centre_y else "S"
+        horizontal = "E" if middle(box.xMin(), box.xMax()) > centre_x else "W"
         check(
             vertical + horizontal == corner and inst.getOrient() == orientation,
             f"{inst.getName()} {corner} {orientation} (is {vertical}{horizontal} {inst.getOrient()})",

@@ -33,14 +33,29 @@ set_input_delay {*}$core -min 0.0 [get_ports rd_ready]
 set_output_delay {*}$core -max 5.0 [get_ports {rd_data* rd_valid}]
 set_output_delay {*}$core -min 0.0 [get_ports {rd_data* rd_valid}]
 
-# clk_core: scan, 40% of the period each side of the pins
+# clk_core: scan chains 0 to 9 (partitions and the top's core domain), 40% of
+# the period each side of the pins
 set scan_budget [expr {0.4 * $core_period}]
 if {![info exists control_budget]} { set control_budget $scan_budget }
-set_input_delay {*}$core -max $scan_budget [get_ports scan_in*]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 10} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max $scan_budget $core_scan_in
 set_input_delay {*}$core -max $control_budget [get_ports {scan_en test_mode}]
-set_input_delay {*}$core -min 0.0 [get_ports {scan_in* scan_en test_mode}]
-set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0.0 $core_scan_in
+set_output_delay {*}$core -max $scan_budget $core_scan_out
+set_output_delay {*}$core -min 0.0 $core_scan_out
+
+# clk_fabric: scan chain 10 (the fabric domain)
+set fabric_scan_budget [expr {0.4 * $fabric_period}]
+set_input_delay {*}$fabric -max $fabric_scan_budget [get_ports {scan_in[10]}]
+set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[10]}]
+set_output_delay {*}$fabric -max $fabric_scan_budget [get_ports {scan_out[10]}]
+set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[10]}]
 
 # clk_fabric: AHB-Lite
 set_input_delay {*}$fabric -max 10.0 [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hready ahb_hwdata*}]

@@ -15,7 +15,7 @@ band, the three tables and the point queue (north)](runs/top_global_route.png)
 
 *Top level at a trial global route on the placed top, congestion map
 (`flow/report/congestion_image.tcl`); the partitions and SRAMs are the dark
-blocks. No overflow in any layer.*
+blocks. No overflow in any layer in that trial; the latest placement's route has 28 overflowed gcells outside the channels.*
 
 The design is **not signed off**. Both levels are synthesized and placed;
 clock trees, routing, GDS and the full sign-off runs have not been made yet.
@@ -39,9 +39,9 @@ clocks; SRAM figures rest on typical-only views.
 | partition placed setup at ss, scan, clock gates, 5% OCV, 0.4 ns | -0.63 ns or better | -0.017 ns (window compare, R10) | `make place-partition` | 3c04177 |
 | partition placed hold at ff | 0 or better | 0.00 ns | `make place-partition` | 3c04177 |
 | partition utilization after placement | 50% | 49% | `make place-partition` | 3c04177 |
-| top placed setup at ss, functional mode | -0.63 ns or better | 0.00 ns (worst +0.06 ns, point queue level) | `make place-top`, timed with scan_en and test_mode at 0 | 3c04177 |
+| top placed setup at ss | -0.63 ns or better | -0.425 ns (AHB counter read select, fabric clock); core -0.027 ns | `make place-top`, second run in `runs/top_place.rst` | 3c04177 RTL |
 | early sign-off, partition | pass | sdc, constrained, exceptions, taps pass | `make early-partition` | 3c04177 |
-| top channels at global route (R9) | no overflow | 0 overflow on every layer (trial) | `make route-top` | 02cbfdd |
+| top channels at global route (R9) | no overflow | none in the channels; 28 overflowed gcells in the SRAM rows and band | `make route-top` | 3c04177 RTL |
 | insertion delay, skew, tap spread, hold buffers, IR drop | 6.0 ns, 0.7 ns, 0.1 ns, 8%, 3% | not run: no clock tree or routing yet | | |
 
 ## What is closed and what is open
@@ -61,8 +61,11 @@ Open, each with its figure in `signoff/pending`:
 - No clock tree, routing, GDS, abstracts for hand-off, flat timing, scan
   shift simulation or four-state simulation yet, so every layout, timing,
   IR-drop and deck check of the full sign-off is still to be run.
-- The top flow's SDC still lets the free test pins steer repair (-1.00 ns
-  on paths from `test_mode` and `scan_en`; `runs/top_place.rst`).
+- The top's global route has 28 overflowed gcells in the SRAM rows and the
+  band (none in the partition channels), and its worst placed path is the
+  fabric-side counter read select at -0.425 ns.
+- The die is 2,141.76 x 3,557.76 um, larger than the plan, because the
+  partition outline is 880 um.
 
 RTL is not frozen.
 
