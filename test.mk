@@ -62,7 +62,7 @@ check-targets:
 # after reset
 PARTITION_REPORTS = build/scp_partition/reports/sky130hd/scp_partition/base
 TOP_REPORTS = build/brockville_scp/reports/sky130hd/brockville_scp/base
-PARTITION_SCAN_NETLIST ?= $(PARTITION_RESULTS)/6_final.v
+PARTITION_SCAN_NETLIST ?= $(PARTITION_FINAL)/6_final.v
 TOP_SCAN_NETLIST ?= $(TOP_RESULTS)/6_final.v
 
 .PHONY: scan-shift-partition scan-shift-top four-state

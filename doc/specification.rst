@@ -277,10 +277,12 @@ about 240 um above the array holds the merger at its centre and the control
 logic at its west end. Above the band, row N3 holds the three 256x32 tables
 (R0, port-0 pins facing the band) with 300 um gaps between them, and rows N2
 and N1 the point queue's two banks, with 60 um channels between the rows and
-at the north edge for the port-1 pins. Every row starts 30 um east of the
+at the north edge for the port-1 pins. The table row starts 30 um east of the
 core's west edge, where the SRAMs' port-0 address and control pins face. The
-transform fills the table gaps and the east gap beside the queue, with the
-readout logic.
+queue rows start 180 um in, with 140 um between the two SRAMs of a bank,
+because every wire from the band to row N1 runs up the west strip, through
+that gap or past the rows' east end. The transform fills the table gaps and
+the east gap beside the queue, with the readout logic.
 
 The table gaps began at 60 um. The top's 39,000 cells then spread from the
 band into the east gap, and every wire between the band and the east gap or

@@ -10,7 +10,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PARTITION_DB = "build/scp_partition/results/sky130hd/scp_partition/base/3_place.odb"
 TOP_DB = "build/brockville_scp/results/sky130hd/brockville_scp/base/3_place.odb"
-PARTITION_FINAL_DB = "build/scp_partition/results/sky130hd/scp_partition/base/6_final.odb"
+PARTITION_FINAL_DB = "build/scp_partition/results/sky130hd/scp_partition/eco/6_final.odb"
 TOP_FINAL_DB = "build/brockville_scp/results/sky130hd/brockville_scp/base/6_final.odb"
 
 UTILIZATION = 50.0

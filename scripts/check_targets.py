@@ -18,7 +18,7 @@ CLOCK_LIMITS = {"clock/insertion": 6.0, "clock/skew": 0.7, "clock/tap_spread": 0
 CORNERS = ("ss", "ff")
 
 LEVELS = {
-    "scp_partition": "build/scp_partition/results/sky130hd/scp_partition/base",
+    "scp_partition": "build/scp_partition/results/sky130hd/scp_partition/eco",
     "brockville_scp": "build/brockville_scp/results/sky130hd/brockville_scp/base",
 }
 

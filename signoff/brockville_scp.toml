@@ -62,7 +62,7 @@ reason = "scan flops are swapped in after floorplan and stitched after global pl
 [[macro]]
 name = "scp_partition"
 lef = "build/views/scp_partition.lef"
-gds = "build/scp_partition/results/sky130hd/scp_partition/base/6_final.gds"
+gds = "build/scp_partition/results/sky130hd/scp_partition/eco/6_final.gds"
 lib = { slow = "build/handoff/scp_partition/scp_partition_slow.lib", typical = "build/handoff/scp_partition/scp_partition_typ.lib", fast = "build/handoff/scp_partition/scp_partition_fast.lib" }
 
 

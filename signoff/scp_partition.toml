@@ -2,10 +2,16 @@ include = "signoff/scp_partition.limits.toml"
 design = "designs/scp_partition.json"
 patience = 3
 
+# The routed partition after its ECO round (make eco-partition). The round
+# reads the parasitics that sign-off extracts from the flow's own routed
+# database, which make takes with -D variant=base.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/scp_partition/results/sky130hd/scp_partition/base/1_2_yosys.v"
-odb = "build/scp_partition/results/sky130hd/scp_partition/base/6_final.odb"
-gds = "build/scp_partition/results/sky130hd/scp_partition/base/6_final.gds"
+odb = "build/scp_partition/results/sky130hd/scp_partition/$variant/6_final.odb"
+gds = "build/scp_partition/results/sky130hd/scp_partition/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

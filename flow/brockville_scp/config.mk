@@ -41,6 +41,8 @@ export TOP_BAND = 240
 export TOP_SRAM_GAP = 60
 export TOP_TABLE_GAP = 300
 export TOP_SRAM_WEST = 30
+export TOP_QUEUE_WEST = 180
+export TOP_QUEUE_GAP = 140
 export TOP_MACRO_HALO = 10
 TOP_OUTLINE := $(shell python3 $(PROJECT_DIR)/flow/floorplan/top_outline.py $(VIEWS_DIR)/scp_partition.lef \
 	$(VIEWS_DIR)/$(TABLE_SRAM).lef $(VIEWS_DIR)/$(QUEUE_SRAM).lef 2>/dev/null)
@@ -70,8 +72,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route/brockville_scp_pre_globa
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # The top's own global route repairs slew, capacitance, setup and hold on its
-# parasitics, then repairs antennas with a margin (post_global_route.tcl)
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route/post_global_route.tcl
+# parasitics, then repairs antennas with a margin
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route/brockville_scp_post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # Detailed route

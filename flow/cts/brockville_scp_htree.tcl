@@ -103,8 +103,11 @@ if {![info exists ::clock_tree_built]} {
   utl::info FLW 957 "clk_core pin moved to the root at [format %.1f $root_x] [format %.1f $root_y] for the tool's tree"
 
   # Leaf clusters of the stock size spread the queue's bank registers over
-  # 300 um, with 0.36 ns of clock slew at tt against 0.15
-  set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 60]
+  # 300 um, with 0.36 ns of clock slew at tt against 0.15. Without a buffer
+  # distance, one net of the tool's second level reached 20 leaves across
+  # 1,500 x 1,550 um and took 1.5 ns.
+  set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 250]
   return
 }
 
@@ -291,10 +294,13 @@ estimate_parasitics -placement
 
 # Leaves whose registers see edges over 0.18 ns at ss (about 0.13 ns at tt,
 # against sign-off's 0.15) are split ahead of the balance. The tool's leaves
-# along the queue's SRAM rows reached 0.56 ns.
+# along the queue's SRAM rows reached 0.56 ns. The copies start beside the
+# leaf buffer: placed at their groups' centres, they hung loads from the
+# queue rows to the band on the level above, and the latest sink moved from
+# 7.45 to 8.08 ns.
 source [file join [file dirname [info script]] clock_split.tcl]
 foreach pass {1 2} {
-  if {[clock_split_slow_nets 0.18 8 clock_split] == 0} break
+  if {[clock_split_slow_nets 0.18 8 clock_split driver] == 0} break
   estimate_parasitics -placement
 }
 

@@ -2,9 +2,10 @@
 # limit is split between its buffer and copies of it, each driving a group of
 # the net's loads, so no level is added. The groups are cut along the longer
 # side of the loads' spread. The detailed placement after the tree legalizes
-# the copies.
+# the copies. A copy starts at its group's centre, or with origin "driver"
+# beside the buffer that it copies, so that the net above it grows no longer.
 
-proc clock_split_slow_nets {limit group_size prefix} {
+proc clock_split_slow_nets {limit group_size prefix {origin centre}} {
   if {![info exists ::clock_split_count]} { set ::clock_split_count 0 }
   set block [ord::get_db_block]
   set slow {}
@@ -55,7 +56,11 @@ proc clock_split_slow_nets {limit group_size prefix} {
       }
       set name ${prefix}_[incr ::clock_split_count]
       set copy [odb::dbInst_create $block $master $name]
-      $copy setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+      if {$origin eq "driver"} {
+        $copy setLocation {*}[$inst getLocation]
+      } else {
+        $copy setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+      }
       $copy setPlacementStatus PLACED
       [$copy findITerm A] connect $input_net
       set copy_net [odb::dbNet_create $block ${name}_net]

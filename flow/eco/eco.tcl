@@ -196,7 +196,10 @@ foreach bterm [$block getBTerms] {
 }
 
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# On sign-off's own parasitics, sign-off read the partition's worst endpoint
+# 0.049 ns worse than this session does (-0.128 against -0.079 ns), hence the
+# setup margin of 0.1 ns
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 
 # Only new and resized cells move in legalization, and any conb_1 that

@@ -81,11 +81,16 @@ if {[llength $tables] != 3 || [llength $queues] != 4} {
 # Row N3: the tables, port 0 facing the band, with gaps wide enough for the
 # band's logic and the wires up to the queue. Rows N2 and N1: queue banks 0
 # and 1. Each row starts clear of the core's west edge, where the SRAMs'
-# port-0 control pins face.
+# port-0 control pins face. The queue rows start further in, because every
+# wire from the band to row N1 runs up the west strip, the gap between the
+# banks' SRAMs or past the rows' east end: with 30 um and 60 um there, the
+# west end of row N2 overflowed 303 gcell edges.
 set row_left [expr {$core_left + $::env(TOP_SRAM_WEST)}]
+set queue_left [expr {$core_left + $::env(TOP_QUEUE_WEST)}]
+set queue_gap $::env(TOP_QUEUE_GAP)
 set top [place_row $tables $table_width $table_height [expr {$array_top + $band}] $row_left $core_right $::env(TOP_TABLE_GAP)]
-set top [place_row [lrange $queues 0 1] $queue_width $queue_height [expr {$top + $gap}] $row_left $core_right $gap]
-set top [place_row [lrange $queues 2 3] $queue_width $queue_height [expr {$top + $gap}] $row_left $core_right $gap]
+set top [place_row [lrange $queues 0 1] $queue_width $queue_height [expr {$top + $gap}] $queue_left $core_right $queue_gap]
+set top [place_row [lrange $queues 2 3] $queue_width $queue_height [expr {$top + $gap}] $queue_left $core_right $queue_gap]
 if {$top + $gap > $die_height + 0.01} { utl::error FLW 933 "SRAM rows end at $top, beyond the die" }
 
 # Soft blockages keep the top's own logic out of the partition channels and
