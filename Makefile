@@ -96,13 +96,18 @@ define eco_round
 	@! grep -q '^Error' build/$(1)/logs/sky130hd/$(1)/eco/eco.log
 	test -f $(call eco_results,$(1))/eco/6_1_fill.odb
 	$(call orfs,$(1)) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(call eco_results,$(1))/eco/6_1_fill.sdc $(call eco_results,$(1))/eco/6_final.sdc
 endef
 
 PARTITION_ECO_INPUT = build/signoff/scp_partition_eco_input
 
+# The round is repeated only when the routed partition or the round's script
+# is newer than its GDS
 eco-partition: final-partition
-	signoff run signoff/scp_partition.toml -D variant=base --only parasitics --out $(PARTITION_ECO_INPUT)
-	$(MAKE) --no-print-directory eco-round-partition ECO_SPEF_DIR=$(PARTITION_ECO_INPUT)/parasitics
+	if [ $(PARTITION_FINAL)/6_final.gds -nt $(PARTITION_RESULTS)/6_final.odb ] && \
+		[ $(PARTITION_FINAL)/6_final.gds -nt flow/eco/eco.tcl ]; then echo "ECO round of the partition is up to date"; else \
+		signoff run signoff/scp_partition.toml -D variant=base --only parasitics --out $(PARTITION_ECO_INPUT) && \
+		$(MAKE) --no-print-directory eco-round-partition ECO_SPEF_DIR=$(PARTITION_ECO_INPUT)/parasitics; fi
 
 .PHONY: eco-round-partition
 eco-round-partition:
