@@ -178,9 +178,11 @@ place-top: floorplan-top
 	$(call run_script,brockville_scp,placed_timing,placed_timing_slow,REPORT_STAGE=3_place CORNERS=slow)
 	$(call run_script,brockville_scp,placed_timing,placed_timing_fast,REPORT_STAGE=3_place CORNERS=fast)
 
-# Congestion map of the placed top, ahead of the clock tree
+# Congestion map of the top after its clock tree, ahead of the repairs
+# (runs/top_congestion.png is this target's output)
 congestion-top:
-	$(call run_script,brockville_scp,global_route,global_route,REPORT_STAGE=3_place)
+	$(call run_script,brockville_scp,global_route,global_route,REPORT_STAGE=4_cts \
+		CONGESTION_IMAGE=$(CURDIR)/runs/top_congestion.png CONGESTION_RESOLUTION=7)
 
 # Feed points of the top's supplies for sign-off (the committed
 # signoff/brockville_scp.power.toml is this target's output)

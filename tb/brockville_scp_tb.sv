@@ -427,6 +427,8 @@ module brockville_scp_tb;
   end
 
   // Monitor: samples late in each core cycle what the next edge will transfer
+  bit collecting;
+  logic [63:0] collected [$];
   bit previous_valid;
   bit previous_taken;
   int shown_edge;
@@ -518,6 +520,8 @@ module brockville_scp_tb;
         end
         if (checking) begin
           check_point(rd_data);
+        end else if (collecting) begin
+          collected.push_back(rd_data);
         end
       end
     end
@@ -756,6 +760,139 @@ module brockville_scp_tb;
              seg_len[current_seg][2], seg_len[current_seg][3]);
   endtask
 
+  // Core reset with link 0 backed up
+  function automatic logic [19:0] hit_field(input bit valid, input bit last, input logic [1:0] tag,
+                                            input logic [9:0] strip, input logic [5:0] charge);
+    return {valid, last, tag, strip, charge};
+  endfunction
+
+  function automatic logic [191:0] with_stream(input logic [191:0] word, input int module_index,
+                                               input bit side_b, input logic [19:0] field);
+    word[40 * module_index + 20 * side_b +: 20] = field;
+    return word;
+  endfunction
+
+  function automatic logic [191:0] all_last(input logic [1:0] tag);
+    logic [191:0] word;
+    word = '0;
+    for (int m = 0; m < 4; m++) begin
+      word = with_stream(word, m, 1'b0, hit_field(1'b0, 1'b1, tag, 10'd0, 6'd0));
+      word = with_stream(word, m, 1'b1, hit_field(1'b0, 1'b1, tag, 10'd0, 6'd0));
+    end
+    return word;
+  endfunction
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] value);
+    push_op(ahb_word(1'b0, address, 32'h0, RESP_OKAY, 1'b0), 0, 0);
+    wait_ops();
+    value = op_rdata[op_count - 1];
+  endtask
+
+  // Module 1 side a gets a one-strip cluster in every cycle, so no copy from
+  // module 0 side a can become its newcomer. The first copy then sits in the
+  // receiver's assembly stage, its end-of-edge record and the second copy's
+  // head fill the skid, and the second tail waits on the link when the core
+  // reset comes. After the reset a single copy must reach module 1 intact and
+  // pair there.
+  task automatic run_link_reset();
+    logic [191:0] word;
+    logic [31:0] entry [0:2];
+    logic [31:0] value;
+    logic [63:0] expected;
+    longint x0;
+    longint y0;
+    longint cosine;
+    longint sine;
+    longint u;
+    longint v;
+    longint x;
+    longint y;
+    int unpaired;
+
+    checking = 1'b0;
+    rd_mode = 1;
+
+    // table words of segment {1, 63}
+    for (int t = 0; t < 3; t++) begin
+      read_register(16'h2000 + 16'(t * 16'h400 + 4 * 127), entry[t]);
+    end
+
+    cycle_with(all_last(2'd0));
+    idle_cycles(6);
+
+    for (int i = 0; i < 40; i++) begin
+      word = '0;
+      if (i == 2) begin
+        word = all_last(2'd1);
+        word = with_stream(word, 0, 1'b0, hit_field(1'b1, 1'b1, 2'd1, 10'd1, 6'd30));
+        word = with_stream(word, 0, 1'b1, 20'd0);
+      end
+      if (i == 6) begin
+        word = with_stream(word, 0, 1'b0, hit_field(1'b1, 1'b1, 2'd2, 10'd1, 6'd30));
+        word = with_stream(word, 0, 1'b1, hit_field(1'b0, 1'b1, 2'd1, 10'd0, 6'd0));
+      end
+      word = with_stream(word, 1, 1'b0, hit_field(1'b1, 1'b0, 2'd1, 10'(100 + 2 * i), 6'd20));
+      if (i == 24) begin
+        pulse_reset(1'b1, 1'b0, core_period / 4.0, 200.0);
+      end
+      cycle_with(word);
+    end
+    while (core_in_reset) begin
+      cycle_with('0);
+    end
+    idle_cycles(4);
+
+    // first last after the reset, then one pair across link 0
+    cycle_with(all_last(2'd3));
+    idle_cycles(4);
+    collected.delete();
+    collecting = 1'b1;
+    word = '0;
+    word = with_stream(word, 0, 1'b0, hit_field(1'b1, 1'b0, 2'd0, 10'd2, 6'd30));
+    word = with_stream(word, 1, 1'b1, hit_field(1'b1, 1'b0, 2'd0, 10'd1020, 6'd30));
+    cycle_with(word);
+    idle_cycles(4);
+    cycle_with(all_last(2'd0));
+    idle_cycles(60);
+    collecting = 1'b0;
+
+    // The copy sits at strip 1026 of module 1's frame and pairs with strip
+    // 1020, so with no charge spread u and v follow from the strips alone.
+    u = (32 * 1026 + 32 * 1020) / 2;
+    v = (32 * (1026 - 1020) * 64'sh1900 + 256) >>> 9;
+    x0 = longint'($signed(entry[0][31:8]));
+    y0 = longint'($signed(entry[1][31:8]));
+    cosine = longint'($signed({entry[0][7:0], entry[1][7:0]}));
+    sine = longint'($signed(entry[2][15:0]));
+    x = (x0 * 2048 + cosine * u - 2 * sine * v + 16384) >>> 15;
+    y = (y0 * 2048 + sine * u + 2 * cosine * v + 16384) >>> 15;
+    expected = {2'd1, 6'd63, x[19:0], y[19:0], entry[2][31:16]};
+    if (collected.size() != 1) begin
+      fail($sformatf("link reset: %0d points read out, one pair across link 0 expected",
+                     collected.size()));
+    end else if (collected[0] != expected) begin
+      fail($sformatf("link reset: point 0x%016h, expected 0x%016h", collected[0], expected));
+    end
+
+    read_register(16'h0100 + 16'(4 * 8), value);
+    if (value != 1) begin
+      fail($sformatf("link reset: module 1 counts %0d points, 1 expected", value));
+    end
+    for (int k = 1; k < 7; k++) begin
+      read_register(16'h0100 + 16'(4 * (8 + k)), value);
+      if (value != 0) begin
+        fail($sformatf("link reset: module 1 counter %0d reads %0d, 0 expected", k, value));
+      end
+    end
+    read_register(16'h0100 + 16'd4, value);
+    unpaired = int'(value);
+    if (unpaired != 1) begin
+      fail($sformatf("link reset: module 0 counts %0d unpaired, 1 expected (its strip 2)", unpaired));
+    end
+    $display("check: core reset with link 0 backed up, then %0d point across it and %0d unpaired in module 0",
+             collected.size(), unpaired);
+  endtask
+
   // Main sequence
   string note_line;
 
@@ -969,6 +1106,9 @@ module brockville_scp_tb;
       fail("case file has no end");
     end
     close_segment();
+    if (test_name == "resets") begin
+      run_link_reset();
+    end
     $display("check: %0d points matched, %0d AHB transfers checked, %0d resets", matched_total,
              ahb_checked, resets_done + 1);
     if (probes_seen > 0) begin

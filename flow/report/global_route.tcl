@@ -1,4 +1,4 @@
-# Global route of the placed top, with its congestion report and map
+# Global route of the top at REPORT_STAGE, with its congestion report and map
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_STAGE).odb 3_place.sdc
