@@ -116,6 +116,10 @@ eco-round-partition:
 eco-top: final-top
 	$(call eco_round,brockville_scp)
 
+# A run-time view is replaced only when its content changes, because the
+# flow redoes the top from synthesis when a view is newer than its netlist
+update = cmp -s $(1) $(2) || cp $(1) $(2)
+
 # Hand-off views of the routed partition, one corner a session: timing models
 # at ss, tt and ff, abstract LEF, netlist, SPEF and SDC. The top reads run-time
 # copies (LEF with met5 free and antenna areas on the inputs).
@@ -131,9 +135,13 @@ views-partition: eco-partition views
 	cp $(PARTITION_FINAL)/6_final.v $(PARTITION_FINAL)/6_final.spef $(PARTITION_FINAL)/6_final.gds $(HANDOFF)/
 	cp constraints/scp_partition/func.sdc constraints/scp_partition/shift.sdc constraints/scp_partition/interface.sdc $(HANDOFF)/
 	$(call run_script,scp_partition,clock_report,clock_slow,REPORT_STAGE=6_final REPORT_SPEF=$(CURDIR)/$(PARTITION_FINAL)/6_final.spef \
-		CORNERS=slow LATENCY_FILE=$(CURDIR)/$(VIEWS)/scp_partition.clock_latency,eco)
-	cp $(HANDOFF)/scp_partition_slow.lib $(HANDOFF)/scp_partition_fast.lib $(VIEWS)/
-	python3 flow/views/runtime_views.py lef --free met5 $(HANDOFF)/scp_partition.lef $(VIEWS)/scp_partition.lef
+		CORNERS=slow LATENCY_FILE=$(CURDIR)/$(HANDOFF)/scp_partition.clock_latency,eco)
+	python3 flow/views/runtime_views.py lef --free met5 $(HANDOFF)/scp_partition.lef $(HANDOFF)/scp_partition.runtime.lef
+	$(call update,$(HANDOFF)/scp_partition_slow.lib,$(VIEWS)/scp_partition_slow.lib)
+	$(call update,$(HANDOFF)/scp_partition_fast.lib,$(VIEWS)/scp_partition_fast.lib)
+	$(call update,$(HANDOFF)/scp_partition.runtime.lef,$(VIEWS)/scp_partition.lef)
+	$(call update,$(HANDOFF)/scp_partition.clock_latency,$(VIEWS)/scp_partition.clock_latency)
+	$(call update,$(HANDOFF)/scp_partition.clock_latency.range,$(VIEWS)/scp_partition.clock_latency.range)
 
 # Abstract of the placed partition, which lets the top start before the
 # partition is routed, one corner a session
@@ -196,9 +204,10 @@ cts-top: place-top views-partition
 # The top's global route is our own script (flow/route/brockville_scp_global_route.tcl),
 # then the flow's detailed route and fill
 route-top: cts-top
-	$(call orfs,brockville_scp) run RUN_SCRIPT=$(CURDIR)/flow/route/brockville_scp_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt_own
-	@! grep -q '^Error' build/brockville_scp/logs/sky130hd/brockville_scp/base/5_1_grt_own.log
-	$(call orfs,brockville_scp) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	if [ $(TOP_RESULTS)/5_1_grt.odb -nt $(TOP_RESULTS)/4_cts.odb ]; then echo "global route of the top is up to date"; else \
+		$(call orfs,brockville_scp) run RUN_SCRIPT=$(CURDIR)/flow/route/brockville_scp_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt_own && \
+		! grep -q '^Error' build/brockville_scp/logs/sky130hd/brockville_scp/base/5_1_grt_own.log; fi
+	$(call orfs,brockville_scp) route
 
 final-top: route-top
 	$(call orfs,brockville_scp) finish

@@ -59,6 +59,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
 
+# The kit SRAMs' Liberty limits every input pin's transition to 0.04 ns,
+# which no cell of the kit meets; the SDC holds these pins to 0.75 ns
+[[timing.macro_pin]]
+name = ["u_tables.g_table*.u_sram.u_macro/*", "u_queue.g_bank*.g_half*.u_sram.u_macro/*"]
+reason = "the SRAMs' typical-only Liberty gives each input a 0.04 ns transition limit that no driver in the kit meets; the SDC's 0.75 ns limit holds them instead"
+
 [[macro]]
 name = "scp_partition"
 lef = "build/views/scp_partition.lef"
