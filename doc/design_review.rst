@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. A second reading of the plan added N1 to
-N5, the design work itself added D1 to D10, and a reading of the first
-routed levels added C1 to C8. Each row gives the failing
+N5, the design work itself added D1 to D11, and a reading of the first
+routed levels added C1 to C8, and its follow-up C10 and C11. Each row gives the failing
 case, its severity, the fix or the reason for none, and the test or run that
 covers it. Bench runs are named by their plusargs (``test=...``).
 
@@ -291,12 +291,14 @@ covers it. Bench runs are named by their plusargs (``test=...``).
      - serious
      - Partition: slow leaves split, early subtrees padded whole and early
        port registers given a cell of their own
-       (``flow/cts/scp_partition_clock_balance.tcl``). Top: slow leaves split
-       before the balance. The insertion budget by stage stands in the
-       specification and the H-tree report.
-     - partition sign-off, clocks item passes (runs/partition_closure.rst);
-       open: insertion and skew, set by the top's own tree
-       (runs/top_closure.rst)
+       (``flow/cts/scp_partition_clock_balance.tcl``). Top: a 250 um buffer
+       distance in the tool's tree and the split copies beside their leaf
+       buffer, which took insertion from 9.26 to 7.93 ns and skew across
+       both levels to 0.461 ns at the tree stage. The insertion budget by
+       stage stands in the specification and the H-tree report.
+     - partition sign-off, clocks item passes (runs/partition_eco.rst);
+       open: insertion (7.93 ns), and the top's clock slews, which the
+       copies beside their buffer raised (runs/top_rebuild.rst)
    * - C3
      - The top's 950 slew pins after routing came from a repair on
        global-route parasitics, and the partition's ECO round stopped with
@@ -304,15 +306,20 @@ covers it. Bench runs are named by their plusargs (``test=...``).
      - serious
      - The worst slew was the tie-fed gate of C1, gone with flat synthesis.
        Repeaters every 1,000 um at the top's global route, a clock buffer at
-       ``clk_fabric``'s port, and an ECO target for each level.
-     - runs/eco_stage.rst; the top's sign-off after routing
+       ``clk_fabric``'s port, and an ECO target for each level. The
+       partition's ECO round, on sign-off's parasitics, is now its last
+       stage.
+     - runs/eco_stage.rst, runs/partition_eco.rst; the top's sign-off has
+       no signal slew over its limit, only clock pins (runs/top_rebuild.rst)
    * - C4
      - 42 top nets over the antenna ratio in the GDS (worst 11,615 against
        5,756 on met3), nearly all into the partitions' input pins.
      - serious
      - Repeaters every 1,000 um at the top's global route shorten the top's
-       part of those nets.
-     - the top's sign-off after routing (runs/top_closure.rst)
+       part of those nets. The global-route repair may leave congestion
+       to the detailed router, which it needs for its 1,679 diodes.
+     - open: 30 nets into partition inputs in the top's sign-off
+       (runs/top_rebuild.rst)
    * - C5
      - Full sign-off of the top gave -0.041 ns of setup at ss from the
        ``rd_ready`` port (input delay 6.25 ns of the 12.5 ns period) into the
@@ -335,9 +342,11 @@ covers it. Bench runs are named by their plusargs (``test=...``).
        levels and LVS failed.
      - serious
      - The top's floorplan is redone when the partition's views change in
-       content (a checksum stamp in the Makefile), and ``make signoff`` runs
-       the partition's sign-off before the top's.
-     - the top's sign-off on the routed partition's views
+       content (a checksum stamp in the Makefile), a run-time view is
+       replaced only when its content changes, and ``make signoff`` runs the
+       partition's sign-off before the top's.
+     - the top's sign-off on the partition's ECO views: macros and LVS pass
+       (runs/top_rebuild.rst)
    * - C7
      - The partition reached 53.0% utilization after routing against 50%.
      - minor
@@ -354,3 +363,35 @@ covers it. Bench runs are named by their plusargs (``test=...``).
      - The H-tree report and ``check_targets.py`` give hold buffers and other
        delay cells per level.
      - ``make check-targets`` (runs/htree_rebuild.rst, runs/partition_closure.rst)
+   * - C10
+     - The partition rebuilt from the signed-off commit on another machine
+       gave a different placement and tree, and sign-off read setup
+       -0.128 ns on one endpoint and three pins over the slew limit.
+     - serious
+     - An ECO round on sign-off's own parasitics of the routed partition is
+       the partition's last stage, with a setup margin of 0.1 ns because
+       sign-off read that endpoint 0.049 ns worse than the round does.
+     - the partition's sign-off of the round's result (runs/partition_eco.rst)
+   * - C11
+     - Mutant 93 (``u_link_tx.tail_valid`` without its reset) survives. The
+       reset synchronizer holds a partition's reset for at least two clock
+       edges, and the register clears at the first of them because the
+       link register is cleared, so no bench at the top's pins can tell the
+       mutant from the design. Partition-level equivalence calls it
+       different only because there a reset may come with no clock edge.
+     - minor
+     - None in the design. The core-reset case with a backed-up link was
+       added to ``test=resets``. A partition-level bench that stops the
+       clock during a reset would catch it and was not written.
+     - listed survivor in the partition's mutant draw (control 19 of 20)
+   * - D11
+     - The queue rows started 30 um from the core's west edge with 60 um
+       between a bank's SRAMs, so every wire from the band to row N1
+       passed bank 0 through those two channels or past the row's east
+       end. Global routing after the tree overflowed 303 gcell edges at the
+       west end of row N2, and the repair's route stopped with GRT-0232.
+     - serious
+     - The queue rows start 180 um in with 140 um between a bank's SRAMs;
+       they use 1,426 of the core's 2,171 um, so the east gap keeps 485 um.
+     - top global route after the tree: 0 overflow
+       (``runs/top_congestion.png``, runs/top_rebuild.rst)

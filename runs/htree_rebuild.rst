@@ -198,3 +198,38 @@ Not done or not checked
   the final database only.
 * The comparison is exact and has no tolerance, so a changed format of a
   report line also shows as a difference.
+
+Rebuild on the top of commit 48e56a5
+------------------------------------
+
+``make htree-rebuild`` at six threads on the top placed on the partition's
+ECO views (``runs/top_rebuild.rst``), then ``scripts/compare_htree.py``::
+
+  77 figures compared, 0 differ; 0 changed lines in the tool's clock reports
+
+The rebuild's report at ss, placement parasitics, from the corner pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - target
+   * - tap spread
+     - 0.000 ns
+     - 0.1 ns
+   * - insertion, worst of both levels
+     - 7.931 ns
+     - 6.0 ns, missed
+   * - skew across both levels
+     - 0.461 ns
+     - 0.7 ns
+   * - hold buffers, top
+     - 131 cells, 1,311 um2, 0.43% of cell area
+     - under 8%
+   * - other delay cells, top
+     - 589, 2.13% of cell area
+     -
+
+Six threads were run this time, as the Makefile sets, and the flow's and
+the rebuild's trees are the same.

@@ -16,15 +16,15 @@ brockville_scp,timed_endpoints,15632
 brockville_scp,wire_length_um,2.92417e+06
 scp_partition,bench_latency_cycles,21
 scp_partition,bench_store_rate_pct,100
-scp_partition,cell_area_um2,401529
+scp_partition,cell_area_um2,399472
 scp_partition,core_area_um2,800237
 scp_partition,die_area_um2,819966
 scp_partition,excepted_endpoints,0
 scp_partition,exceptions,4
-scp_partition,hold_slack_ns,0.083404
+scp_partition,hold_slack_ns,0.061081
 scp_partition,period_ns,12.5
-scp_partition,power_mw,12.3374
-scp_partition,setup_slack_ns,0.104921
+scp_partition,power_mw,12.0837
+scp_partition,setup_slack_ns,0.129075
 scp_partition,synth_cells,47174
 scp_partition,timed_endpoints,22528
-scp_partition,wire_length_um,1.73114e+06
+scp_partition,wire_length_um,1.72611e+06
