@@ -153,13 +153,13 @@ abstract-partition: place-partition
 	python3 flow/views/runtime_views.py liberty --ideal-clock $(PARTITION_RESULTS)/scp_partition_fast.lib $(VIEWS)/scp_partition_fast.lib
 	python3 flow/views/runtime_views.py lef --free met5 $(PARTITION_RESULTS)/scp_partition.lef $(VIEWS)/scp_partition.lef
 
-# Top
-synth-top: views
+# Top. Synthesis and the floorplan need the partition's timing views, outline
+# and pins; the placed partition's abstract serves when the routed one is not
+# there yet.
+synth-top: views | $(VIEWS)/scp_partition.lef
 	$(call orfs,brockville_scp) synth
 	python3 flow/report/cell_count.py build/brockville_scp/reports/sky130hd/brockville_scp/base/synth_stat.txt brockville_scp
 
-# The floorplan needs the partition's outline and pins; the placed partition's
-# abstract serves when the routed one is not there yet
 $(VIEWS)/scp_partition.lef:
 	$(MAKE) abstract-partition
 
@@ -171,7 +171,9 @@ PARTITION_STAMP = $(VIEWS)/scp_partition.sha256
 PARTITION_VIEW_FILES = $(VIEWS)/scp_partition.lef $(VIEWS)/scp_partition_slow.lib $(VIEWS)/scp_partition_fast.lib \
 	$(VIEWS)/scp_partition.clock_latency $(VIEWS)/scp_partition.clock_latency.range
 
-floorplan-top: synth-top views-partition
+# The routed partition's views come first, so that the top is synthesized
+# once, on them
+floorplan-top: views-partition synth-top
 	sha256sum $(PARTITION_VIEW_FILES) > $(PARTITION_STAMP).new
 	cmp -s $(PARTITION_STAMP).new $(PARTITION_STAMP) || mv $(PARTITION_STAMP).new $(PARTITION_STAMP)
 	rm -f $(PARTITION_STAMP).new
