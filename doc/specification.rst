@@ -343,56 +343,52 @@ partition's latency.
      - plan at ss
      - measured at ss
      - target
-   * - trunk, corner pin to the split
-     - 2.0 ns (to the root in the band)
-     - about 1.9 ns
-     -
-   * - split to tap
-     - 0.95 ns (root to tap)
-     - about 0.5 ns, and 2.1 ns of padding to meet the top's tree
-     - taps within 0.1 ns
+   * - corner pin to the taps
+     - 2.95 ns
+     - 3.91 ns (flat, extracted), of which about 1.5 ns is padding to meet
+       the top's tree
+     - taps within 0.1 ns (0.004 ns)
    * - partition's own tree
      - 1.3 ns
-     - 2.53 to 3.43 ns, mean 3.02 ns
+     - 3.06 to 3.52 ns, mean 3.25 ns (routed partition)
      -
-   * - root in the band to the top's sinks, before balancing
+   * - top's root in the band to its sinks, before balancing
      -
-     - 1.95 to 4.43 ns
+     - 0.94 to 4.31 ns
      -
    * - insertion at any flop or SRAM pin
      - about 4.3 ns
-     - 7.47 ns (flat, extracted)
+     - 7.76 ns (flat, extracted)
      - 6.0 ns or less
    * - skew across both levels
      -
-     - 0.99 ns (flat, extracted)
+     - 0.95 ns (flat, extracted)
      - 0.7 ns or less
 
 The partition's figures are from its routed database with extracted
-parasitics (``flow/report/clock_report.tcl`` on ``6_final``), the top's from
-the H-tree report after the clock-tree stage with placement parasitics
-(``htree_repaired.rpt``: taps at 4.51 ns, the top's sinks at 7.32 to
-7.74 ns). Insertion and skew are from flat timing on the routed levels
-(``runs/flat_timing_final.rst``), where the taps arrive at 4.08 ns. The partition's
-own tree is more than twice the plan's estimate, because 4,089 of its 4,923
-registers sit behind 67 clock gates whose subtrees each spread over much of
-the block, and the tool delays the ungated registers to match them
-(``runs/partition_clock_tree.rst``; splitting the gates by location is in
-``runs/partition_clock_tree_split.rst`` and not yet in the flow). The top's
-tree is the deeper one: from the root in the band to the queue's bank
-registers between rows N2 and N1 it takes 4.4 ns, so the H-tree branch is
-padded by about 2.1 ns to meet it. Insertion therefore misses the 6.0 ns limit
-by about 1.5 ns, and the skew across both levels misses 0.7 ns, because the
-partition's own registers spread over 0.9 ns. Both misses are listed in
-``signoff/pending``.
+parasitics (``flow/report/clock_report.tcl`` on the ECO round's
+``6_final``), the rest from flat timing of both routed levels
+(``runs/flat_timing_final.rst``) and from the H-tree report after the
+clock-tree stage (``htree_repaired.rpt``, placement parasitics). The
+partition's own tree is more than twice the plan's estimate, because 4,089
+of its 4,923 registers sit behind 67 clock gates whose subtrees each spread
+over much of the block, and its balance delays the early subtrees to match
+(``flow/cts/scp_partition_clock_balance.tcl``: slow leaves split, every
+early subtree delayed ahead of its gate or buffer, early port registers
+given a cell of their own). Its port registers lie within 0.3 ns of the
+mean at sign-off.
 
-Since then the partition balances its own tree after the tool's call
-(``flow/cts/scp_partition_clock_balance.tcl``). Slow leaves are split
-between their buffer and copies of it, every early subtree gets a delay cell
-ahead of its gate or buffer, and port registers that are still early get a
-cell of their own. Its routed registers now arrive at 2.98 to 3.70 ns (mean
-3.28 ns), and its port registers lie within 0.283 ns of the mean at
-sign-off (``runs/partition_closure.rst``).
+The top's tree is the deeper one. Most of the top's registers sit behind
+clock gates, so the tool's tree below the root has only two levels above
+its leaves, and the gated subtrees of the point queue spread over 1,500 um
+between the SRAM rows. Its latest sink comes 4.3 ns after the root before
+balancing, and the H-tree branch is padded to meet it. Two misses follow.
+Insertion misses 6.0 ns by 1.76 ns. Skew across both levels misses 0.7 ns
+because the balance is made on placement parasitics, which put the
+double-width H-tree 0.5 ns slower than extraction does, so after routing
+the partitions' earliest registers (6.81 ns) come 0.95 ns before the top's
+latest sink. At the tree stage the report read 0.46 ns. Both misses are
+listed in ``signoff/pending``.
 
 The insertion limit is shared out by stage, and the H-tree report holds
 each stage to its share after the clock-tree stage, before routing:
@@ -402,23 +398,22 @@ each stage to its share after the clock-tree stage, before routing:
 
    * - stage
      - budget at ss
-     - top of commit ea0b65a, tree stage
+     - routed top of commit 48e56a5, tree stage
    * - corner pin to the taps
      - 2.4 ns
-     - 5.56 ns (padded to meet the top's sinks)
+     - 4.41 ns (padded to meet the top's sinks)
    * - tap to the partition's latest register
      - 3.6 ns
-     - 3.70 ns
+     - 3.52 ns
    * - corner pin to the top's root in the band
      - 2.6 ns
-     - 2.79 ns
+     - 3.04 ns
    * - top's root to its latest sink
      - 3.4 ns
-     - 6.34 ns
+     - 4.89 ns
 
-The top's own tree is the stage that misses by most: below the root the
-tool's tree spreads the top's sinks over 4.5 ns before balancing, so every
-other branch is padded to its latest sink (``runs/top_closure.rst``).
+The top's own tree is the stage that misses by most (``runs/top_rebuild.rst``
+lists the trials on it).
 
 The links and the partition-to-top ports launch and capture on different
 branches below the split. About 2.3 ns of each branch is not shared in the
@@ -475,7 +470,7 @@ miss rather than cut function. The partition is mapped with the flow's area
 script and fast carry map, because the window's one-cycle compare misses the
 period by 4.4 ns with the smaller delay-script netlist (30,997 cells). The
 top's own logic is synthesized flat, so the transform's constant inputs fold
-away, and comes to 11,937 cells. runs/synthesis_settings.rst gives the
+away, and comes to 11,926 cells (sign-off's count). runs/synthesis_settings.rst gives the
 figures module by module.
 
 The partition's outline is 905.28 x 905.76 um (820,000 um2, against the
@@ -533,9 +528,10 @@ whichever tap launches.
        pop logic follows it
    * - ``lnk_out_data*``, ``lnk_out_valid``
      - out
-     - 4.5
+     - 7.0
      - 0.0
-     - the same path as the link's data input, seen from the sender
+     - the wire and the receiver's path from ``lnk_in_valid`` to its skid
+       entries' enables (6.61 ns measured)
    * - ``lnk_in_ready``
      - out
      - 10.5
@@ -560,10 +556,10 @@ whichever tap launches.
        measured)
    * - ``evt_*``
      - out
-     - 4.5
+     - 6.0
      - 0.0
-     - the wire to the status counters, captured at their clock gates (4.16 ns
-       measured)
+     - the wire to the status counters, captured at their clock gates, up to
+       2.2 mm from the far partition (5.43 ns measured)
    * - ``scan_in*``, ``scan_en``, ``test_mode``
      - in
      - 0.4 of the period plus 3.0
@@ -575,9 +571,9 @@ whichever tap launches.
      - 0.0
      - the same path towards the west pins
 
-Each budget leaves the partition at least 5.4 ns of the 12.5 ns period for
-the path from its pin to its first flop or from its last flop to its pin,
-which holds only a buffer and the pin's own wire.
+The budgets leave the partition at least 4.5 ns of the 12.5 ns period (2.0 ns
+on ``lnk_in_ready``) for the path from its pin to its first flop or from its
+last flop to its pin, which holds only a buffer and the pin's own wire.
 
 The SDC writes each budget as a delay against the register nearest the mean
 (``at_mean_arrival``), and the timer counts such a delay from that register's

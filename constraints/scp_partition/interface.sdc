@@ -47,7 +47,7 @@ set_input_delay {*}$core -max 4.5 [get_ports {lnk_in_data* lnk_in_valid}]
 set_input_delay {*}$core -max 3.0 [get_ports lnk_out_ready]
 set_input_delay {*}$core -min -$tap_spread $link_inputs
 set link_outputs [get_ports {lnk_out_data* lnk_out_valid lnk_in_ready}]
-set_output_delay {*}$core -max 4.5 [get_ports {lnk_out_data* lnk_out_valid}]
+set_output_delay {*}$core -max 7.0 [get_ports {lnk_out_data* lnk_out_valid}]
 set_output_delay {*}$core -max 10.5 [get_ports lnk_in_ready]
 set_output_delay {*}$core -min 0.0 $link_outputs
 
@@ -59,7 +59,7 @@ set_input_delay {*}$core -max 7.0 [get_ports cfg_*]
 set_input_delay {*}$core -min -$tap_spread $band_inputs
 set band_outputs [get_ports {sp_data* sp_valid evt_*}]
 set_output_delay {*}$core -max 5.5 [get_ports {sp_data* sp_valid}]
-set_output_delay {*}$core -max 4.5 [get_ports evt_*]
+set_output_delay {*}$core -max 6.0 [get_ports evt_*]
 set_output_delay {*}$core -min 0.0 $band_outputs
 
 # clk_core: scan, from and to the top's west pins (top budget 40% of the
