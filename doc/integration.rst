@@ -11,10 +11,10 @@ edge. ``clk_core`` (80 MHz) enters at the southwest corner and ``clk_fabric``
 (40 MHz, AHB-Lite) on the west edge. The two are asynchronous. The block has
 two modes, ``func`` and scan ``shift``.
 
-The block is not signed off. The sign-off runs now in the build folder end
-SIGNOFF OPEN for the partition and SIGNOFF FAIL for the top (runs table,
-"partition, fourth routing, sign-off" and "top to GDS, first full sign-off",
-both on commit 7a75312). Every open item is listed at the end with its figure.
+The block is not signed off. The recorded sign-off runs end SIGNOFF PASS for
+the partition and SIGNOFF OPEN for the top, with antenna, clock slew and
+slew on clock nets open (``runs/signoff.csv``, commit 367b908). Every open
+item is listed at the end with its figure.
 
 Hand-off package
 ----------------
@@ -174,11 +174,10 @@ so it is not a feed point. Inside, met5 joins the top's met4 straps, the
 partitions' met4 supply pins and the SRAMs' met4 rings (``vccd1``, ``vssd1``).
 
 The specification allows 3% of static drop per rail, 1.0% inside a partition
-and 2.0% at the top. The top's sign-off run found 0.264% on ``VDD`` (4.75 mV)
-and 0.249% on ``VSS``, at the queue SRAM ``u_queue.g_bank[0].g_half[1]``,
-and ``make check-targets`` added both levels to 0.273% and 0.257%
-(run table, "flat timing, extracted parasitics", commit e306a1c). The same
-top run puts the block at 91.0 mW at tt on the bench's workload. Both figures
+and 2.0% at the top. ``make check-targets`` on the sign-off runs of commit
+48e56a5 added both levels to 0.276% on ``VDD`` (partition 0.009%, top
+0.267%) and 0.281% on ``VSS``. The top's sign-off run of that commit puts
+the block at 140.3 mW on the bench's workload (the clock 10.3 mW of it). Both figures
 take the SRAMs at the specification's 8 mW per 512x32 and 6 mW per 256x32,
 so they are estimates.
 
@@ -188,10 +187,10 @@ Clocks
 ``clk_core`` enters on met3 at the west edge, 20 um above the southwest
 corner. A scripted trunk of ``clkbuf_16`` cells runs up the west side channel
 and along the channel between the partition rows to the array's centre at
-(1,066, 960) um, where the clock splits. The H-tree goes up and down the
+(1,091, 987) um, where the clock splits. The H-tree goes up and down the
 centre channel to one row buffer per partition row, each driving the
 ``clk_core`` pins of the two partitions beside it. The other branch climbs to
-the root of the top's own tree in the band at y = 2,005 um. The trunk, the
+the root of the top's own tree in the band at y = 2,055 um. The trunk, the
 H-tree and the top's branch use double-width, double-spacing rules on met3 to
 met5. ``clk_fabric`` has a tree of its own, built by the tool from its west
 pin.
@@ -204,45 +203,43 @@ pin.
      - ff
      - run
    * - tap arrival at the partitions' ``clk_core`` pins
-     - 4.08 ns
-     - not reported
-     - flat timing on extracted parasitics (e306a1c)
+     - 3.91 ns
+     - 1.48 ns
+     - flat timing on extracted parasitics (48e56a5)
    * - tap arrival, placement parasitics
-     - 4.51 ns
-     - 1.79 ns
-     - the top's clock-tree stage (7a75312), ``htree/reports/top_flow``
+     - 4.41 ns
+     - 2.53 ns
+     - the top's clock-tree stage, ``htree/reports/top_flow``
    * - spread of the four taps
+     - 0.004 ns
      - 0.002 ns
-     - 0.001 ns
-     - flat timing (e306a1c)
+     - flat timing (48e56a5)
    * - latest register of either level (insertion)
-     - 7.47 ns
-     - 2.76 ns
-     - flat timing (e306a1c)
+     - 7.76 ns
+     - 2.85 ns
+     - flat timing (48e56a5)
    * - skew across both levels
-     - 0.99 ns
-     - 0.36 ns
-     - flat timing (e306a1c)
+     - 0.95 ns
+     - 0.33 ns
+     - flat timing (48e56a5)
    * - mean ``clk_core`` arrival at the top's registers
-     - 6.81 ns
-     - 2.52 ns
-     - top sign-off (7a75312)
+     - 6.99 ns
+     - 2.59 ns
+     - top sign-off (48e56a5)
    * - mean ``clk_fabric`` arrival at the top's registers
-     - 3.81 ns
-     - 1.35 ns
-     - top sign-off (7a75312)
+     - 2.13 ns
+     - 0.82 ns
+     - top sign-off (48e56a5)
 
 The top's tree is balanced so that its registers see the clock with the taps
 plus the partition's own insertion, which the H-tree script reads from
-``scp_partition.clock_latency``. The shipped tree was built with 3.101 ns
-(the top flow's report), and the file now holds 3.023 ns from the partition's
-later views. A tree built again from the package is balanced against a
-latency 0.078 ns shorter, and the rebuild's report in the package shows the
-tree as the script builds it today.
+``scp_partition.clock_latency`` (3.252 ns, the routed partition's mean
+arrival at ss). The shipped tree and the rebuild in the package were built
+with that same value.
 
 The port budgets count from the mean clock arrival at the top's registers,
 not from the clock pin. The chip should therefore balance its own flops on
-paths to and from the block against that arrival (6.81 ns after the
+paths to and from the block against that arrival (6.99 ns after the
 ``clk_core`` pin at ss), not against the pin.
 
 Resets
@@ -321,7 +318,7 @@ clocks run at 20 MHz (50 ns) with ``scan_en`` and ``test_mode`` at 1, and
 The chains are stitched after global placement (``flow/place/scan_stitch.tcl``
 writes ``scan_chains.txt`` in each level's reports). A gate-level shift
 through all eleven chains passed on the final netlists (``make
-scan-shift-partition`` and ``make scan-shift-top``, commit 7a75312).
+scan-shift-partition`` and ``make scan-shift-top``, commit 48e56a5).
 
 Registers
 ---------
@@ -438,17 +435,17 @@ to 2.95 ns, against a mean of 3.52 ns in its sign-off. We have not found the
 cause. Whether the 5% and 10% derates set in the SDC when the views were
 written are folded into the arcs was not checked. Sign-off does not compare
 a block's Liberty with its layout or the budgets of one level with the other,
-so ``scripts/flat_timing.py`` is the check across both levels.
+so ``scripts/flat_timing.py`` is the check across both levels. The views of
+the current package were not compared with sign-off in this way.
 
 Open items
 ----------
 
-The figures are those of ``signoff/pending`` as it stands, from the runs that
-each of its rows names (the partition's and the top's sign-off runs of commit
-7a75312, flat timing on extracted parasitics of commit e306a1c, and
-``scripts/check_floorplan.py --final``). Each limit is the specification's,
-or sign-off's where the row has no figure. A row is updated with its final
-figure, or removed, when its pending row changes.
+The figures are those of ``signoff/pending`` as it stands, from the
+recorded sign-off runs of both levels (commit 367b908, whose databases are
+those of commit 48e56a5), flat timing and ``make check-budgets`` on them.
+Each limit is the specification's, or sign-off's where the row has no
+figure.
 
 .. list-table::
    :header-rows: 1
@@ -458,56 +455,37 @@ figure, or removed, when its pending row changes.
      - limit
      - effect on integration
    * - ``clock_insertion``
-     - 7.47 ns at ss from the corner pin to the latest register
+     - 7.76 ns at ss from the corner pin to the latest register
      - 6.0 ns
-     - the chip must allow 7.47 ns of insertion at ss, not the planned
+     - the chip must allow 7.76 ns of insertion at ss, not the planned
        6.0 ns
    * - ``clock_skew``
-     - 0.99 ns across both levels at ss, 0.9 ns of it inside the partitions
+     - 0.95 ns across both levels at ss: the top's latest sink at 7.76 ns,
+       the partitions' earliest register at 6.81 ns
      - 0.7 ns
      - flat setup and hold are met
    * - ``flat_timing``
-     - fails on the two rows above only, setup +0.116 ns at ss and hold
-       +0.072 ns at ff over both levels
+     - fails on the two rows above only, setup +0.129 ns at ss and hold
+       +0.055 ns at ff over both levels
      - 0 or better
      -
-   * - ``scp_partition:clocks``
-     - port registers up to 0.439 ns from the mean arrival of 3.52 ns at ss
-       (269 of 1,575 over), one register at 288 ps of clock slew at tt
-     - 0.3 ns, 150 ps
-     - flat timing meets every link and port group
-   * - ``brockville_scp:slack``
-     - setup -0.041 ns at ss on ``rd_ready`` into ``u_queue.u_head_gate``,
-       hold +0.072 ns
-     - 0 or better
-     - ``rd_ready`` misses its 6.25 ns budget by 0.041 ns in the top's own
-       sign-off, and is met in flat timing
-   * - ``brockville_scp:electrical``
-     - 950 pins over the slew limit at ss (worst 16.2 ns in the transform's
-       adder tree), ``clk_fabric`` port at 214 fF
-     - 0.75 ns, 198.7 fF
-     - ``clk_fabric`` needs a stronger driver than ``buf_2`` until fixed
-   * - ``brockville_scp:clocks``
-     - 151 of 2,682 register clock pins over 150 ps of slew at tt (worst
-       522 ps at the queue's bank registers)
-     - 150 ps
-     - inside the top only
+   * - ``partition_budgets``
+     - the space points' hold share is -0.398 ns at ff (``u_part2``)
+       against the minimum of 0
+     - every share within its budget
+     - a top that places the merger's capture registers later than this
+       one must time the space points flat for hold
    * - ``brockville_scp:antenna``
-     - 42 nets over the antenna ratio (worst 11,615 against 5,756 on met3)
+     - 30 nets over the antenna ratio (worst 18,478 against 7,851 on met4 at
+       ``u_part3/cfg_addr[5]``)
      - none over
      - the GDS is not clean for tape-out
-   * - ``brockville_scp:macros``
-     - the top was placed on the partition's previous abstract, whose
-       obstructions start 0.455 um off the current one
-     - match
-     - the top is to be placed again, so the shipped ODB, DEF and GDS will
-       change
-   * - ``brockville_scp:levels``, ``brockville_scp:lvs``
-     - the top's run started before the partition's had finished, so
-       neither check could read it (the top's own 12 LVS items pass)
-     - pass
-     - a top sign-off run after the partition's is needed
-   * - ``partition_utilization``
-     - 53.0% of the partition's core after routing
-     - 50% +/- 3
-     - none
+   * - ``brockville_scp:electrical``
+     - 41 clock-net pins over 0.75 ns of slew at ss (worst 1.295 ns)
+     - 0.75 ns
+     - inside the top only
+   * - ``brockville_scp:clocks``
+     - 90 of 2,666 register clock pins over 150 ps of slew at tt (worst
+       414 ps at the queue's bank registers)
+     - 150 ps
+     - inside the top only

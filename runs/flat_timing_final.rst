@@ -3,9 +3,11 @@ Flat timing on extracted parasitics
 
 Run: ``make flat-timing`` (``scripts/flat_timing.py``, four sessions: func
 and shift at ss and ff) on the final netlists and sign-off's SPEF of both
-levels, from the partition's fourth sign-off run and the top's first full
-run (commit e306a1c). Each partition's SPEF is read on its instance, under
-5% OCV. No net of either level was left without parasitics.
+levels: the partition's ECO round and the top of ``runs/top_rebuild.rst``,
+from their recorded sign-off runs (commit 48e56a5; repeated on the runs of
+commit 367b908, whose netlists and parasitics are the same). Each
+partition's SPEF is read on its instance, under 5% OCV. No net of either
+level was left without parasitics. Each session took about 75 s.
 
 .. list-table::
    :header-rows: 1
@@ -14,57 +16,63 @@ run (commit e306a1c). Each partition's SPEF is read on its instance, under
      - target
      - ss
      - ff
-     - placement estimate (session 2)
+     - previous flat run (commit e306a1c), ss / ff
    * - setup, all paths
      - 0 or better
-     - +0.116 ns (func)
-     - +3.58 ns
-     - -0.91 ns
+     - +0.129 ns (func, inside ``u_part1``)
+     - +3.76 ns
+     - +0.116 / +3.58 ns
    * - hold, all paths
      - 0 or better
-     - +0.388 ns
-     - +0.072 ns
-     - +0.089 ns
+     - +0.312 ns
+     - +0.055 ns (``u_part2`` space point into the merger)
+     - +0.388 / +0.072 ns
    * - hold, worst link
      - 0 or better
-     - +3.32 ns
-     - +1.03 ns (``u_part1`` to ``u_part2``)
-     - +1.13 ns
+     - +2.91 ns
+     - +0.907 ns (``u_part3`` to ``u_part0``)
+     - +3.32 / +1.03 ns
    * - hold, worst partition-to-top port group
      - 0 or better
-     - +0.68 ns
-     - +0.167 ns (``u_part2`` space points)
-     - +0.13 ns
+     - +0.417 ns
+     - +0.055 ns (``u_part2`` space points)
+     - +0.68 / +0.167 ns
    * - insertion from the corner pin
      - 6.0 ns or less
-     - 7.47 ns (``u_transform/result_data[38]``)
-     - 2.76 ns
-     - 8.89 ns
+     - 7.76 ns (``u_merger.g_skid[2].g_entry[1].value[20]``)
+     - 2.85 ns
+     - 7.47 / 2.76 ns
    * - skew across both levels
      - 0.7 ns or less
-     - 0.99 ns
-     - 0.36 ns
-     - 1.01 ns
+     - 0.949 ns (earliest ``u_part0/u_config/angle_w[32]`` at 6.81 ns)
+     - 0.334 ns
+     - 0.99 / 0.36 ns
    * - tap spread
      - 0.1 ns or less
+     - 0.004 ns (taps at 3.91 ns)
      - 0.002 ns
-     - 0.001 ns
-     - 0.0004 ns
+     - 0.002 ns
 
-The worst setup path runs from port 1 of the east table into the bridge's
-read data, the worst hold path at ff is a scan path between the queue's bank
-registers. The setup miss of the estimate, ``rd_ready`` into the queue's
-clock-gate enable, is met flat, because the top's leaf balance no longer puts
-its gate 5 ns ahead of its registers; the top's own sign-off, which times the
-partition by its Liberty model, still reads -0.041 ns there.
+Every link and partition-to-top port group meets setup and hold in both
+modes; the table in ``build/flat/flat_timing.rpt`` lists each of the 64
+groups. Worst paths::
 
-The script fails on insertion and skew, both in ``signoff/pending``. The
-taps arrive at 4.08 ns at ss, the partition's registers 2.4 to 3.4 ns later
-(the earliest, ``u_part3/u_window/g_side[0].g_slot[6].hi_stored[6]``, at
-6.48 ns), and the latest register of all is the top's own, at 7.47 ns.
+  func ss_100C_1v60  all/setup 0.1291  u_part1/u_window/g_side[0].unmatched_reg$_DFF_PN0_/D from u_part1/u_front_a.u_splitter.out_valid$_DFF_PN0_/Q
+  func ff_n40C_1v95  all/hold 0.0548  u_merger.g_skid[2].g_entry[1].value[21]$_DFF_P_/D from u_part2/u_output_queue.sp_point[29]$_DFFE_PP_/Q
 
-``make check-targets`` on the same run: hold buffers 1.35% of cell area in
-the partition and 1.87% in the top, IR drop of both levels added 0.273% on
-VDD and 0.257% on VSS (3% allowed), tap spread met, insertion and skew at ss
-missed. ``scripts/check_floorplan.py --final``: channels 79.6 and 81.6 um,
-partition utilization 53.0% against 50% +/- 3, which fails.
+Insertion and skew
+------------------
+
+The run fails on insertion and skew only. The taps arrive at 3.91 ns in
+flat timing against 4.41 ns in the H-tree report after the tree stage: the
+report's placement parasitics make the double-width trunk and H-tree about
+0.5 ns slower than extraction does, while the top's own tree, on ordinary
+wires, moved much less. The top's sinks were balanced to the tap latency of
+the report, so after routing they come late against the partitions: the
+partitions' earliest register at 6.81 ns, the top's latest sink at 7.76 ns.
+At the tree stage the report read 0.461 ns of skew. Estimating the H-tree's
+nets with the RC of their own layer and width at the tree stage is the next
+step; it was not tried.
+
+Not run: setup at ff and hold at ss are printed but not targets; flat
+timing at tt.

@@ -314,3 +314,60 @@ partition's stub of wire up to its first cell as outside and leave out the
 input driver that the partition's own timing adds, which makes inputs a few
 picoseconds pessimistic. The OCV of the clock branches above the partitions
 that the two ends do not share is in flat timing's slack, not in the shares.
+
+Run on the routed levels of commit 48e56a5
+------------------------------------------
+
+``make check-budgets`` at four sessions on the recorded sign-off runs of
+commit 48e56a5 (the partition's ECO round and the top of
+``runs/top_rebuild.rst``). Three groups missed, the same in every placement
+pattern as in the earlier run's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - check
+     - u_part0
+     - u_part1
+     - u_part2
+     - u_part3
+     - budget
+   * - link data and valid, out
+     - setup at ss
+     - 6.494
+     - 6.030
+     - 6.614
+     - 5.978
+     - 4.5 max
+   * - events, out
+     - setup at ss
+     - 4.483
+     - 2.885
+     - 4.662
+     - 5.432
+     - 4.5 max
+   * - space points, out
+     - hold at ff
+     - 0.017
+     - -0.258
+     - -0.398
+     - -0.118
+     - 0 min
+
+The link's outside share is the wire and the receiver's path from
+``lnk_in_valid`` to the enables of its skid entries, which the receiver's
+own input budget of 4.5 ns allows up to 7.6 ns; the two budgets of one link
+did not add up. The events reach the status counters' clock gates in the
+band's west end, 2.2 mm from ``u_part3``. Both maxima were raised to the
+measured share and a margin (7.0 and 6.0 ns, commit 367b908). The partition
+keeps at least 4.5 ns of the period for these registered outputs, and its
+sign-off passed with them.
+
+The space points' hold share is open. The top's merger captures them
+0.4 ns later than the partitions' mean at ff, because the top's sinks end
+late against the partitions after routing (``runs/flat_timing_final.rst``).
+A minimum below 0 would ask the partition for more hold delay on ``sp_*``
+than its ECO round gave it, and flat hold on these paths passes
+(+0.055 ns), so the row stays in ``signoff/pending`` until the top's tree
+is balanced on extracted parasitics.

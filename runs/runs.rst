@@ -433,3 +433,212 @@ Runs
      -
      - 2 of 2 chains (2,461 and 2,462 flops), 131 s
      -
+   * - partition rebuilt on a new machine, flow to GDS
+     - 4cea648
+     - partition
+     - GDS
+     -
+     -
+     -
+     -
+     - 0
+     - clock 3.056 to 3.517 ns
+     - partition_eco.rst
+   * - partition sign-off of the rebuilt flow database
+     - 4cea648
+     - partition
+     - sign-off, SIGNOFF FAIL
+     - -0.128
+     - -0.128
+     - +0.062
+     -
+     - 0 (DRC, LVS pass)
+     - 3 slew pins, 1 capacitance pin
+     - partition_eco.rst
+   * - partition ECO round on sign-off's parasitics
+     - 1529e43
+     - partition
+     - ECO, routed
+     - +0.129 (round's STA)
+     - 0
+     - +0.071
+     -
+     - 0
+     - 2 cells resized
+     - partition_eco.rst
+   * - partition sign-off of the ECO round
+     - 1529e43
+     - partition
+     - sign-off, 28 passed, record failed
+     - +0.129
+     -
+     - +0.061
+     -
+     - 0
+     - 399,470 um2, 12.08 mW
+     - partition_eco.rst
+   * - partition sign-off, recorded
+     - 48e56a5
+     - partition
+     - sign-off, SIGNOFF PASS (28 checks)
+     - +0.129
+     -
+     - +0.061
+     -
+     - 0
+     - 51.6% routed
+     - partition_eco.rst
+   * - top rehearsal on the placed abstract, queue rows moved
+     - e107d00 (before)
+     - top
+     - global route, GRT-0232 in antenna repair
+     - -0.36
+     - -0.61
+     - 0.00
+     - 0 after the tree
+     -
+     - 1,302 diodes in the first round
+     - top_rebuild.rst
+   * - top tree-stage trials on one placed top (8 trials)
+     - e107d00 (before)
+     - top
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     - latest top sink 7.35 to 10.40 ns
+     - top_rebuild.rst
+   * - top antenna repair with -allow_congestion, copies of the rehearsal
+     - e107d00 (before)
+     - top
+     - global route
+     - -0.36
+     - -0.61
+     - 0.00
+     - congestion left to detailed routing
+     -
+     - 10 nets over the margin
+     - top_rebuild.rst
+   * - top on the partition's ECO views, flow to GDS
+     - e107d00
+     - top
+     - GDS
+     - 0.00 (global route)
+     - 0.00
+     - 0.00
+     - 0, then 8 edges after repair
+     - 0 (detailed route)
+     - insertion 7.93 ns, skew 0.461 ns at the tree stage
+     - top_rebuild.rst
+   * - top sign-off, first
+     - cc18972
+     - top
+     - sign-off, SIGNOFF FAIL
+     - +0.068
+     -
+     - +0.065
+     -
+     - 0 (DRC, LVS pass)
+     - 30 antenna nets, 161 slew pins, 90 clock pins
+     - top_rebuild.rst
+   * - top sign-off, recorded
+     - 48e56a5
+     - top
+     - sign-off, SIGNOFF OPEN (27 passed)
+     - +0.068
+     -
+     - +0.065
+     -
+     - 0
+     - 280,910 um2, 140.3 mW
+     - top_rebuild.rst
+   * - top tree-stage trials for clock slew (branch points)
+     - 48e56a5 (scratch)
+     - top
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     - insertion 8.15 to 10.74 ns
+     - top_rebuild.rst
+   * - H-tree rebuild on a clean copy
+     - 48e56a5
+     - top
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     - 77 figures equal
+     - htree_rebuild.rst
+   * - flat timing, extracted parasitics
+     - 48e56a5
+     - both
+     - flat
+     - +0.129
+     -
+     - +0.055
+     -
+     -
+     - insertion 7.76 ns, skew 0.949 ns
+     - flat_timing_final.rst
+   * - partition budgets in four placements
+     - 48e56a5
+     - both
+     - flat
+     -
+     -
+     - sp_* hold share -0.398
+     -
+     -
+     - link out 6.61 and evt out 5.43 ns over 4.5
+     - partition_budgets.rst
+   * - target checks
+     - 48e56a5
+     - both
+     - own check
+     -
+     -
+     -
+     -
+     -
+     - hold buffers 1.04% and 0.61%, IR 0.276% and 0.281%
+     - flat_timing_final.rst
+   * - scan shift, final netlists
+     - 48e56a5
+     - both
+     - own check
+     -
+     -
+     -
+     -
+     -
+     - 2 of 2 and 11 of 11 chains
+     -
+   * - four-state reset simulation
+     - 48e56a5
+     - top
+     - own check
+     -
+     -
+     -
+     -
+     -
+     - 0 of 48 samples unknown
+     -
+   * - make signoff in a clean clone
+     - bbf50a0
+     - both
+     - stopped at the top's synthesis (no partition Liberty)
+     -
+     -
+     -
+     -
+     -
+     - fixed in 73c747c
+     - clean_clone.rst

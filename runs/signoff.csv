@@ -1,19 +1,19 @@
 name,figure,value
 brockville_scp,bench_latency_cycles,21
 brockville_scp,bench_store_rate_pct,100
-brockville_scp,cell_area_um2,388551
-brockville_scp,core_area_um2,7.50169e+06
-brockville_scp,die_area_um2,7.61987e+06
-brockville_scp,excepted_endpoints,5300
+brockville_scp,cell_area_um2,280913
+brockville_scp,core_area_um2,7.78367e+06
+brockville_scp,die_area_um2,7.90391e+06
+brockville_scp,excepted_endpoints,5388
 brockville_scp,exceptions,10
-brockville_scp,hold_slack_ns,0.072071
+brockville_scp,hold_slack_ns,0.065359
 brockville_scp,max_delays_ns,62.5
 brockville_scp,period_ns,12.5
-brockville_scp,power_mw,91.0457
-brockville_scp,setup_slack_ns,-0.041187
-brockville_scp,synth_cells,39137
-brockville_scp,timed_endpoints,15632
-brockville_scp,wire_length_um,2.92417e+06
+brockville_scp,power_mw,140.279
+brockville_scp,setup_slack_ns,0.067519
+brockville_scp,synth_cells,11926
+brockville_scp,timed_endpoints,16012
+brockville_scp,wire_length_um,2.05137e+06
 scp_partition,bench_latency_cycles,21
 scp_partition,bench_store_rate_pct,100
 scp_partition,cell_area_um2,399472
