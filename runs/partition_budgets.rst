@@ -371,3 +371,8 @@ A minimum below 0 would ask the partition for more hold delay on ``sp_*``
 than its ECO round gave it, and flat hold on these paths passes
 (+0.055 ns), so the row stays in ``signoff/pending`` until the top's tree
 is balanced on extracted parasitics.
+
+Run again on the recorded sign-off runs of commit 367b908, with those
+maxima: every group is within its budget in all four placements except the
+space points' hold share (-0.398 ns at ff in ``u_part2``), which stays in
+``signoff/pending``.

@@ -1,0 +1,26 @@
+Hand-off package
+================
+
+Run: ``make handoff`` on commit a28540c, after the recorded sign-off runs of
+both levels (commit 367b908, the same scripts and constraints), ``make
+views-top`` and ``make htree-rebuild``. It ran no flow step and wrote
+``build/handoff/integration`` (43 files, 663 MB) with its manifest. The
+head of ``MANIFEST.txt``, as written::
+
+  commit          a28540c23a5a464d7551302d32b7bf2981f5992a
+  tree            clean
+  sign-off        scp_partition   SIGNOFF PASS  run 2026-12-24 00:40:23 UTC to 2026-12-24 00:49:31 UTC, signoff 1.6d
+  sign-off        brockville_scp  SIGNOFF OPEN  run 2026-12-24 00:49:35 UTC to 2026-12-24 01:04:08 UTC, signoff 1.6d; not passed: antenna, clocks, electrical (open)
+  files           43, 663,277,074 bytes
+
+The package holds, as ``doc/integration.rst`` describes: the partition's
+abstract (LEF, the ECO round's GDS, Liberty at ss, tt and ff, sign-off's
+netlist and SPEF per corner), its SDC by mode and ``budgets.txt``; the H-tree
+script with its inputs, the flow's report and the rebuild's reports; and the
+top's ODB, DEF, netlist with supplies, SPEF per corner, SDC by mode, GDS,
+LEF and Liberty. Every file's checksum is in the manifest, and the script
+refuses a source that is missing or not that of the recorded runs.
+
+The top in the package is not signed off: its antenna, clock-slew and
+electrical items are open (``signoff/pending``), so the GDS is not clean
+for tape-out.
