@@ -62,4 +62,10 @@ only when the flow's routed database or the round's script is newer than its
 GDS. The views written from it moved the partition's clock report to 3.060
 to 3.521 ns, mean 3.252, and the top was placed again on them.
 
-Sign-off of the round's result: see the run table (``runs.rst``).
+Sign-off of the round's result passed every check but its power record
+(12.08 mW against 12.34 mW recorded for the earlier database), and the
+recorded runs of commits 48e56a5 and 367b908 ended SIGNOFF PASS with 28
+checks. Their worst paths (func mode)::
+
+  setup at ss  +0.1291 ns  u_front_a.u_splitter.out_valid$_DFF_PN0_ to u_window/g_side[0].unmatched_reg$_DFF_PN0_
+  hold at ff   +0.0611 ns  rst_n to u_window/g_side[1].target_reg[0]$_DFF_PN0_

@@ -173,6 +173,16 @@ crossings, bench, mutants and coverage. It failed on:
 - ``levels`` and ``record``: the partition's run of the same hour had
   failed only on its power record, and the figures had changed.
 
+The worst paths of the recorded run (commit 367b908, func mode)::
+
+  setup at ss  +0.0675 ns  rd_ready to u_queue.level[10]$_DFF_PN0_
+  hold at ff   +0.0654 ns  u_transform.segment4[3]$_DFF_P_ to u_transform.segment3[5]$_DFF_P_
+
+The recorded run (``runs/signoff.csv``) ended SIGNOFF OPEN with 27 checks
+passed and antenna, clocks and electrical open, with the SRAM pins under
+``[[timing.macro_pin]]``: 41 clock-net pins over 0.75 ns at ss and 33 at
+tt remain in ``electrical``.
+
 Figures: 11,926 synthesized cells, die 7,903,900 um2 (goal 7,950,000),
 cell area 280,910 um2, power 140.3 mW, 10 exceptions over 5,388 endpoints
 (5,300 recorded before; the increase was not traced to single endpoints).
