@@ -642,3 +642,91 @@ Runs
      -
      - fixed in 73c747c
      - clean_clone.rst
+   * - partition sign-off, recorded again
+     - 367b908
+     - partition
+     - sign-off, SIGNOFF PASS (28 checks)
+     - +0.129
+     -
+     - +0.061
+     -
+     - 0
+     - budgets lnk_out 7.0, evt 6.0
+     - partition_budgets.rst
+   * - top sign-off, recorded again
+     - 367b908
+     - top
+     - sign-off, SIGNOFF OPEN (27 passed)
+     - +0.068
+     -
+     - +0.065
+     -
+     - 0
+     - antenna, clocks, electrical open
+     - top_rebuild.rst
+   * - flat timing and budgets on the 367b908 runs
+     - 367b908
+     - both
+     - flat
+     - +0.129
+     -
+     - +0.055
+     -
+     -
+     - sp_* hold share -0.398 open
+     - flat_timing_final.rst
+   * - hand-off package
+     - a28540c
+     - both
+     - hand-off
+     -
+     -
+     -
+     -
+     -
+     - 43 files and manifest
+     - handoff.rst
+   * - sign-off --release, partition
+     - a4d826d
+     - partition
+     - SIGNOFF PASS (29 checks)
+     - +0.129
+     -
+     - +0.061
+     -
+     - 0
+     -
+     - handoff.rst
+   * - sign-off --release, top
+     - a4d826d
+     - top
+     - SIGNOFF FAIL (28 passed)
+     - +0.068
+     -
+     - +0.065
+     -
+     - 0
+     - antenna, clocks, electrical
+     - top_rebuild.rst
+   * - CI on a fresh clone, empty HOME
+     - a28540c
+     - both
+     - CI
+     -
+     -
+     -
+     -
+     -
+     - 8 passed, 0 failed
+     -
+   * - make signoff in a clean clone
+     - 73c747c
+     - both
+     - every step; top, flat, budgets, targets fail
+     - +0.068 (top)
+     -
+     - +0.055 (flat)
+     -
+     - 0
+     - figures equal to the working build
+     - clean_clone.rst

@@ -108,9 +108,12 @@ Open, each with its figure in `signoff/pending`:
 - Mutant 93 survives (review C11).
 - The partition is about three times its planned 16,000 cells at the
   smallest accepted `PAIR_DEPTH`; no function was cut.
-- Release 1.0 is not made: the top's `signoff run --release` cannot pass
-  with open items. `make signoff` from a clean clone is in
-  `runs/clean_clone.rst`.
+- Release 1.0 is not made and no tag is set: `signoff run --release`
+  passes for the partition (29 checks) and fails for the top on its three
+  open items. `make signoff` from a clean clone of commit 73c747c rebuilt
+  every figure above exactly, and failed where this table does, plus the
+  top's `record`, because that commit still held the previous top's
+  records (`runs/clean_clone.rst`).
 
 ## RTL freeze
 
