@@ -113,7 +113,21 @@ eco-partition: final-partition
 eco-round-partition:
 	$(call eco_round,scp_partition)
 
+TOP_ECO_INPUT = build/signoff/brockville_scp_eco_input
+TOP_ECO = build/brockville_scp/results/sky130hd/brockville_scp/eco
+
+# The top's round, as the partition's, on sign-off's extraction of the
+# flow's routed top. It is not part of the chain: its incremental route
+# stopped twice with DRT-1231, and sign-off, the views and the hand-off read
+# the flow's routed top (runs/top_clock_antenna.rst)
 eco-top: final-top
+	if [ $(TOP_ECO)/6_final.gds -nt $(TOP_RESULTS)/6_final.odb ] && \
+		[ $(TOP_ECO)/6_final.gds -nt flow/eco/eco.tcl ]; then echo "ECO round of the top is up to date"; else \
+		signoff run signoff/brockville_scp.toml -D variant=base --only parasitics --out $(TOP_ECO_INPUT) && \
+		$(MAKE) --no-print-directory eco-round-top ECO_SPEF_DIR=$(TOP_ECO_INPUT)/parasitics; fi
+
+.PHONY: eco-round-top
+eco-round-top:
 	$(call eco_round,brockville_scp)
 
 # A run-time view is replaced only when its content changes, because the
@@ -275,7 +289,7 @@ signoff_views = --file $(1)/$(1).v=build/signoff/$(1)/layout/final.v \
 level_sdc = $(foreach mode,func shift interface,--file $(1)/constraints/$(mode).sdc=constraints/$(1)/$(mode).sdc)
 timing_views = $(foreach corner,slow typ fast,--view $(1)/$(1)_$(corner).lib=$(2)/$(1)_$(corner).lib)
 htree_sources = flow/cts/brockville_scp_htree.tcl flow/cts/brockville_scp.mk flow/cts/brockville_scp_post_cts.tcl \
-	flow/place/padding.tcl flow/report/htree_report.tcl flow/report/hold_buffers.tcl \
+	flow/cts/clock_split.tcl flow/cts/scp_partition_gate_split.tcl flow/place/padding.tcl flow/report/htree_report.tcl flow/report/hold_buffers.tcl \
 	flow/settings.mk flow/brockville_scp/config.mk constraints/brockville_scp/flow.sdc constraints/brockville_scp/interface.sdc
 
 handoff:

@@ -325,16 +325,29 @@ of the flow's clock-tree stage. Before the tool's call it takes the
 partitions' clock pins off the net and moves the clock port's pin to the root
 in the band. The tool balances latency only along paths that start on the
 clock's port net, so it must build the top's tree from the port, and with the
-pin at the root it builds it from there. After the call the script puts the
-pin back at the corner, places the trunk buffers at most 800 um apart and the
-split and row buffers in the centre channel, and hangs the tool's tree on the
-top's branch. It then removes the tool's own latency chains (``delaybuf``
-cells) and balances the top's sinks itself. Every part of the tree that is
+pin at the root it builds it from there. Before that call the top's clock
+gates are also split: each gate whose registers spread wider than 80 um or
+number more than six gets a copy for each compact group of at most six, and
+drives them directly (``flow/cts/scp_partition_gate_split.tcl``; 49 gates
+and 426 copies), and the tool clusters the gates' and SRAMs' clock pins at
+most four within 50 um without moving its buffers off the SRAMs. After the
+call the script puts the pin back at the corner, places the trunk buffers at
+most 800 um apart and the split and row buffers in the centre channel, and
+hangs the tool's tree on the top's branch. It then removes the tool's own
+latency chains (``delaybuf`` cells), moves any clock buffer that stands on
+or across an SRAM from its loads to the SRAM's edge on their side, splits
+slow leaves, gives each register still slower than 0.18 ns at ss a clock
+buffer of its own, puts repeaters on the tool's clock wires longer than
+850 um, and balances the top's sinks itself. Every part of the tree that is
 early gets delay cells at the highest point whose whole subtree is early by
 at least a cell's delay, so a clock gate is delayed with its registers and
 its clock pin stays close to theirs. Last, whichever branch is early at the
 split is padded until the top's sinks arrive with the taps plus the
-partition's latency.
+partition's latency. For that match the taps are estimated with met4's wire
+RC, because the trunk and H-tree are routed double width on met3 to met5 and
+the platform's met3 estimate put them 0.5 ns later than extraction did; the
+top's own sinks keep the met3 estimate, which matched extraction
+(``runs/top_clock_antenna.rst``).
 
 .. list-table::
    :header-rows: 1

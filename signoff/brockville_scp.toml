@@ -2,10 +2,15 @@ include = ["signoff/brockville_scp.limits.toml", "signoff/brockville_scp.power.t
 design = "designs/brockville_scp.json"
 patience = 4
 
+# The flow's routed top (variant base). make eco-top runs the ECO round on
+# sign-off's extraction of it, with -D variant=base.
+[vars]
+variant = "base"
+
 [files]
 synth = "build/brockville_scp/results/sky130hd/brockville_scp/base/1_2_yosys.v"
-odb = "build/brockville_scp/results/sky130hd/brockville_scp/base/6_final.odb"
-gds = "build/brockville_scp/results/sky130hd/brockville_scp/base/6_final.gds"
+odb = "build/brockville_scp/results/sky130hd/brockville_scp/$variant/6_final.odb"
+gds = "build/brockville_scp/results/sky130hd/brockville_scp/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

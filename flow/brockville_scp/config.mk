@@ -3,6 +3,7 @@
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../settings.mk
 include $(PROJECT_DIR)/flow/cts/brockville_scp.mk
+include $(PROJECT_DIR)/flow/route/brockville_scp.mk
 
 export DESIGN_NAME = brockville_scp
 export DESIGN_NICKNAME = brockville_scp
@@ -74,7 +75,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # The top's own global route repairs slew, capacitance, setup and hold on its
 # parasitics, then repairs antennas with a margin
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route/brockville_scp_post_global_route.tcl
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# Three rounds: after one, 7 nets without a diode stayed up to 3.6 times
+# over the ratio on met1 and met2 (runs/top_clock_antenna.rst)
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # Detailed route
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route/brockville_scp_pre_detail_route.tcl

@@ -102,12 +102,24 @@ if {![info exists ::clock_tree_built]} {
     [expr {$x + $half_width}] [expr {$y + $half_height}]
   utl::info FLW 957 "clk_core pin moved to the root at [format %.1f $root_x] [format %.1f $root_y] for the tool's tree"
 
+  # Clock gates: one copy for each compact group of a gate's registers (at
+  # most SCP_GATE_GROUP_SIZE within SCP_GATE_GROUP_EXTENT um), each driving
+  # its group directly. One queue bank gate drove 64 registers across 1,500
+  # x 1,000 um of SRAM rows, and its tree's leaf buffers stood up to 1,500 um
+  # from their registers.
+  source [file join [file dirname [info script]] scp_partition_gate_split.tcl]
+
   # Leaf clusters of the stock size spread the queue's bank registers over
   # 300 um, with 0.36 ns of clock slew at tt against 0.15. Without a buffer
   # distance, one net of the tool's second level reached 20 leaves across
-  # 1,500 x 1,550 um and took 1.5 ns.
+  # 1,500 x 1,550 um and took 1.5 ns. The tool clusters the clock gates and
+  # SRAM clock pins as macros: left to itself, it grouped four of them across
+  # up to 1,811 um, and that net had 1.29 ns of slew at ss after routing.
+  # Obstruction-aware placement moved buffers whose place fell on an SRAM to
+  # the channel between the queue's halves, up to 1,400 um from their loads.
   set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 250]
+    -distance_between_buffers 250 -macro_clustering_size 4 -macro_clustering_max_diameter 50 \
+    -no_obstruction_aware]
   return
 }
 
@@ -272,6 +284,92 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 959 "$chains delay buffers of the tool's latency balance removed"
 
+# The tool places its buffers where its tree puts them, SRAMs included
+# (-no_obstruction_aware), and legalization took one to the free rows on the
+# far side of an SRAM from all of its loads: a net of 1,000 um around the
+# SRAM, 0.94 ns of slew at ss once routed, against 0.44 ns estimated. A clock
+# buffer that stands on a macro, or whose loads' centre lies across a macro
+# from it (beyond the macro's opposite edge, within its span on the other
+# axis), moves to the macro's edge on the loads' side, 15 um out, and the
+# tree is legalized before the repairs and the balance read it.
+proc htree_move_across_macros {} {
+  set block [ord::get_db_block]
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set margin [ord::microns_to_dbu 15.0]
+  set moved_across 0
+  foreach inst [$block getInsts] {
+    if {![string match *clkbuf* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set load_box [$load getBBox]
+      incr sum_x [$load_box xCenter]
+      incr sum_y [$load_box yCenter]
+      incr count
+    }
+    if {$count == 0} continue
+    set cx [expr {$sum_x / $count}]
+    set cy [expr {$sum_y / $count}]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach macro $macro_boxes {
+      lassign $macro x0 y0 x1 y1
+      set tx ""
+      # on the macro: to the point of its outline (15 um out) nearest to the
+      # loads' centre, or on the loads' side if that lies on the macro too
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        set tx [expr {min(max($cx, $x0 - $margin), $x1 + $margin)}]
+        set ty [expr {min(max($cy, $y0 - $margin), $y1 + $margin)}]
+        if {$tx > $x0 - $margin && $tx < $x1 + $margin && $ty > $y0 - $margin && $ty < $y1 + $margin} {
+          set sides [list [expr {$tx - $x0}] [expr {$x1 - $tx}] [expr {$ty - $y0}] [expr {$y1 - $ty}]]
+          switch [lsearch $sides [tcl::mathfunc::min {*}$sides]] {
+            0 { set tx [expr {$x0 - $margin}] }
+            1 { set tx [expr {$x1 + $margin}] }
+            2 { set ty [expr {$y0 - $margin}] }
+            3 { set ty [expr {$y1 + $margin}] }
+          }
+        }
+      } elseif {$cx > $x0 && $cx < $x1} {
+        if {$y >= $y1 && $cy <= $y0} {
+          set tx $cx
+          set ty [expr {$y0 - $margin}]
+        } elseif {$y <= $y0 && $cy >= $y1} {
+          set tx $cx
+          set ty [expr {$y1 + $margin}]
+        }
+      }
+      if {$tx eq "" && $cy > $y0 && $cy < $y1} {
+        if {$x >= $x1 && $cx <= $x0} {
+          set tx [expr {$x0 - $margin}]
+          set ty $cy
+        } elseif {$x <= $x0 && $cx >= $x1} {
+          set tx [expr {$x1 + $margin}]
+          set ty $cy
+        }
+      }
+      if {$tx eq ""} continue
+      $inst setLocation [expr {$tx - [$box getDX] / 2}] [expr {$ty - [$box getDY] / 2}]
+      incr moved_across
+      break
+    }
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  utl::info FLW 962 "$moved_across clock buffers on or across a macro moved to their loads' side, tree legalized"
+    estimate_parasitics -placement
+}
+htree_move_across_macros
+
 # Double width and spacing on the trunk and H-tree layers
 set tech [ord::get_db_tech]
 set widths {}
@@ -293,16 +391,60 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Leaves whose registers see edges over 0.18 ns at ss (about 0.13 ns at tt,
-# against sign-off's 0.15) are split ahead of the balance. The tool's leaves
-# along the queue's SRAM rows reached 0.56 ns. The copies start beside the
-# leaf buffer: placed at their groups' centres, they hung loads from the
-# queue rows to the band on the level above, and the latest sink moved from
-# 7.45 to 8.08 ns.
+# against sign-off's 0.15) are split ahead of the balance, and nets into
+# clock gates slower than 0.5 ns (against the SDC's 0.75 ns). The copies
+# start at their groups' centres. With the tool's tree of earlier commits,
+# such copies hung loads from the queue rows to the band on the level above
+# (latest sink 7.45 to 8.08 ns), and they were started beside the leaf
+# buffer instead; with split clock gates and leaves near their loads, the
+# centre left 1 register pin over 0.18 ns against 6 beside the buffer.
 source [file join [file dirname [info script]] clock_split.tcl]
 foreach pass {1 2} {
-  if {[clock_split_slow_nets 0.18 8 clock_split driver] == 0} break
+  if {[clock_split_slow_nets 0.18 8 clock_split centre 0.5] == 0} break
   estimate_parasitics -placement
 }
+# Two rounds: a third, in groups of eight or of one, moved the top's latest
+# sink from 6.48 to 6.84 and 6.89 ns before balance, and left SRAM clock pins
+# at 0.30 ns (runs/top_clock_antenna.rst).
+
+# Registers whose clock edge is still over 0.18 ns at ss after the splits
+# drive from a leaf with loads far apart (two registers 336 and 624 um from
+# their buffer): a clkbuf_4 beside each, ahead of the balance, which counts
+# its delay.
+set leaf_fixes 0
+foreach pin [all_registers -clock_pins -clock clk_core] {
+  if {[get_property $pin slew_max] <= 0.18} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} continue
+  set net [$iterm getNet]
+  set box [$iterm getBBox]
+  set fix [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] leaf_fix_[incr leaf_fixes]]
+  $fix setLocation [$box xMin] [$box yMin]
+  $fix setPlacementStatus PLACED
+  set fix_net [odb::dbNet_create $block leaf_fix_${leaf_fixes}_net]
+  $fix_net setSigType CLOCK
+  $iterm disconnect
+  [$fix findITerm A] connect $net
+  [$fix findITerm X] connect $fix_net
+  $iterm connect $fix_net
+}
+utl::info FLW 961 "$leaf_fixes registers over 0.18 ns of clock slew given a clock buffer of their own"
+estimate_parasitics -placement
+
+# Repeaters on clock wires longer than TOP_CLOCK_MAX_WIRE_LENGTH. With the
+# limit that repair_clock_nets finds (3,160 um), one net of the tool's third
+# level ran from the gap below the queue to split copies 930 um up, around
+# bank 0's SRAMs, and reached 0.98 ns of slew at ss once routed, where its
+# estimate had read 0.62 ns. The limit stays above our own segments (800 um
+# at most), because the repair stops on a dont_touch net (RSZ-3006) rather
+# than pass it by.
+repair_clock_nets -max_wire_length $::env(TOP_CLOCK_MAX_WIRE_LENGTH)
+estimate_parasitics -placement
+
+# The split leaves a buffer with the group nearest its start, which can lie
+# across a macro from it once the rest are gone, so the move runs again
+htree_move_across_macros
 
 # Leaf balance. The tool's tree leaves its sinks well over 1 ns apart at ss.
 # Each part of the tree that is early gets delay cells at the highest point

@@ -4,8 +4,10 @@
 # side of the loads' spread. The detailed placement after the tree legalizes
 # the copies. A copy starts at its group's centre, or with origin "driver"
 # beside the buffer that it copies, so that the net above it grows no longer.
+# With gate_limit, a net that feeds a clock gate's clock pin slower than that
+# limit is split too.
 
-proc clock_split_slow_nets {limit group_size prefix {origin centre}} {
+proc clock_split_slow_nets {limit group_size prefix {origin centre} {gate_limit ""}} {
   if {![info exists ::clock_split_count]} { set ::clock_split_count 0 }
   set block [ord::get_db_block]
   set slow {}
@@ -13,6 +15,18 @@ proc clock_split_slow_nets {limit group_size prefix {origin centre}} {
     if {[get_property $pin slew_max] <= $limit} continue
     set net [[sta::sta_to_db_pin $pin] getNet]
     if {$net ne "NULL"} { dict set slow [$net getName] $net }
+  }
+  # Clock gates' clock pins, against a limit of their own
+  if {$gate_limit ne ""} {
+    foreach inst [$block getInsts] {
+      if {![string match *dlclkp* [[$inst getMaster] getName]]} continue
+      set iterm [$inst findITerm CLK]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      set pin [get_pins -quiet [$inst getName]/CLK]
+      if {$pin eq ""} continue
+      if {[get_property $pin slew_max] > $gate_limit} { dict set slow [$net getName] $net }
+    }
   }
 
   set split 0

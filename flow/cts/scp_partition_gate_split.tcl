@@ -1,4 +1,5 @@
-# Clock gates split by location before the partition's clock tree
+# Clock gates split by location before a clock tree (the top uses it; the
+# partition trials of runs/partition_clock_tree_split.rst did not take it)
 
 source [file join [file dirname [info script]] .. place padding.tcl]
 

@@ -195,6 +195,84 @@ foreach bterm [$block getBTerms] {
   insert_buffer -net [get_nets [$net getName]] -buffer_cell sky130_fd_sc_hd__buf_2 -buffer_name eco_port_[$bterm getName]
 }
 
+# Output ports whose driver stands more than 50 um away get a buffer beside
+# the port. The partition's output buffers stood up to 358 um from their
+# ports, a buf_2 behind some 90 fF of wire; its timing model carries that
+# wire as 0.09 pF of pin capacitance, and the top read 0.77 to 0.83 ns of
+# slew at ss on four event outputs, against 0.75.
+set far_ports 0
+set far_limit [ord::microns_to_dbu 50.0]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set port_box [$bterm getBBox]
+  set far 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set box [$iterm getBBox]
+    set far [expr {abs([$box xCenter] - [$port_box xCenter]) + abs([$box yCenter] - [$port_box yCenter])}]
+  }
+  if {$far <= $far_limit} continue
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell sky130_fd_sc_hd__buf_4 \
+    -location [list [ord::dbu_to_microns [$port_box xCenter]] [ord::dbu_to_microns [$port_box yCenter]]] \
+    -buffer_name eco_port_far_[incr far_ports]
+}
+utl::info FLW 992 "ECO: $far_ports output ports given a buffer beside them (driver over 50 um away)"
+
+# The timer's pin of an instance terminal: the instance's name keeps its own
+# escapes, and a bus bit's brackets stand as they are after it
+proc iterm_sta_pin {iterm} {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    utl::error FLW 993 "no single timer pin for $name"
+  }
+  return $pin
+}
+
+# Antenna nets of the input that already have diodes: the router's repair
+# adds none to such a net (GRT-0243), and on the top 11 to 22 diodes had not
+# cured single runs of 500 to 1,000 um into small gates. A buffer beside
+# each violating pin takes the long wire on its own input, whose gate area is
+# 3 to 12 times larger, and leaves a stub into the pin.
+proc antenna_pins {report} {
+  set pins {}
+  set net ""
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^Net: (.+)$} $line -> net]} continue
+    if {$net ne "" && [regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+      lappend pins $net $pin
+      set net ""
+    }
+  }
+  close $file
+  return $pins
+}
+set antenna_buffer_cell sky130_fd_sc_hd__buf_8
+set antenna_buffers 0
+foreach {net_name pin_name} [antenna_pins $reports/eco_antennas_input.log] {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} { utl::error FLW 988 "antenna net $net_name not found" }
+  set has_diode 0
+  foreach iterm [$net getITerms] {
+    if {[string match *diode* [[[$iterm getInst] getMaster] getName]]} { set has_diode 1 }
+  }
+  if {!$has_diode} continue
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} { utl::error FLW 988 "antenna pin $pin_name not found" }
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL"} { utl::error FLW 988 "antenna pin $pin_name not found" }
+  set box [$iterm getBBox]
+  set pin [iterm_sta_pin $iterm]
+  insert_buffer -net [get_nets [$net getName]] -load_pins $pin -buffer_cell $antenna_buffer_cell \
+    -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
+    -buffer_name eco_antenna_buffer_[incr antenna_buffers] -net_name eco_antenna_net_$antenna_buffers
+}
+utl::info FLW 989 "ECO: $antenna_buffers antenna buffers ($antenna_buffer_cell) beside violating pins of nets with diodes"
+
 repair_design -slew_margin 10 -cap_margin 10
 # On sign-off's own parasitics, sign-off read the partition's worst endpoint
 # 0.049 ns worse than this session does (-0.128 against -0.079 ns), hence the
@@ -284,10 +362,45 @@ set route_args [list -output_drc $reports/eco_route_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty ECO_ROUTE_ARGS]} {
   lappend route_args {*}$::env(ECO_ROUTE_ARGS)
 }
+# The router can stop with DRT-1231 (a pin without an access point) on a net
+# that the round did not touch, whose wire it tried to repair beside a new
+# cell (on the top, a counter flop's reset pin beside an antenna buffer).
+# That net loses its wire and gets a guide, and the route runs again. On the
+# top the route after such a retry reworked 9,934 nets and ended with 127
+# violations (runs/top_clock_antenna.rst), so the top does not take the round.
+proc eco_detailed_route {route_args} {
+  global block incremental_args
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} break
+    # The error names only its code; the pin is in the logged message
+    set text $message
+    set log_file $::env(LOG_DIR)/eco.log
+    if {[file exists $log_file]} {
+      set channel [open $log_file]
+      set text [read $channel]
+      close $channel
+    }
+    set found [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {$attempt > 5 || $message ne "DRT-1231" || [llength $found] == 0} {
+      utl::error FLW 990 "detailed route failed: $message"
+    }
+    set pin_name [lindex $found end]
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { utl::error FLW 990 "detailed route failed at $pin_name, which is not found" }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    utl::info FLW 991 "DRT-1231 at $pin_name: net [$net getName] loses its wire and is routed again"
+    global_route -start_incremental
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    global_route -end_incremental {*}$incremental_args
+  }
+}
+
 set route_violations 0
 set routes 0
 if {[dict size $changed] > 0} {
-  detailed_route {*}$route_args
+  eco_detailed_route $route_args
   set route_violations [drt::detailed_route_num_drvs]
   incr routes
 } else {
@@ -296,7 +409,7 @@ if {[dict size $changed] > 0} {
 set antenna_rounds 0
 while {[check_antennas] > 0 && $antenna_rounds < 3} {
   repair_antennas
-  detailed_route {*}$route_args
+  eco_detailed_route $route_args
   set route_violations [drt::detailed_route_num_drvs]
   incr routes
   incr antenna_rounds

@@ -6,6 +6,18 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
+# Buffers beside the macros' far pins, placed before the first route
+source [file join [file dirname [info script]] macro_pin_buffers.tcl]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+macro_pin_buffers $::env(TOP_MACRO_PIN_BUFFER_DISTANCE) $::env(TOP_MACRO_PIN_BUFFER_CELL) $::env(TOP_MACRO_PIN_MIN_SLACK)
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+# the timer's parasitics follow the edits (EST-0104 in repair_design otherwise)
+estimate_parasitics -placement
+
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
@@ -20,11 +32,22 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
-# Repeaters every 1,000 um as well: longer wires into the partitions' pins broke
-# the antenna ratio on met3 in the GDS, up to twice the limit, with a diode
-repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length 1000
+# Repeaters so that no wire runs longer than TOP_MAX_WIRE_LENGTH: longer
+# wires into the partitions' pins broke the antenna ratio on met3 in the GDS,
+# up to twice the limit, with a diode
+repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
+  -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+# Buffers beside small gates at the far end of long wires (antenna), ahead of
+# the timing repair, which sees them
+estimate_parasitics -global_routing
+global_route -start_incremental
+far_load_buffers $::env(TOP_FAR_LOAD_DISTANCE) $::env(TOP_FAR_LOAD_GATE_AREA) $::env(TOP_FAR_LOAD_CELL) $::env(SC_LEF) \
+  $::env(TOP_FAR_LOAD_MIN_SLACK)
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_far_loads.rpt
 
 estimate_parasitics -global_routing
 global_route -start_incremental

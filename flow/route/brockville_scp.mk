@@ -1,0 +1,19 @@
+# Routing of the top: settings of flow/route/brockville_scp_global_route.tcl
+#
+# A buffer beside each macro pin whose net reaches over 100 um away and whose
+# setup slack at placement is 1.0 ns or more (flow/route/macro_pin_buffers.tcl),
+# and repeaters so that no wire runs
+# longer than 1,000 um. With 400 um, 1,835 more repeaters left the port path
+# from rd_ready to u_queue.level at -0.27 ns after repair at global route.
+export TOP_MACRO_PIN_BUFFER_DISTANCE = 100
+export TOP_MACRO_PIN_BUFFER_CELL = sky130_fd_sc_hd__buf_4
+export TOP_MACRO_PIN_MIN_SLACK = 1.0
+export TOP_MAX_WIRE_LENGTH = 1000
+
+# A buffer beside each gate under 0.25 um2 whose driver stands over 700 um
+# away and whose setup slack is 1.0 ns or more (far_load_buffers in
+# flow/route/macro_pin_buffers.tcl)
+export TOP_FAR_LOAD_DISTANCE = 700
+export TOP_FAR_LOAD_GATE_AREA = 0.25
+export TOP_FAR_LOAD_CELL = sky130_fd_sc_hd__buf_8
+export TOP_FAR_LOAD_MIN_SLACK = 1.0

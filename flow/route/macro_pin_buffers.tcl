@@ -1,0 +1,198 @@
+# Buffers beside the macros' far signal pins.
+#
+# The partitions' abstract and the SRAMs' LEF give each input pin a gate area
+# of 0.06 um2 (flow/views/runtime_views.py), so any wire of a few hundred um
+# into such a pin breaks the antenna ratio however many diodes stand beside
+# it: after detailed routing, single runs of 500 to 950 um into partition and
+# SRAM inputs were 1.3 to 3.3 times over the limit with 11 to 22 diodes. A
+# buffer beside the pin takes the long wire on its own input, where diodes
+# can protect it, and leaves a stub of a few um into the macro. Outputs get
+# one too: a partition's event output drove 1,100 um of wire to the event
+# counters with 0.78 to 0.84 ns of slew at ss, over the SDC's 0.75 ns.
+#
+# A pin is buffered when its net's driver (for an input) or its farthest load
+# (for an output) lies more than `distance` um away, by Manhattan distance
+# between pin centres. Clock nets and supply pins are left alone. The buffer
+# starts just outside the macro's edge nearest to the pin; the detailed
+# placement that follows legalizes it.
+
+# The timer's pin of an instance terminal: the instance's name keeps its own
+# escapes, and a bus bit's brackets stand as they are after it
+proc iterm_sta_pin {iterm} {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    utl::error FLW 993 "no single timer pin for $name"
+  }
+  return $pin
+}
+
+proc macro_pin_buffers {distance cell min_slack} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} { utl::error FLW 980 "no cell $cell for the macro pin buffers" }
+  set limit [ord::microns_to_dbu $distance]
+  set offset [ord::microns_to_dbu 12.0]
+  set count_in 0
+  set count_out 0
+  set critical 0
+  set index 0
+
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+      set pin_box [$iterm getBBox]
+      set px [$pin_box xCenter]
+      set py [$pin_box yCenter]
+
+      # Farthest other pin on the net
+      set far 0
+      set others {}
+      foreach other [$net getITerms] {
+        if {$other eq $iterm} continue
+        lappend others $other
+        set other_box [$other getBBox]
+        set far [expr {max($far, abs([$other_box xCenter] - $px) + abs([$other_box yCenter] - $py))}]
+      }
+      foreach bterm [$net getBTerms] {
+        set bterm_box [$bterm getBBox]
+        set far [expr {max($far, abs([$bterm_box xCenter] - $px) + abs([$bterm_box yCenter] - $py))}]
+      }
+      if {$far <= $limit} continue
+
+      # a pin on a path with less than min_slack ns of setup slack keeps its
+      # wire: a buffer beside a table SRAM's address pin cost that path
+      # 0.45 ns and sign-off read -0.186 ns
+      set slack [get_property [iterm_sta_pin $iterm] slack_max]
+      if {$slack eq "" || $slack < $min_slack} {
+        incr critical
+        continue
+      }
+
+      # Just outside the nearest edge of the macro
+      set to_west [expr {$px - [$box xMin]}]
+      set to_east [expr {[$box xMax] - $px}]
+      set to_south [expr {$py - [$box yMin]}]
+      set to_north [expr {[$box yMax] - $py}]
+      set nearest [expr {min($to_west, $to_east, $to_south, $to_north)}]
+      set x $px
+      set y $py
+      if {$nearest == $to_west} {
+        set x [expr {[$box xMin] - $offset - [$master getWidth]}]
+      } elseif {$nearest == $to_east} {
+        set x [expr {[$box xMax] + $offset}]
+      } elseif {$nearest == $to_south} {
+        set y [expr {[$box yMin] - $offset - [$master getHeight]}]
+      } else {
+        set y [expr {[$box yMax] + $offset}]
+      }
+
+      set name macro_pin_buffer_[incr index]
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      set stub [odb::dbNet_create $block ${name}_net]
+      $stub setSigType SIGNAL
+      if {[$iterm isInputSignal]} {
+        # the net keeps its driver and other loads, the buffer drives the pin
+        $iterm disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $stub
+        $iterm connect $stub
+        incr count_in
+      } else {
+        # the pin drives the buffer, the buffer drives the net's loads
+        $iterm disconnect
+        $iterm connect $stub
+        [$buffer findITerm A] connect $stub
+        [$buffer findITerm X] connect $net
+        incr count_out
+      }
+    }
+  }
+  utl::info FLW 981 "macro pin buffers ($cell, pins over $distance um from their net's far end): $count_in inputs, $count_out outputs; $critical pins with under $min_slack ns of setup slack left alone"
+  return [expr {$count_in + $count_out}]
+}
+
+# Buffers beside small gates at the far end of long wires.
+#
+# After detailed routing, single runs of 870 to 1,000 um in the band into
+# or2 inputs (gate area 0.126 um2), the event nets from the far partitions to
+# the event counters, stayed 1.5 to 3 times over the antenna ratio with 12 to
+# 22 diodes, to which the router's repair adds none (GRT-0243). A buffer
+# beside such a gate takes the long wire on its own input (buf_8: 0.7425 um2)
+# and leaves a stub into the gate. A load is buffered when its driver stands
+# more than `distance` um away, its pin's gate area in the kit's LEF is
+# under `max_gate_area` um2 and its setup slack is at least `min_slack` ns:
+# 302 such buffers on every path took the top's worst slack at global route
+# from 0.00 to -0.12 ns. Clock nets are left alone.
+
+proc kit_gate_areas {lef} {
+  set areas [dict create]
+  set channel [open $lef]
+  set macro ""
+  set pin ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^MACRO\s+(\S+)} $line -> macro]} continue
+    if {[regexp {^\s+PIN\s+(\S+)} $line -> pin]} continue
+    if {[regexp {^\s+ANTENNAGATEAREA\s+([0-9.]+)} $line -> area]} {
+      dict set areas $macro/$pin [expr {[dict exists $areas $macro/$pin] ? max($area, [dict get $areas $macro/$pin]) : $area}]
+    }
+  }
+  close $channel
+  return $areas
+}
+
+proc far_load_buffers {distance max_gate_area cell lef min_slack} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} { utl::error FLW 982 "no cell $cell for the far load buffers" }
+  set areas [kit_gate_areas $lef]
+  if {[dict size $areas] == 0} { utl::error FLW 982 "no ANTENNAGATEAREA in $lef" }
+  set limit [ord::microns_to_dbu $distance]
+  set count 0
+  set critical 0
+  set targets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[string match *diode* [[[$iterm getInst] getMaster] getName]]} continue
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq ""} continue
+    set driver_box [$driver getBBox]
+    foreach iterm $loads {
+      set load_master [[$iterm getInst] getMaster]
+      if {[$load_master isBlock]} continue
+      set key [$load_master getName]/[[$iterm getMTerm] getName]
+      if {![dict exists $areas $key] || [dict get $areas $key] >= $max_gate_area} continue
+      set box [$iterm getBBox]
+      if {abs([$box xCenter] - [$driver_box xCenter]) + abs([$box yCenter] - [$driver_box yCenter]) <= $limit} continue
+      set pin [iterm_sta_pin $iterm]
+      set slack [get_property $pin slack_max]
+      if {$slack eq "" || $slack < $min_slack} {
+        incr critical
+        continue
+      }
+      lappend targets [list $net $pin [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+    }
+  }
+  # insert_buffer, so that the timer's parasitics follow the edit
+  foreach target $targets {
+    lassign $target net pin x y
+    insert_buffer -net [get_nets [$net getName]] -load_pins $pin \
+      -buffer_cell $cell -location [list $x $y] -buffer_name far_load_buffer_[incr count] -net_name far_load_net_$count
+  }
+  utl::info FLW 983 "far load buffers ($cell): $count gates under $max_gate_area um2 over $distance um from their driver, $critical more left alone with under $min_slack ns of setup slack"
+  return $count
+}
