@@ -291,14 +291,17 @@ covers it. Bench runs are named by their plusargs (``test=...``).
      - serious
      - Partition: slow leaves split, early subtrees padded whole and early
        port registers given a cell of their own
-       (``flow/cts/scp_partition_clock_balance.tcl``). Top: a 250 um buffer
-       distance in the tool's tree and the split copies beside their leaf
-       buffer, which took insertion from 9.26 to 7.93 ns and skew across
-       both levels to 0.461 ns at the tree stage. The insertion budget by
-       stage stands in the specification and the H-tree report.
-     - partition sign-off, clocks item passes (runs/partition_eco.rst);
-       open: insertion (7.93 ns), and the top's clock slews, which the
-       copies beside their buffer raised (runs/top_rebuild.rst)
+       (``flow/cts/scp_partition_clock_balance.tcl``). Top: the clock gates
+       split into groups of at most six that they drive directly, the tool's
+       gate and SRAM clusters held within 50 um, its buffers left where its
+       tree puts them and then moved to their loads' side of any SRAM, slow
+       leaves split at their groups' centres, a clock buffer for each register
+       still slow, repeaters on clock wires over 850 um, and the taps balanced
+       with met4's wire RC. The insertion budget by stage stands in the
+       specification and the H-tree report.
+     - partition sign-off, clocks item passes; top sign-off, clocks item
+       passes (was 90 register pins over 150 ps) (runs/top_clock_antenna.rst);
+       open: insertion 6.88 ns and skew 0.725 ns in flat timing (were 7.76 and 0.949 ns)
    * - C3
      - The top's 950 slew pins after routing came from a repair on
        global-route parasitics, and the partition's ECO round stopped with
@@ -307,19 +310,25 @@ covers it. Bench runs are named by their plusargs (``test=...``).
      - The worst slew was the tie-fed gate of C1, gone with flat synthesis.
        Repeaters every 1,000 um at the top's global route, a clock buffer at
        ``clk_fabric``'s port, and an ECO target for each level. The
-       partition's ECO round, on sign-off's parasitics, is now its last
-       stage.
-     - runs/eco_stage.rst, runs/partition_eco.rst; the top's sign-off has
-       no signal slew over its limit, only clock pins (runs/top_rebuild.rst)
+       partition's ECO round, on sign-off's parasitics, is its last stage and
+       now also puts a buffer beside each output port whose driver stands
+       over 50 um away (the top read 0.77 to 0.83 ns on four event outputs).
+       The top's round stopped twice with DRT-1231 in its incremental route
+       and is not part of the top's chain.
+     - top sign-off, electrical item passes (was 41 pins over at ss)
+       (runs/top_clock_antenna.rst); open: the top's ECO stage
    * - C4
      - 42 top nets over the antenna ratio in the GDS (worst 11,615 against
        5,756 on met3), nearly all into the partitions' input pins.
      - serious
-     - Repeaters every 1,000 um at the top's global route shorten the top's
-       part of those nets. The global-route repair may leave congestion
-       to the detailed router, which it needs for its 1,679 diodes.
-     - open: 30 nets into partition inputs in the top's sign-off
-       (runs/top_rebuild.rst)
+     - Repeaters every 1,000 um at the top's global route; a buffer beside
+       every partition and SRAM pin whose net reaches over 100 um away
+       (these pins have a gate area of 0.06 um2 in their LEF); a ``buf_8``
+       beside every small gate over 700 um from its driver where the path has
+       1.0 ns of slack; three repair rounds in detailed routing. The
+       global-route repair may leave congestion to the detailed router.
+     - open: 2 nets into or2 inputs on the critical table-address path, each
+       a 945 um run (was 30) (runs/top_clock_antenna.rst)
    * - C5
      - Full sign-off of the top gave -0.041 ns of setup at ss from the
        ``rd_ready`` port (input delay 6.25 ns of the 12.5 ns period) into the

@@ -12,9 +12,9 @@ edge. ``clk_core`` (80 MHz) enters at the southwest corner and ``clk_fabric``
 two modes, ``func`` and scan ``shift``.
 
 The block is not signed off. The recorded sign-off runs end SIGNOFF PASS for
-the partition and SIGNOFF OPEN for the top, with antenna, clock slew and
-slew on clock nets open (``runs/signoff.csv``, commit 367b908). Every open
-item is listed at the end with its figure.
+the partition and SIGNOFF OPEN for the top, with antenna (2 nets) and setup
+(-0.058 ns on one endpoint) open (``runs/signoff.csv``, commit 3026a2f).
+Every open item is listed at the end with its figure.
 
 Hand-off package
 ----------------
@@ -175,9 +175,9 @@ partitions' met4 supply pins and the SRAMs' met4 rings (``vccd1``, ``vssd1``).
 
 The specification allows 3% of static drop per rail, 1.0% inside a partition
 and 2.0% at the top. ``make check-targets`` on the sign-off runs of commit
-48e56a5 added both levels to 0.276% on ``VDD`` (partition 0.009%, top
-0.267%) and 0.281% on ``VSS``. The top's sign-off run of that commit puts
-the block at 140.3 mW on the bench's workload (the clock 10.3 mW of it). Both figures
+3026a2f added both levels to 0.292% on ``VDD`` (partition 0.009%, top
+0.283%) and 0.306% on ``VSS``. The top's sign-off run of that commit puts
+the block at 152.9 mW on the bench's workload (the clock 22.9 mW of it). Both figures
 take the SRAMs at the specification's 8 mW per 512x32 and 6 mW per 256x32,
 so they are estimates.
 
@@ -203,33 +203,33 @@ pin.
      - ff
      - run
    * - tap arrival at the partitions' ``clk_core`` pins
-     - 3.91 ns
-     - 1.48 ns
-     - flat timing on extracted parasitics (48e56a5)
-   * - tap arrival, placement parasitics
-     - 4.41 ns
-     - 2.53 ns
+     - 3.51 ns
+     - 1.32 ns
+     - flat timing on extracted parasitics (3026a2f)
+   * - tap arrival, placement parasitics with met4's wire RC for the taps
+     - 3.53 ns
+     - 1.38 ns
      - the top's clock-tree stage, ``htree/reports/top_flow``
    * - spread of the four taps
-     - 0.004 ns
+     - 0.005 ns
      - 0.002 ns
-     - flat timing (48e56a5)
+     - flat timing (3026a2f)
    * - latest register of either level (insertion)
-     - 7.76 ns
-     - 2.85 ns
-     - flat timing (48e56a5)
+     - 6.88 ns
+     - 2.55 ns
+     - flat timing (3026a2f)
    * - skew across both levels
-     - 0.95 ns
-     - 0.33 ns
-     - flat timing (48e56a5)
+     - 0.725 ns
+     - 0.237 ns
+     - flat timing (3026a2f)
    * - mean ``clk_core`` arrival at the top's registers
-     - 6.99 ns
-     - 2.59 ns
-     - top sign-off (48e56a5)
+     - 6.04 ns
+     - 2.26 ns
+     - top sign-off (3026a2f)
    * - mean ``clk_fabric`` arrival at the top's registers
      - 2.13 ns
      - 0.82 ns
-     - top sign-off (48e56a5)
+     - top sign-off (3026a2f)
 
 The top's tree is balanced so that its registers see the clock with the taps
 plus the partition's own insertion, which the H-tree script reads from
@@ -318,7 +318,7 @@ clocks run at 20 MHz (50 ns) with ``scan_en`` and ``test_mode`` at 1, and
 The chains are stitched after global placement (``flow/place/scan_stitch.tcl``
 writes ``scan_chains.txt`` in each level's reports). A gate-level shift
 through all eleven chains passed on the final netlists (``make
-scan-shift-partition`` and ``make scan-shift-top``, commit 48e56a5).
+scan-shift-partition`` and ``make scan-shift-top``, commit 3026a2f).
 
 Registers
 ---------
@@ -442,10 +442,9 @@ Open items
 ----------
 
 The figures are those of ``signoff/pending`` as it stands, from the
-recorded sign-off runs of both levels (commit 367b908, whose databases are
-those of commit 48e56a5), flat timing and ``make check-budgets`` on them.
-Each limit is the specification's, or sign-off's where the row has no
-figure.
+recorded sign-off runs of both levels of commit 3026a2f, flat timing and
+``make check-budgets`` on them (``runs/top_clock_antenna.rst``). Each limit
+is the specification's, or sign-off's where the row has no figure.
 
 .. list-table::
    :header-rows: 1
@@ -455,37 +454,34 @@ figure.
      - limit
      - effect on integration
    * - ``clock_insertion``
-     - 7.76 ns at ss from the corner pin to the latest register
+     - 6.88 ns at ss from the corner pin to the latest register
      - 6.0 ns
-     - the chip must allow 7.76 ns of insertion at ss, not the planned
+     - the chip must allow 6.88 ns of insertion at ss, not the planned
        6.0 ns
    * - ``clock_skew``
-     - 0.95 ns across both levels at ss: the top's latest sink at 7.76 ns,
-       the partitions' earliest register at 6.81 ns
+     - 0.725 ns across both levels at ss: the top's earliest sink at
+       6.15 ns, the partitions' latest register at 6.88 ns
      - 0.7 ns
-     - flat setup and hold are met
+     - flat hold is met
    * - ``flat_timing``
-     - fails on the two rows above only, setup +0.129 ns at ss and hold
-       +0.055 ns at ff over both levels
+     - fails on the two rows above and on the top's setup: -0.058 ns at ss
+       on one endpoint, hold +0.059 ns at ff over both levels
      - 0 or better
-     -
+     - the top misses 80 MHz at ss on one path by 0.058 ns
    * - ``partition_budgets``
-     - the space points' hold share is -0.398 ns at ff (``u_part2``)
-       against the minimum of 0
+     - the top's share of the hits (7.306 ns against 7.1), reset (4.304
+       against 4.0) and scan inputs (8.250 against 8.0) at ss, and of the
+       space points' hold at ff (-0.085 ns against 0)
      - every share within its budget
-     - a top that places the merger's capture registers later than this
-       one must time the space points flat for hold
+     - flat timing meets these paths; a top that adds more delay ahead of
+       the partitions' inputs must time them flat
    * - ``brockville_scp:antenna``
-     - 30 nets over the antenna ratio (worst 18,478 against 7,851 on met4 at
-       ``u_part3/cfg_addr[5]``)
+     - 2 nets over the antenna ratio (11,863 against 9,581 and 11,501
+       against 11,320 on met3, into or2 inputs)
      - none over
      - the GDS is not clean for tape-out
-   * - ``brockville_scp:electrical``
-     - 41 clock-net pins over 0.75 ns of slew at ss (worst 1.295 ns)
-     - 0.75 ns
-     - inside the top only
-   * - ``brockville_scp:clocks``
-     - 90 of 2,666 register clock pins over 150 ps of slew at tt (worst
-       414 ps at the queue's bank registers)
-     - 150 ps
+   * - ``brockville_scp:slack``
+     - setup -0.058 ns at ss on 1 of 6,778 endpoints, the merger to a
+       table SRAM's address
+     - 0 or better
      - inside the top only

@@ -329,7 +329,7 @@ pin at the root it builds it from there. Before that call the top's clock
 gates are also split: each gate whose registers spread wider than 80 um or
 number more than six gets a copy for each compact group of at most six, and
 drives them directly (``flow/cts/scp_partition_gate_split.tcl``; 49 gates
-and 426 copies), and the tool clusters the gates' and SRAMs' clock pins at
+and 422 copies), and the tool clusters the gates' and SRAMs' clock pins at
 most four within 50 um without moving its buffers off the SRAMs. After the
 call the script puts the pin back at the corner, places the trunk buffers at
 most 800 um apart and the split and row buffers in the centre channel, and
@@ -358,30 +358,30 @@ top's own sinks keep the met3 estimate, which matched extraction
      - target
    * - corner pin to the taps
      - 2.95 ns
-     - 3.91 ns (flat, extracted), of which about 1.5 ns is padding to meet
-       the top's tree
-     - taps within 0.1 ns (0.004 ns)
+     - 3.51 ns (flat, extracted), with a delay cell and two clock buffers of
+       padding to meet the top's tree
+     - taps within 0.1 ns (0.005 ns)
    * - partition's own tree
      - 1.3 ns
      - 3.06 to 3.52 ns, mean 3.25 ns (routed partition)
      -
    * - top's root in the band to its sinks, before balancing
      -
-     - 0.94 to 4.31 ns
+     - 2.30 to 3.89 ns (tree stage)
      -
    * - insertion at any flop or SRAM pin
      - about 4.3 ns
-     - 7.76 ns (flat, extracted)
+     - 6.88 ns (flat, extracted)
      - 6.0 ns or less
    * - skew across both levels
      -
-     - 0.95 ns (flat, extracted)
+     - 0.725 ns (flat, extracted)
      - 0.7 ns or less
 
 The partition's figures are from its routed database with extracted
 parasitics (``flow/report/clock_report.tcl`` on the ECO round's
-``6_final``), the rest from flat timing of both routed levels
-(``runs/flat_timing_final.rst``) and from the H-tree report after the
+``6_final``), the rest from flat timing of both routed levels of commit
+3026a2f (``runs/top_clock_antenna.rst``) and from the H-tree report after the
 clock-tree stage (``htree_repaired.rpt``, placement parasitics). The
 partition's own tree is more than twice the plan's estimate, because 4,089
 of its 4,923 registers sit behind 67 clock gates whose subtrees each spread
@@ -391,17 +391,18 @@ early subtree delayed ahead of its gate or buffer, early port registers
 given a cell of their own). Its port registers lie within 0.3 ns of the
 mean at sign-off.
 
-The top's tree is the deeper one. Most of the top's registers sit behind
-clock gates, so the tool's tree below the root has only two levels above
-its leaves, and the gated subtrees of the point queue spread over 1,500 um
-between the SRAM rows. Its latest sink comes 4.3 ns after the root before
-balancing, and the H-tree branch is padded to meet it. Two misses follow.
-Insertion misses 6.0 ns by 1.76 ns. Skew across both levels misses 0.7 ns
-because the balance is made on placement parasitics, which put the
-double-width H-tree 0.5 ns slower than extraction does, so after routing
-the partitions' earliest registers (6.81 ns) come 0.95 ns before the top's
-latest sink. At the tree stage the report read 0.46 ns. Both misses are
-listed in ``signoff/pending``.
+Most of the top's registers sit behind clock gates. With each gate split
+into copies that drive at most six registers within 80 um, the top's latest
+sink comes 3.89 ns after the root before balancing (4.3 ns with one gate per
+enable), and the taps are padded to meet it. Two misses follow. Insertion
+misses 6.0 ns by 0.88 ns: the taps come 3.51 ns after the corner pin, and
+the partition's own tree adds up to 3.52 ns. Skew across both levels misses
+0.7 ns by 0.025 ns: the taps, estimated with met4's wire RC, came within
+0.02 ns of extraction, but the top's earliest sink came 0.45 ns earlier
+than its met3 estimate (6.15 against 6.60 ns, against the partitions' latest
+register at 6.88 ns); on the tree of commit 367b908 the top's latest sink
+had matched its estimate. At the tree stage the report read 0.47 ns. Both misses are listed
+in ``signoff/pending``.
 
 The insertion limit is shared out by stage, and the H-tree report holds
 each stage to its share after the clock-tree stage, before routing:
@@ -411,22 +412,22 @@ each stage to its share after the clock-tree stage, before routing:
 
    * - stage
      - budget at ss
-     - routed top of commit 48e56a5, tree stage
+     - routed top of commit 3026a2f, tree stage
    * - corner pin to the taps
      - 2.4 ns
-     - 4.41 ns (padded to meet the top's sinks)
+     - 3.53 ns (padded to meet the top's sinks)
    * - tap to the partition's latest register
      - 3.6 ns
      - 3.52 ns
    * - corner pin to the top's root in the band
      - 2.6 ns
-     - 3.04 ns
+     - 2.84 ns
    * - top's root to its latest sink
      - 3.4 ns
-     - 4.89 ns
+     - 4.04 ns
 
 The top's own tree is the stage that misses by most (``runs/top_rebuild.rst``
-lists the trials on it).
+and ``runs/top_clock_antenna.rst`` list the trials on it).
 
 The links and the partition-to-top ports launch and capture on different
 branches below the split. About 2.3 ns of each branch is not shared in the

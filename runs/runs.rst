@@ -730,3 +730,124 @@ Runs
      - 0
      - figures equal to the working build
      - clean_clone.rst
+   * - top tree trials m1 to m9 (scratch, tree stage)
+     - after 871f81d
+     - top
+     - tree stage
+     - 0.00
+     - 0.00
+     - 0.00
+     -
+     -
+     - insertion 7.93 to 7.00 ns; register pins over 0.18 ns 106 to 1
+     - top_clock_antenna.rst
+   * - top global route and detailed route trial m7 (scratch)
+     - after 871f81d
+     - top
+     - detailed route
+     - 0.00 (GRT, 1,000 um); -0.27 (GRT, 400 um)
+     -
+     - 0.00
+     -
+     - 0
+     - 12 antenna nets
+     - top_clock_antenna.rst
+   * - first full top route on the new scripts, sign-off without record
+     - before 3026a2f
+     - top
+     - sign-off, SIGNOFF OPEN
+     - -0.186
+     - -0.51
+     - +0.093
+     - 0
+     - 0
+     - antenna 2 nets, electrical 3 clock pins, setup 3 endpoints; clocks pass
+     - top_clock_antenna.rst
+   * - ECO round on that top (two attempts)
+     - before 3026a2f
+     - top
+     - ECO, stopped
+     -
+     -
+     -
+     -
+     - 127 (after DRT-1231 retry)
+     - not taken into the chain
+     - top_clock_antenna.rst
+   * - partition ECO round with port buffers
+     - 3026a2f
+     - partition
+     - ECO
+     - +0.127
+     - 0.00
+     - +0.072
+     -
+     - 0
+     - 50 output ports buffered
+     - top_clock_antenna.rst
+   * - tree trials c850 to c850h (scratch, tree stage)
+     - before 3026a2f
+     - top
+     - tree stage
+     - 0.00
+     - 0.00
+     - 0.00
+     -
+     -
+     - insertion 6.66 to 7.57 ns
+     - top_clock_antenna.rst
+   * - sign-off --record, partition
+     - 3026a2f
+     - partition
+     - SIGNOFF PASS (28 checks)
+     - +0.127
+     -
+     - +0.061
+     -
+     - 0
+     - 12.08 mW
+     - top_clock_antenna.rst
+   * - top flow from the tree to GDS
+     - 3026a2f
+     - top
+     - GDS
+     - 0.00 (GRT)
+     - 0.00 (GRT)
+     -
+     - 0
+     - 0
+     - 2 antenna nets after three rounds
+     - top_clock_antenna.rst
+   * - sign-off --record, top
+     - 3026a2f
+     - top
+     - SIGNOFF OPEN (28 passed; antenna, slack open)
+     - -0.058
+     -
+     - +0.059
+     -
+     - 0
+     - clocks and electrical pass
+     - top_clock_antenna.rst
+   * - flat timing, budgets, targets, scan, four-state, H-tree rebuild
+     - 3026a2f
+     - both
+     - own checks
+     - -0.058 (flat)
+     -
+     - +0.059 (flat)
+     -
+     -
+     - insertion 6.88, skew 0.725 ns; budgets miss on hits, reset, scan, sp hold
+     - top_clock_antenna.rst
+   * - hand-off package
+     - 3026a2f
+     - both
+     - hand-off
+     -
+     -
+     -
+     -
+     -
+     - 45 files and manifest
+     - top_clock_antenna.rst

@@ -1,30 +1,30 @@
 name,figure,value
 brockville_scp,bench_latency_cycles,21
 brockville_scp,bench_store_rate_pct,100
-brockville_scp,cell_area_um2,280913
+brockville_scp,cell_area_um2,286177
 brockville_scp,core_area_um2,7.78367e+06
 brockville_scp,die_area_um2,7.90391e+06
-brockville_scp,excepted_endpoints,5388
+brockville_scp,excepted_endpoints,5472
 brockville_scp,exceptions,10
-brockville_scp,hold_slack_ns,0.065359
+brockville_scp,hold_slack_ns,0.058568
 brockville_scp,max_delays_ns,62.5
 brockville_scp,period_ns,12.5
-brockville_scp,power_mw,140.279
-brockville_scp,setup_slack_ns,0.067519
+brockville_scp,power_mw,152.885
+brockville_scp,setup_slack_ns,-0.057952
 brockville_scp,synth_cells,11926
-brockville_scp,timed_endpoints,16012
-brockville_scp,wire_length_um,2.05137e+06
+brockville_scp,timed_endpoints,16812
+brockville_scp,wire_length_um,1.95464e+06
 scp_partition,bench_latency_cycles,21
 scp_partition,bench_store_rate_pct,100
-scp_partition,cell_area_um2,399472
+scp_partition,cell_area_um2,399857
 scp_partition,core_area_um2,800237
 scp_partition,die_area_um2,819966
 scp_partition,excepted_endpoints,0
 scp_partition,exceptions,4
-scp_partition,hold_slack_ns,0.061081
+scp_partition,hold_slack_ns,0.06129
 scp_partition,period_ns,12.5
-scp_partition,power_mw,12.0837
-scp_partition,setup_slack_ns,0.129075
+scp_partition,power_mw,12.0836
+scp_partition,setup_slack_ns,0.127004
 scp_partition,synth_cells,47174
 scp_partition,timed_endpoints,22528
-scp_partition,wire_length_um,1.72611e+06
+scp_partition,wire_length_um,1.72515e+06

@@ -286,3 +286,142 @@ other outputs) and drove that wire. The partition's ECO round now puts a
 ``buf_4`` beside every output port whose driver stands over 50 um away: 50
 ports, routed clean, setup +0.127 ns and hold +0.072 ns after the round. The
 partition's views changed, so the top was synthesized and placed again.
+
+First full route on the new placement
+-------------------------------------
+
+With the leaf fix (c850e) and macro pin buffers on every far pin, global
+route repaired to WNS -0.16 ns (``u_queue.level[10]`` from ``rd_ready``),
+detailed routing left 2 antenna nets, and sign-off without record (output in
+a folder of its own) read: clocks pass (the pending row no longer needed),
+electrical 3 pins at ss on one net whose buffer stood across bank 0's SRAM
+from its loads (0.94 ns), antenna 2 nets, setup -0.186 ns on three
+endpoints into a table SRAM's address (a ``buf_4`` beside the pin took
+0.45 ns). The ECO round on it stopped with ``DRT-1231`` as before. The move
+of clock buffers across macros (run twice, c850h) and the slack gate of
+1.0 ns on macro pin buffers (14 pins left alone) followed.
+
+Final run (commit 3026a2f)
+--------------------------
+
+The top's flow from its clock tree to GDS at six threads on the placement
+that the partition's new views gave, then ``signoff run
+signoff/brockville_scp.toml --record`` (``runs/signoff.csv``); the partition
+was recorded again on the same commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - tree (``htree_repaired.rpt``, placement parasitics)
+     - 49 clock gates split into 471; 7 clock buffers moved to their loads'
+       side of an SRAM; 2 registers given a buffer of their own; top sinks
+       5.14 to 6.73 ns before balance; insertion 7.05 ns, skew 0.47 ns;
+       worst clock pin 0.49 ns, no register pin over 0.18 ns at ss
+   * - global route after the tree
+     - 0 overflow (``runs/top_congestion.png``)
+   * - global route and repair
+     - 631 inputs and 164 outputs of macros buffered, 14 pins left alone;
+       301 far small gates buffered, 7 left alone; WNS 0.00, 3 antenna nets
+       over the margin
+   * - detailed route, three antenna rounds
+     - 0 violations; 11, then 2 antenna nets
+   * - sign-off, top
+     - SIGNOFF OPEN, 28 passed: setup -0.058 ns on 1 of 6,778 endpoints
+       (``u_merger.point_valid`` to ``u_tables.g_table[0]`` ``addr0[3]``),
+       hold +0.059 ns, clock slew at tt 115 ps at worst (0 of 2,666 pins
+       over 150 ps), slew at ss 0.51 ns at worst (0 pins over), antenna 2
+       nets, DRC, LVS, IR, macros, levels and the rest pass; 152.9 mW
+   * - sign-off, partition
+     - SIGNOFF PASS, 28 passed; setup +0.127 ns, hold +0.061 ns, 12.08 mW
+   * - H-tree rebuild at six threads
+     - 133 figures compared, 0 differ
+   * - scan shift, gate level
+     - partition 2 of 2 chains, top 11 of 11
+   * - four-state reset simulation
+     - 0 of 48 samples unknown
+
+The failing path runs through net12473, one of the two antenna nets: a
+945 um run from ``place12474`` (``buf_12``) to ``_10676_`` (``or2_2``) with
+34 diodes on it. The gates on both antenna nets
+had under 1.0 ns of slack, so ``far_load_buffers`` left them alone. A
+repeater halfway along each such run, in place of a buffer beside the gate,
+would halve the wire into the gate and leave fewer diodes on the path; it
+was not run.
+
+Flat timing and the own checks (commit 3026a2f)
+-----------------------------------------------
+
+``make flat-timing``, ``make check-budgets`` and ``make check-targets`` on
+the sign-off runs above, and ``make handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 3026a2f
+     - 367b908
+     - target
+   * - flat setup at ss
+     - -0.058 ns (the top's table-address endpoint)
+     - +0.129 ns
+     - 0 or better
+   * - flat hold at ff
+     - +0.059 ns
+     - +0.055 ns
+     - 0 or better
+   * - links, hold at ff
+     - +1.008 ns at worst
+     - +0.907 ns
+     - 0 or better
+   * - port groups, hold at ff
+     - +0.259 ns at worst (``u_part2`` space points)
+     - +0.055 ns
+     - 0 or better
+   * - insertion at ss
+     - 6.88 ns (``u_part1``)
+     - 7.76 ns
+     - 6.0 ns
+   * - skew across both levels at ss
+     - 0.725 ns (the top's earliest sink at 6.15 ns)
+     - 0.949 ns
+     - 0.7 ns
+   * - taps at ss, spread
+     - 3.504 to 3.509 ns, 0.005 ns
+     - 3.91 ns, 0.004 ns
+     - 0.1 ns
+   * - hold buffers, top and partition
+     - 0.20% (56 cells) and 1.04% (416)
+     - 0.61% and 1.04%
+     - under 8%
+   * - IR drop of both levels added
+     - VDD 0.292%, VSS 0.306%
+     - 0.276%, 0.281%
+     - 3% per rail
+   * - partition utilization, channels
+     - 51.6%; 79.6 and 81.6 um
+     - same
+     - 50% (+/- 3); 100 um
+   * - budgets, setup shares at ss
+     - hits 7.306 ns (7.1), reset 4.304 ns (4.0), scan 8.250 ns (8.0)
+     - within
+     -
+   * - budgets, space points' hold share at ff
+     - -0.085 ns
+     - -0.398 ns
+     - 0
+
+The taps, estimated with met4's wire RC at the tree stage (3.525 ns), came
+within 0.02 ns of extraction (3.508 ns); the top's earliest sink came at
+6.15 ns against 6.60 ns estimated, so skew misses by 0.025 ns where the
+report read 0.47 ns. On the tree of 367b908 the top's latest sink had
+matched its estimate; with the split clock gates driving their registers
+directly, the estimate of the top's tree is about 0.45 ns slow. The budget
+misses on hits, reset and scan come from the buffers beside the partitions'
+input pins and from the new tree; flat timing meets each of those paths by
+0.27 ns or more. The budgets were not changed.
+
+``make handoff`` wrote 45 files and ``MANIFEST.txt`` from these runs
+(partition PASS, top OPEN) at commit 3026a2f, with the records of this
+section not yet committed.

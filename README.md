@@ -10,9 +10,9 @@ four space-point streams, applies each sensor segment's transform from three
 for a 64-bit readout port. Control and status use an AHB-Lite slave on a
 40 MHz fabric clock.
 
-![Routed top brockville_scp of commit 48e56a5, 2,191 x 3,607 um](runs/top_final.png)
+![Routed top brockville_scp of commit 3026a2f, 2,191 x 3,607 um](runs/top_final.png)
 
-*The routed top `brockville_scp` (`runs/top_rebuild.rst`): the four
+*The routed top `brockville_scp` (`runs/top_clock_antenna.rst`): the four
 partitions in a 2x2 array at the south, the band above them, the three
 tables in row N3 with 300 um gaps, and the point queue in rows N2 and N1,
 180 um in from the west edge. The partition's picture is
@@ -20,17 +20,17 @@ tables in row N3 with 300 um gaps, and the point queue in rows N2 and N1,
 `runs/top_congestion.png`.*
 
 The design is **not signed off**. The partition `scp_partition` is: its full
-sign-off ends **SIGNOFF PASS** with 28 checks on its ECO round
-(`runs/partition_eco.rst`). The top, routed on that partition's views, ends
-**SIGNOFF OPEN** with 27 checks passed: setup, hold, routing, DRC, LVS, IR
-drop, macros and levels pass, and antenna (30 nets), clock slew (90 register
-pins at tt) and signal slew on clock nets (41 pins at ss) are open
-(`runs/top_rebuild.rst`). Flat timing across both levels meets setup and
-hold on every path and misses insertion (7.76 ns) and skew (0.95 ns)
-(`runs/flat_timing_final.rst`). The open items stand in `signoff/pending`
-with their figures and attempts. The figures below name the run and commit
-that made them; sign-off figures are from the recorded runs in
-`runs/signoff.csv`.
+sign-off ends **SIGNOFF PASS** with 28 checks (commit 3026a2f). The top,
+routed on that partition's views, ends **SIGNOFF OPEN** with 28 checks
+passed and two open (commit 3026a2f, `runs/top_clock_antenna.rst`): setup
+misses by 0.058 ns on one of 6,778 endpoints, a table SRAM's address, and 2
+nets break the antenna ratio, both 945 um runs on that critical path. Clock
+slew at tt, slew at ss, hold, routing, DRC, LVS, IR drop, macros and levels
+pass; at commit 367b908 the top had 90 register clock pins and 41 clock-net
+pins over their slew limits and 30 antenna nets. Flat timing across both levels (commit 3026a2f) meets hold, every link and port group, and misses setup on that same endpoint, insertion (6.88 ns, was 7.76) and skew (0.725 ns, was 0.949) (`runs/top_clock_antenna.rst`). The open items
+stand in `signoff/pending` with their figures and attempts. The figures
+below name the run and commit that made them; sign-off figures are from the
+recorded runs in `runs/signoff.csv`.
 
 ## Targets and results
 
@@ -40,40 +40,40 @@ estimates.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| latency, later hit to stored point | 22 cycles at most | 21 (neighbor copy, T = 2) on the RTL and on the routed partition's netlist in the top's RTL (four seeds); 18 split, 16 unsplit | partition sign-off, `bench` and `gatesim` (`final/test=latency`; `FIGURE latency_cycles`) | 367b908 |
-| store rate, all partitions backed up | 100 per 100 cycles at least | 100 | partition sign-off, `bench` (`FIGURE store_rate_pct`) | 367b908 |
-| mutants, partition draw | 85% all, 70% control | all caught; control 19 of 20 (survivor 93, review C11) | partition sign-off, `mutants` | 367b908 |
-| mutants, top draw | 85% all, 70% control | pass | top sign-off, `mutants` | 367b908 |
-| coverage, lines and branches | 90% | pass at both levels | sign-off, `coverage` | 367b908 |
-| partition size | 16,000 cells planned, 32,000 ceiling | 47,174 cells in the flow's synthesis (area script, needed by the window's timing), 4,923 flops; sign-off's own count passes its ceiling | partition sign-off, `size`; `runs/synthesis_settings.rst` | 367b908 |
-| top's own size | 13,000 cells planned | 11,926 (flat synthesis) | top sign-off, `size` | 367b908 |
-| partition setup at ss, routed, 5% OCV, 0.4 ns | 0 or better | +0.129 ns (-0.128 before the ECO round) | partition sign-off, `slack` | 367b908 |
-| partition hold, routed | 0 or better | +0.061 ns | partition sign-off, `slack` | 367b908 |
-| top setup at ss, routed | 0 or better | +0.068 ns | top sign-off, `slack` | 367b908 |
-| top hold, routed | 0 or better | +0.065 ns | top sign-off, `slack` | 367b908 |
-| top DRC, LVS, IR (2.0% share), routing | clean, within share | pass | top sign-off | 367b908 |
-| top antenna | none | 30 nets over (worst 18,478 against 7,851 on met4 into `u_part3/cfg_addr[5]`) | top sign-off, `antenna` | 367b908 |
-| top clock slew at tt | 150 ps | 90 of 2,666 register clock pins over (worst 414 ps) | top sign-off, `clocks` | 367b908 |
-| top slew at ss | Liberty and SDC | 41 clock-net pins over 0.75 ns (worst 1.295 ns) | top sign-off, `electrical` | 367b908 |
-| partition utilization | 50% | 51.6% of the core after routing (die 905.28 x 905.76 um, 819,970 um2 against the goal of 825,000) | `scripts/check_floorplan.py --final`; partition sign-off, `goals` | 367b908 |
-| top die | goal 7,950,000 um2 | 2,191.44 x 3,606.72 um, 7,903,900 um2 | top sign-off, `goals` | 367b908 |
-| partition port registers, clock spread | 0.3 ns from the mean | pass; clock slew pass | partition sign-off, `clocks` | 367b908 |
-| partition DRC, LVS, antenna, IR (1.0% share) | clean, within share | pass | partition sign-off | 367b908 |
-| IR drop of both levels added, per rail | 3% or less | VDD 0.276%, VSS 0.281% | `make check-targets` | 48e56a5 |
-| partition's own clock tree at ss | plan 1.3 ns | 3.06 to 3.52 ns, mean 3.25 ns (routed) | `flow/report/clock_report.tcl` on the ECO round's `6_final` | 48e56a5 |
-| insertion delay from the corner pin | 6.0 ns or less | 7.76 ns (flat, extracted); 7.93 ns at the tree stage | flat timing; H-tree report | 48e56a5 |
-| skew across both levels | 0.7 ns or less | 0.949 ns (flat, extracted); 0.461 ns at the tree stage | same | 48e56a5 |
-| spread of the four taps | 0.1 ns or less | 0.004 ns at ss (flat, extracted) | same | 48e56a5 |
-| hold buffers, top | under 8% of cell area | 0.61% (171 hold cells; 586 other delay cells, 467 of them the tree's) | `make check-targets` | 48e56a5 |
-| hold buffers, partition | under 8% of cell area | 1.04% (416 hold cells) | `make check-targets` | 48e56a5 |
-| channels between partitions | 100 um at most | 79.6 um centre, 81.6 um between the rows | `scripts/check_floorplan.py --final` | 48e56a5 |
-| top global route after the tree (R9) | no overflow | 0 overflowed gcell edges (303 before the queue rows moved) | `make congestion-top` | cc18972 |
-| H-tree rebuild on a clean copy | equal to the flow's tree | 77 figures compared, 0 differ | `make htree-rebuild`, `scripts/compare_htree.py` | 48e56a5 |
-| scan shift, gate level, final netlists | every chain | partition 2 of 2; top 11 of 11 | `make scan-shift-partition`, `scan-shift-top` | 48e56a5 |
-| four-state reset simulation | no unknown control output | 0 of 48 samples | `make four-state` | 48e56a5 |
-| hold on links and partition-to-top ports, OCV | 0 or better | links +0.907 ns at ff, worst port group +0.055 ns at ff (`u_part2` space points) | flat timing | 48e56a5 |
-| flat setup and hold, both levels | 0 or better | setup +0.129 ns at ss, hold +0.055 ns at ff | flat timing | 48e56a5 |
-| partition budgets in all four placements | every share within its budget | space points' hold share -0.398 ns against 0 (`u_part2`); the rest within | `make check-budgets`, `runs/partition_budgets.rst` | 367b908 |
+| latency, later hit to stored point | 22 cycles at most | 21 (neighbor copy, T = 2) on the RTL and on the routed partition's netlist in the top's RTL (four seeds); 18 split, 16 unsplit | partition sign-off, `bench` and `gatesim` (`final/test=latency`; `FIGURE latency_cycles`) | 3026a2f |
+| store rate, all partitions backed up | 100 per 100 cycles at least | 100 | partition sign-off, `bench` (`FIGURE store_rate_pct`) | 3026a2f |
+| mutants, partition draw | 85% all, 70% control | all caught; control 19 of 20 (survivor 93, review C11) | partition sign-off, `mutants` | 3026a2f |
+| mutants, top draw | 85% all, 70% control | pass | top sign-off, `mutants` | 3026a2f |
+| coverage, lines and branches | 90% | pass at both levels | sign-off, `coverage` | 3026a2f |
+| partition size | 16,000 cells planned, 32,000 ceiling | 47,174 cells in the flow's synthesis (area script, needed by the window's timing), 4,923 flops; sign-off's own count passes its ceiling | partition sign-off, `size`; `runs/synthesis_settings.rst` | 3026a2f |
+| top's own size | 13,000 cells planned | 11,926 (flat synthesis) | top sign-off, `size` | 3026a2f |
+| partition setup at ss, routed, 5% OCV, 0.4 ns | 0 or better | +0.127 ns | partition sign-off, `slack` | 3026a2f |
+| partition hold, routed | 0 or better | +0.061 ns | partition sign-off, `slack` | 3026a2f |
+| top setup at ss, routed | 0 or better | -0.058 ns on 1 of 6,778 endpoints (table SRAM address); +0.068 ns at 367b908 | top sign-off, `slack` | 3026a2f |
+| top hold, routed | 0 or better | +0.059 ns | top sign-off, `slack` | 3026a2f |
+| top DRC, LVS, IR (2.0% share), routing | clean, within share | pass | top sign-off | 3026a2f |
+| top antenna | none | 2 nets over (11,863 against 9,581 and 11,501 against 11,320 on met3, into or2 inputs); 30 at 367b908 | top sign-off, `antenna` | 3026a2f |
+| top clock slew at tt | 150 ps | 0 of 2,666 register clock pins over (worst 115 ps); 90 over at 367b908 | top sign-off, `clocks` | 3026a2f |
+| top slew at ss | Liberty and SDC | 0 pins over (worst 0.51 ns); 41 over at 367b908 | top sign-off, `electrical` | 3026a2f |
+| partition utilization | 50% | 51.6% of the core after routing (die 905.28 x 905.76 um, 819,966 um2 against the goal of 825,000) | `scripts/check_floorplan.py --final`; partition sign-off, `goals` | 3026a2f |
+| top die | goal 7,950,000 um2 | 2,191.44 x 3,606.72 um, 7,903,910 um2 | top sign-off, `goals` | 3026a2f |
+| partition port registers, clock spread | 0.3 ns from the mean | pass; clock slew pass | partition sign-off, `clocks` | 3026a2f |
+| partition DRC, LVS, antenna, IR (1.0% share) | clean, within share | pass | partition sign-off | 3026a2f |
+| IR drop of both levels added, per rail | 3% or less | VDD 0.292%, VSS 0.306% | `make check-targets` | 3026a2f |
+| partition's own clock tree at ss | plan 1.3 ns | 3.06 to 3.52 ns, mean 3.25 ns (routed) | `flow/report/clock_report.tcl` on the ECO round's `6_final` | 3026a2f |
+| insertion delay from the corner pin | 6.0 ns or less | 6.88 ns (flat, extracted); 7.05 ns at the tree stage | flat timing; H-tree report | 3026a2f |
+| skew across both levels | 0.7 ns or less | 0.725 ns (flat, extracted); 0.471 ns at the tree stage | same | 3026a2f |
+| spread of the four taps | 0.1 ns or less | 0.005 ns at ss (flat, extracted) | same | 3026a2f |
+| hold buffers, top | under 8% of cell area | 0.20% (56 hold cells; 502 other delay cells, 379 of them the tree's) | `make check-targets` | 3026a2f |
+| hold buffers, partition | under 8% of cell area | 1.04% (416 hold cells) | `make check-targets` | 3026a2f |
+| channels between partitions | 100 um at most | 79.6 um centre, 81.6 um between the rows | `scripts/check_floorplan.py --final` | 3026a2f |
+| top global route after the tree (R9) | no overflow | 0 overflowed gcell edges | `make congestion-top` | 3026a2f |
+| H-tree rebuild on a clean copy | equal to the flow's tree | 133 figures compared, 0 differ | `make htree-rebuild`, `scripts/compare_htree.py` | 3026a2f |
+| scan shift, gate level, final netlists | every chain | partition 2 of 2; top 11 of 11 | `make scan-shift-partition`, `scan-shift-top` | 3026a2f |
+| four-state reset simulation | no unknown control output | 0 of 48 samples | `make four-state` | 3026a2f |
+| hold on links and partition-to-top ports, OCV | 0 or better | links +1.008 ns at ff, worst port group +0.259 ns at ff (`u_part2` space points) | flat timing | 3026a2f |
+| flat setup and hold, both levels | 0 or better | setup -0.058 ns at ss (the top's table-address endpoint), hold +0.059 ns at ff | flat timing | 3026a2f |
+| partition budgets in all four placements | every share within its budget | hits 7.306 ns against 7.1, reset 4.304 against 4.0, scan 8.250 against 8.0 (setup, ss); space points' hold -0.085 ns against 0 (ff); the rest within | `make check-budgets` | 3026a2f |
 
 ## What is closed and what is open
 
@@ -91,29 +91,32 @@ and the floorplan check. Each was seen to fail on a bad input.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's clock slews. The tool's tree below the root in the band has two
-  levels above its leaves, and the split copies of slow leaves stand beside
-  their buffer, so one second-level net spans 1,400 x 1,100 um and some
-  queue registers hang 1,550 um from their buffer. Branch points on those
-  nets fixed the slews at the tree stage only partly or at 1.4 to 2.8 ns
-  more insertion.
-- The top's antennas: 30 nets, 14 of them into partition input pins and 8 into SRAM inputs, after
-  jumpers, 1,679 diodes at global route and 533 in detailed routing.
-- Insertion (7.76 ns) and skew across both levels (0.95 ns). The H-tree is
-  balanced on placement parasitics, which read it 0.5 ns slower than
-  extraction, so the top's sinks end late against the partitions.
-- The partition's space-point outputs need a hold share of -0.398 ns at the
-  top, against the budget's minimum of 0; flat hold on those paths passes
-  (+0.055 ns).
+- The top's setup: -0.058 ns on one endpoint, from the merger's
+  `point_valid` through 10.9 ns of logic and a 945 um run with 34 antenna
+  diodes into a table SRAM's address. A buffer beside that SRAM pin (0.45 ns)
+  had made it -0.186 ns, so pins with under 1.0 ns of slack at placement now
+  go without one.
+- The top's antennas: 2 nets, both 945 um runs in the band into or2 inputs
+  on that critical path, with 34 and 44 diodes (30 nets at 367b908). A
+  repeater halfway along such a run is the next step; it was not run.
+- The top's ECO round stops with DRT-1231 in its incremental route, so it is
+  not part of the top's chain.
+- Insertion (6.88 ns) and skew across both levels (0.725 ns) in flat
+  timing. The taps, now balanced with met4's wire RC, matched extraction
+  within 0.02 ns, but the top's earliest sink came 0.45 ns earlier than its
+  estimate. The partition's own tree (3.06 to 3.52 ns) leaves the taps 2.5 ns
+  for 6.0 ns of insertion; they take 3.51 ns.
+- Partition budgets: the top's share of the hits (7.306 ns against 7.1), the
+  reset (4.304 against 4.0) and the scan inputs (8.250 against 8.0) at ss,
+  and of the space points' hold (-0.085 ns against 0) at ff, exceed the
+  budgets, while flat timing meets those paths.
 - Mutant 93 survives (review C11).
 - The partition is about three times its planned 16,000 cells at the
   smallest accepted `PAIR_DEPTH`; no function was cut.
-- Release 1.0 is not made and no tag is set: `signoff run --release`
-  passes for the partition (29 checks) and fails for the top on its three
-  open items. `make signoff` from a clean clone of commit 73c747c rebuilt
-  every figure above exactly, and failed where this table does, plus the
-  top's `record`, because that commit still held the previous top's
-  records (`runs/clean_clone.rst`).
+- Release 1.0 is not made and no tag is set: the top's sign-off is open.
+  `make signoff` from a clean clone was last run on commit 73c747c, which
+  rebuilt every figure of that commit exactly (`runs/clean_clone.rst`); it
+  was not run on 3026a2f.
 
 ## RTL freeze
 
