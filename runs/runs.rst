@@ -851,3 +851,25 @@ Runs
      -
      - 45 files and manifest
      - top_clock_antenna.rst
+   * - CI on a fresh clone, empty HOME, system paths only
+     - 997f339
+     - both
+     - CI
+     -
+     -
+     -
+     -
+     -
+     - 7 passed, 1 failed (model tests: pip refused by the system Python)
+     -
+   * - CI on a fresh clone, empty HOME, system paths only
+     - ed6f05b
+     - both
+     - CI
+     -
+     -
+     -
+     -
+     -
+     - 8 passed, 0 failed
+     -
