@@ -873,3 +873,14 @@ Runs
      -
      - 8 passed, 0 failed
      -
+   * - midpoint repeaters on critical far loads (scratch, global and detailed route)
+     - after fa3f1c8
+     - top
+     - detailed route
+     - -0.14 (GRT)
+     - -0.19 (GRT)
+     - 0.00
+     -
+     - 0
+     - 0 antenna nets; sign-off not run
+     - top_clock_antenna.rst

@@ -425,3 +425,16 @@ input pins and from the new tree; flat timing meets each of those paths by
 ``make handoff`` wrote 45 files and ``MANIFEST.txt`` from these runs
 (partition PASS, top OPEN) at commit 3026a2f, with the records of this
 section not yet committed.
+
+Trial after the records: a repeater halfway on critical far loads
+----------------------------------------------------------------
+
+A scratch copy of ``far_load_buffers`` put the buffer halfway between driver
+and gate for the loads with under 1.0 ns of slack (7 loads), in place of
+leaving them alone, and ran the top's global route and detailed route of
+commit 3026a2f at eight threads from the final ``4_cts`` database. Detailed
+routing with its three antenna rounds left 0 antenna nets (2 in the final
+run), but the repair at global route ended at WNS -0.14 ns
+(``u_queue.level[10]`` from ``rd_ready``, against 0.00 in the final run).
+Sign-off was not run on it, so its setup after extraction is not known; the
+change is not in the flow.
