@@ -17,3 +17,9 @@ export TOP_FAR_LOAD_DISTANCE = 700
 export TOP_FAR_LOAD_GATE_AREA = 0.25
 export TOP_FAR_LOAD_CELL = sky130_fd_sc_hd__buf_8
 export TOP_FAR_LOAD_MIN_SLACK = 1.0
+
+# Setup margin of the timing repair at global route. Sign-off's extraction
+# read the table-address path from u_merger.point_valid 0.21 ns worse than
+# global route did (-0.058 ns against +0.15 ns or more), where the
+# partition's margin of 0.15 ns covered the difference.
+export TOP_SETUP_SLACK_MARGIN = 0.3

@@ -51,6 +51,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 
 estimate_parasitics -global_routing
 global_route -start_incremental
+set ::env(SETUP_SLACK_MARGIN) $::env(TOP_SETUP_SLACK_MARGIN)
 repair_timing_helper
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt

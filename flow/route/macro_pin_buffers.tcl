@@ -127,9 +127,12 @@ proc macro_pin_buffers {distance cell min_slack} {
 # beside such a gate takes the long wire on its own input (buf_8: 0.7425 um2)
 # and leaves a stub into the gate. A load is buffered when its driver stands
 # more than `distance` um away, its pin's gate area in the kit's LEF is
-# under `max_gate_area` um2 and its setup slack is at least `min_slack` ns:
-# 302 such buffers on every path took the top's worst slack at global route
-# from 0.00 to -0.12 ns. Clock nets are left alone.
+# under `max_gate_area` um2. With `min_slack` ns of setup slack or more the
+# buffer stands beside the gate: such buffers on every path took the top's
+# worst slack at global route from 0.00 to -0.12 ns. Below it the buffer
+# stands halfway along: two 945 um runs into or2 inputs on the table-address
+# path stayed over the ratio with 34 and 44 diodes when left alone, and were
+# clean with the repeater halfway. Clock nets are left alone.
 
 proc kit_gate_areas {lef} {
   set areas [dict create]
@@ -180,11 +183,18 @@ proc far_load_buffers {distance max_gate_area cell lef min_slack} {
       if {abs([$box xCenter] - [$driver_box xCenter]) + abs([$box yCenter] - [$driver_box yCenter]) <= $limit} continue
       set pin [iterm_sta_pin $iterm]
       set slack [get_property $pin slack_max]
+      # A gate on a critical path gets its buffer halfway along the wire
+      # instead, which halves the wire into the gate without adding the whole
+      # wire's delay behind a small buffer
       if {$slack eq "" || $slack < $min_slack} {
         incr critical
-        continue
+        set x [expr {([$box xCenter] + [$driver_box xCenter]) / 2}]
+        set y [expr {([$box yCenter] + [$driver_box yCenter]) / 2}]
+      } else {
+        set x [$box xCenter]
+        set y [$box yCenter]
       }
-      lappend targets [list $net $pin [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+      lappend targets [list $net $pin [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     }
   }
   # insert_buffer, so that the timer's parasitics follow the edit
@@ -193,6 +203,6 @@ proc far_load_buffers {distance max_gate_area cell lef min_slack} {
     insert_buffer -net [get_nets [$net getName]] -load_pins $pin \
       -buffer_cell $cell -location [list $x $y] -buffer_name far_load_buffer_[incr count] -net_name far_load_net_$count
   }
-  utl::info FLW 983 "far load buffers ($cell): $count gates under $max_gate_area um2 over $distance um from their driver, $critical more left alone with under $min_slack ns of setup slack"
+  utl::info FLW 983 "far load buffers ($cell): $count gates under $max_gate_area um2 over $distance um from their driver, $critical of them with under $min_slack ns of setup slack buffered halfway"
   return $count
 }
