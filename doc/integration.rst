@@ -12,8 +12,9 @@ edge. ``clk_core`` (80 MHz) enters at the southwest corner and ``clk_fabric``
 two modes, ``func`` and scan ``shift``.
 
 The block is not signed off. The recorded sign-off runs end SIGNOFF PASS for
-the partition and SIGNOFF OPEN for the top, with antenna (2 nets) and setup
-(-0.058 ns on one endpoint) open (``runs/signoff.csv``, commit 3026a2f).
+the partition and SIGNOFF OPEN for the top, with antenna (1 net) and setup
+(-0.015 ns on one endpoint) open (``runs/signoff.csv``, commit 2d475a3).
+Flat timing and the budgets were last run on commit 3026a2f.
 Every open item is listed at the end with its figure.
 
 Hand-off package
@@ -441,8 +442,9 @@ the current package were not compared with sign-off in this way.
 Open items
 ----------
 
-The figures are those of ``signoff/pending`` as it stands, from the
-recorded sign-off runs of both levels of commit 3026a2f, flat timing and
+The figures are those of ``signoff/pending`` as it stands: the top's
+antenna and setup from the recorded sign-off runs of both levels of commit
+2d475a3, the rest from those of commit 3026a2f, flat timing and
 ``make check-budgets`` on them (``runs/top_clock_antenna.rst``). Each limit
 is the specification's, or sign-off's where the row has no figure.
 
@@ -476,12 +478,12 @@ is the specification's, or sign-off's where the row has no figure.
      - flat timing meets these paths; a top that adds more delay ahead of
        the partitions' inputs must time them flat
    * - ``brockville_scp:antenna``
-     - 2 nets over the antenna ratio (11,863 against 9,581 and 11,501
-       against 11,320 on met3, into or2 inputs)
+     - 1 net over the antenna ratio (7,223 against 5,756 on met3, into an
+       or2 input)
      - none over
      - the GDS is not clean for tape-out
    * - ``brockville_scp:slack``
-     - setup -0.058 ns at ss on 1 of 6,778 endpoints, the merger to a
-       table SRAM's address
+     - setup -0.015 ns at ss on 1 of 6,778 endpoints, from ``rd_ready``
+       (6.25 ns outside) to the queue's level counter
      - 0 or better
-     - inside the top only
+     - the readout's ready input needs 0.015 ns more than its budget at ss

@@ -884,3 +884,36 @@ Runs
      - 0
      - 0 antenna nets; sign-off not run
      - top_clock_antenna.rst
+   * - sign-off slack and antenna on the midpoint trial (scratch database)
+     - after fa3f1c8
+     - top
+     - sign-off checks
+     - -0.023
+     -
+     - +0.081
+     -
+     -
+     - 0 antenna nets
+     - top_clock_antenna.rst
+   * - top routed again: midpoint repeaters, 0.3 ns setup margin at global route
+     - 2d475a3
+     - top
+     - final
+     - -0.12 (GRT)
+     - -2.35 (GRT)
+     - 0.00 (GRT)
+     - 0
+     -
+     - 1 antenna net after detailed route
+     - top_clock_antenna.rst
+   * - sign-off --record, partition
+     - 2d475a3
+     - partition
+     - sign-off
+     - +0.127
+     - 0.00
+     - +0.061
+     -
+     - 0
+     - SIGNOFF PASS, 28 checks
+     - top_clock_antenna.rst

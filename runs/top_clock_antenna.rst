@@ -438,3 +438,57 @@ run), but the repair at global route ended at WNS -0.14 ns
 (``u_queue.level[10]`` from ``rd_ready``, against 0.00 in the final run).
 Sign-off was not run on it, so its setup after extraction is not known; the
 change is not in the flow.
+
+Midpoint repeaters and a wider setup margin at global route (commit 2d475a3)
+---------------------------------------------------------------------------
+
+Sign-off's slack check on the scratch trial above (its database, with
+``-D variant`` pointing at it, ``--only parasitics,slack,antenna``) found 0
+antenna nets, and setup at -0.023 ns on ``addr0[4]`` of ``g_table[0]`` from
+``u_merger.point_valid``, 3 endpoints in all. The rd_ready path that global
+route had read at -0.14 ns met after extraction. The address path still
+carried an ``or4_1`` at 1.33 ns and an ``a2111o_4`` at 1.28 ns that the
+repair had not touched, because global route saw 0.15 ns or more of slack
+on it, and sign-off read it 0.21 ns worse than that (-0.058 ns at 3026a2f).
+
+The flow now puts the repeater halfway along the run for far loads on
+critical paths, and the timing repair at global route on the top takes a
+setup margin of 0.3 ns (``TOP_SETUP_SLACK_MARGIN``, 0.15 ns on the
+partition). The top was routed again from the clock tree of 3026a2f, which
+did not change. Global route ended with 0 overflow and the repair left
+-0.12 ns (TNS -2.35 ns) on ``rd_ready`` to ``u_queue.level``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 3026a2f
+     - 2d475a3
+   * - antenna nets after detailed route (sign-off)
+     - 2
+     - 1 (``net12489`` into ``_10383_/A``, 7,223 against 5,756 on met3)
+   * - worst setup at ss (sign-off)
+     - -0.058 ns, ``point_valid`` to ``addr0[3]``
+     - -0.015 ns, ``rd_ready`` to ``u_queue.level[7]``
+   * - worst hold at ff (sign-off)
+     - +0.093 ns
+     - +0.085 ns
+   * - table-address path from ``point_valid``
+     - -0.058 ns
+     - met
+
+The remaining setup path runs from the readout's ready port through the
+level counter's adder (``level <= level + write_valid - pop``) with an
+``or4_4`` of 1.02 ns::
+
+  12.578  input external delay
+  13.701  v place14509/X (buf_16)
+  14.103  v far_load_buffer_18317870/X (buf_16)
+  15.675  v _09278_/X (or4_4)
+  17.113  v u_queue.level[7]$_DFF_PN0_/D
+  17.098  data required time
+
+Choosing between two sums of registered values with ``pop`` would take
+``rd_ready`` off the adder. That RTL change was not made in this run. The new
+antenna net was not traced. Flat timing, the budgets and the targets were
+not run again on this commit.

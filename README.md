@@ -19,15 +19,7 @@ tables in row N3 with 300 um gaps, and the point queue in rows N2 and N1,
 `runs/partition_final.png`, the top's congestion map after its clock tree
 `runs/top_congestion.png`.*
 
-The design is **not signed off**. The partition `scp_partition` is: its full
-sign-off ends **SIGNOFF PASS** with 28 checks (commit 3026a2f). The top,
-routed on that partition's views, ends **SIGNOFF OPEN** with 28 checks
-passed and two open (commit 3026a2f, `runs/top_clock_antenna.rst`): setup
-misses by 0.058 ns on one of 6,778 endpoints, a table SRAM's address, and 2
-nets break the antenna ratio, both 945 um runs on that critical path. Clock
-slew at tt, slew at ss, hold, routing, DRC, LVS, IR drop, macros and levels
-pass; at commit 367b908 the top had 90 register clock pins and 41 clock-net
-pins over their slew limits and 30 antenna nets. Flat timing across both levels (commit 3026a2f) meets hold, every link and port group, and misses setup on that same endpoint, insertion (6.88 ns, was 7.76) and skew (0.725 ns, was 0.949) (`runs/top_clock_antenna.rst`). The open items
+The design is **not signed off**. The latest sign-off runs are of commit 2d475a3. The partition `scp_partition` ends **SIGNOFF PASS** with 28 checks. The top, routed again on the same clock tree with repeaters halfway along critical long runs and a 0.3 ns setup margin at global route, ends **SIGNOFF OPEN** with two items open (`runs/top_clock_antenna.rst`): setup misses by 0.015 ns on one of 6,778 endpoints, from the readout's `rd_ready` port to the queue's level counter, and 1 net breaks the antenna ratio (7,223 against 5,756 on met3). The table-address path that missed by 0.058 ns at commit 3026a2f now meets, and both of that commit's antenna nets are clean. Flat timing, the budgets and the targets script were not run again on 2d475a3, so the table below is of commit 3026a2f, where flat timing met hold, every link and port group, and missed setup on the table-address endpoint, insertion (6.88 ns) and skew (0.725 ns). The open items
 stand in `signoff/pending` with their figures and attempts. The figures
 below name the run and commit that made them; sign-off figures are from the
 recorded runs in `runs/signoff.csv`.
