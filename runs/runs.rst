@@ -917,3 +917,14 @@ Runs
      - 0
      - SIGNOFF PASS, 28 checks
      - top_clock_antenna.rst
+   * - sign-off --record, top
+     - 2d475a3
+     - top
+     - sign-off
+     - -0.015
+     - -0.015
+     - +0.085
+     -
+     - 0
+     - SIGNOFF OPEN, 28 passed; open: slack, antenna (1 net); cell area 286,260 um2
+     - top_clock_antenna.rst
