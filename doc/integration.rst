@@ -14,7 +14,7 @@ two modes, ``func`` and scan ``shift``.
 The block is not signed off. The recorded sign-off runs end SIGNOFF PASS for
 the partition and SIGNOFF OPEN for the top, with antenna (1 net) and setup
 (-0.015 ns on one endpoint) open (``runs/signoff.csv``, commit 2d475a3).
-Flat timing and the budgets were last run on commit 3026a2f.
+Flat timing and the budgets were run on the same commit.
 Every open item is listed at the end with its figure.
 
 Hand-off package
@@ -443,8 +443,7 @@ Open items
 ----------
 
 The figures are those of ``signoff/pending`` as it stands: the top's
-antenna and setup from the recorded sign-off runs of both levels of commit
-2d475a3, the rest from those of commit 3026a2f, flat timing and
+recorded sign-off runs of both levels of commit 2d475a3, flat timing and
 ``make check-budgets`` on them (``runs/top_clock_antenna.rst``). Each limit
 is the specification's, or sign-off's where the row has no figure.
 
@@ -461,19 +460,20 @@ is the specification's, or sign-off's where the row has no figure.
      - the chip must allow 6.88 ns of insertion at ss, not the planned
        6.0 ns
    * - ``clock_skew``
-     - 0.725 ns across both levels at ss: the top's earliest sink at
-       6.15 ns, the partitions' latest register at 6.88 ns
+     - 0.741 ns across both levels at ss: the top's earliest sink at
+       6.14 ns, the partitions' latest register at 6.88 ns
      - 0.7 ns
      - flat hold is met
    * - ``flat_timing``
-     - fails on the two rows above and on the top's setup: -0.058 ns at ss
-       on one endpoint, hold +0.059 ns at ff over both levels
+     - fails on the two rows above and on setup: -0.256 ns at ss from
+       ``rd_ready`` to the queue's level counter, hold +0.085 ns at ff over
+       both levels
      - 0 or better
-     - the top misses 80 MHz at ss on one path by 0.058 ns
+     - the readout's ready input misses 80 MHz at ss by 0.256 ns in flat timing
    * - ``partition_budgets``
-     - the top's share of the hits (7.306 ns against 7.1), reset (4.304
-       against 4.0) and scan inputs (8.250 against 8.0) at ss, and of the
-       space points' hold at ff (-0.085 ns against 0)
+     - the top's share of the hits (7.306 ns against 7.1), reset (4.260
+       against 4.0) and scan inputs (8.237 against 8.0) at ss, and of the
+       space points' hold at ff (-0.080 ns against 0)
      - every share within its budget
      - flat timing meets these paths; a top that adds more delay ahead of
        the partitions' inputs must time them flat

@@ -928,3 +928,14 @@ Runs
      - 0
      - SIGNOFF OPEN, 28 passed; open: slack, antenna (1 net); cell area 286,260 um2
      - top_clock_antenna.rst
+   * - flat timing, budgets, targets
+     - 2d475a3
+     - both
+     - flat
+     - -0.256
+     -
+     - +0.085
+     -
+     -
+     - insertion 6.88 ns, skew 0.741 ns; budgets fail on hits, reset, scan, space points' hold
+     - top_clock_antenna.rst

@@ -492,3 +492,14 @@ Choosing between two sums of registered values with ``pop`` would take
 ``rd_ready`` off the adder. That RTL change was not made in this run. The new
 antenna net was not traced. Flat timing, the budgets and the targets were
 not run again on this commit.
+
+Flat timing and the own checks on 2d475a3: ``make flat-timing`` reads setup
+-0.256 ns at ss on the same ``rd_ready`` path, 0.24 ns worse than the top's
+sign-off, because flat timing counts the port's input delay from another
+reference register. Hold is +0.085 ns, every link and port group meets,
+insertion is 6.88 ns and skew 0.741 ns (the top's earliest sink at 6.14 ns).
+``make check-budgets``: hits 7.306 ns against 7.1, reset 4.260 against 4.0,
+scan 8.237 against 8.0, space points' hold -0.080 ns against 0.
+``make check-targets``: hold buffers 0.20% (top) and 1.04% (partition), IR
+0.292% and 0.306%, insertion and skew fail. The H-tree rebuild, scan shift,
+four-state check and hand-off were not run again on this commit.

@@ -19,7 +19,7 @@ tables in row N3 with 300 um gaps, and the point queue in rows N2 and N1,
 `runs/partition_final.png`, the top's congestion map after its clock tree
 `runs/top_congestion.png`.*
 
-The design is **not signed off**. The latest sign-off runs are of commit 2d475a3. The partition `scp_partition` ends **SIGNOFF PASS** with 28 checks. The top, routed again on the same clock tree with repeaters halfway along critical long runs and a 0.3 ns setup margin at global route, ends **SIGNOFF OPEN** with two items open (`runs/top_clock_antenna.rst`): setup misses by 0.015 ns on one of 6,778 endpoints, from the readout's `rd_ready` port to the queue's level counter, and 1 net breaks the antenna ratio (7,223 against 5,756 on met3). The table-address path that missed by 0.058 ns at commit 3026a2f now meets, and both of that commit's antenna nets are clean. Flat timing, the budgets and the targets script were not run again on 2d475a3, so the table below is of commit 3026a2f, where flat timing met hold, every link and port group, and missed setup on the table-address endpoint, insertion (6.88 ns) and skew (0.725 ns). The open items
+The design is **not signed off**. The latest sign-off runs are of commit 2d475a3. The partition `scp_partition` ends **SIGNOFF PASS** with 28 checks. The top, routed again on the same clock tree with repeaters halfway along critical long runs and a 0.3 ns setup margin at global route, ends **SIGNOFF OPEN** with two items open (`runs/top_clock_antenna.rst`): setup misses by 0.015 ns on one of 6,778 endpoints, from the readout's `rd_ready` port to the queue's level counter, and 1 net breaks the antenna ratio (7,223 against 5,756 on met3). The table-address path that missed by 0.058 ns at commit 3026a2f now meets, and both of that commit's antenna nets are clean. Flat timing on 2d475a3 meets hold (+0.085 ns), every link and port group, and misses setup on that rd_ready path (-0.256 ns, as its input delay counts from another reference register there), insertion (6.88 ns) and skew (0.741 ns); `make check-budgets` still finds the hits, reset and scan shares and the space points' hold share over their budgets. The table below is of commit 3026a2f, the last commit whose figures were all taken again together. The open items
 stand in `signoff/pending` with their figures and attempts. The figures
 below name the run and commit that made them; sign-off figures are from the
 recorded runs in `runs/signoff.csv`.
