@@ -52,16 +52,30 @@ module scp_point_queue (
   logic        head_from_spare;
   logic        spare_push;
   logic        spare_pop;
+  logic        room;
+  logic        arrival_valid_held;
+  logic        head_load_popped;
+  logic        head_load_held;
+  logic        spare_push_popped;
+  logic        spare_push_held;
+  logic [10:0] level_written;
+  logic [10:0] level_popped;
 
   assign pop = rd_valid && rd_ready;
   assign stored = write_pointer != read_pointer;
 
   // read-ahead entries plus reads in flight, at most 3
   assign reserved = 2'(rd_valid) + spare_count + 2'(read_stage1) + 2'(read_stage2);
+  assign room = reserved != 2'd3;
 
-  assign read_issue = stored && (reserved != 2'd3 || pop);
+  assign read_issue = stored && (room || pop);
   assign write_candidate = write_valid && !stored && !read_stage1 && !read_stage2;
-  assign write_through = write_candidate && (reserved != 2'd3 || pop);
+  assign write_through = write_candidate && (room || pop);
+
+  // Both level updates are summed from flops and pop only selects one, because
+  // rd_ready arrives late in the cycle.
+  assign level_written = level + 11'(write_valid);
+  assign level_popped = level_written - 11'd1;
 
   // SRAM banks. Every pin comes from a flop, so rd_ready never reaches the
   // macros: every point is written, and a point that goes straight to the
@@ -126,7 +140,11 @@ module scp_point_queue (
       read_bank1 <= read_pointer[9];
       read_stage2 <= read_stage1;
       read_bank2 <= read_bank1;
-      level <= level + 11'(write_valid) - 11'(pop);
+      if (pop) begin
+        level <= level_popped;
+      end else begin
+        level <= level_written;
+      end
     end
   end
 
@@ -137,10 +155,19 @@ module scp_point_queue (
   assign arrival_valid = read_stage2 || write_through;
   assign arrival_data = read_stage2 ? bank_data[read_bank2] : write_data;
 
-  assign head_load = (!rd_valid || pop) && (spare_count != 2'd0 || arrival_valid);
   assign head_from_spare = spare_count != 2'd0;
   assign spare_pop = (!rd_valid || pop) && head_from_spare;
-  assign spare_push = arrival_valid && !(head_load && !head_from_spare);
+
+  // The loads of the head and the spares fan out to 192 enables. Each is
+  // formed from flops for a pop and for none, and pop only selects, because
+  // rd_ready arrives late in the cycle.
+  assign arrival_valid_held = read_stage2 || (write_candidate && room);
+  assign head_load_popped = head_from_spare || arrival_candidate;
+  assign head_load_held = !rd_valid && (head_from_spare || arrival_valid_held);
+  assign spare_push_popped = arrival_candidate && !(head_load_popped && !head_from_spare);
+  assign spare_push_held = arrival_valid_held && !(head_load_held && !head_from_spare);
+  assign head_load = pop ? head_load_popped : head_load_held;
+  assign spare_push = pop ? spare_push_popped : spare_push_held;
 
   // The read-ahead gates open whenever a point could be loaded, and each
   // register holds unless head_load or spare_push selects the new point. This
