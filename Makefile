@@ -218,8 +218,12 @@ cts-top: place-top views-partition
 	$(call orfs,brockville_scp) cts
 
 # The top's global route is our own script (flow/route/brockville_scp_global_route.tcl),
-# then the flow's detailed route and fill
+# then the flow's detailed route and fill. The flow copies the tree's
+# database to 4_cts.odb only on its way to routing, so that copy is made
+# first: our script reads it, and a stale one had sent a new tree to the
+# flow's own global route.
 route-top: cts-top
+	$(call orfs,brockville_scp) $(CURDIR)/$(TOP_RESULTS)/4_cts.odb
 	if [ $(TOP_RESULTS)/5_1_grt.odb -nt $(TOP_RESULTS)/4_cts.odb ]; then echo "global route of the top is up to date"; else \
 		$(call orfs,brockville_scp) run RUN_SCRIPT=$(CURDIR)/flow/route/brockville_scp_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt_own && \
 		! grep -q '^Error' build/brockville_scp/logs/sky130hd/brockville_scp/base/5_1_grt_own.log; fi

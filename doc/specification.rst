@@ -116,7 +116,10 @@ Their clock gates open whenever a point could be loaded, and each register
 takes the new point through a mux only when it is actually loaded, so
 ``rd_ready`` reaches data pins and never a gate's enable. We keep it off the
 enables because a gate's enable is checked at the gate's own clock pin, which
-the tree reaches earlier than the registers behind it.
+the tree reaches earlier than the registers behind it. ``rd_ready`` arrives
+6.25 ns into the cycle, so the head's load, the spares' push and the level
+counter's next value are each formed from registers for both outcomes, and
+the pop (``rd_valid`` and ``rd_ready``) only selects between them.
 
 Latency budget
 --------------
