@@ -133,6 +133,11 @@ proc macro_pin_buffers {distance cell min_slack} {
 # stands halfway along: two 945 um runs into or2 inputs on the table-address
 # path stayed over the ratio with 34 and 44 diodes when left alone, and were
 # clean with the repeater halfway. Clock nets are left alone.
+#
+# Macro pins that macro_pin_buffers left on their long wire, because their
+# path was critical, get the halfway repeater too: an 836 um run into a table
+# SRAM's address pin broke the ratio on met5 (20,147 against 13,589) with 55
+# diodes beside the pin.
 
 proc kit_gate_areas {lef} {
   set areas [dict create]
@@ -159,6 +164,7 @@ proc far_load_buffers {distance max_gate_area cell lef min_slack} {
   set limit [ord::microns_to_dbu $distance]
   set count 0
   set critical 0
+  set macro_pins 0
   set targets {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} continue
@@ -176,9 +182,11 @@ proc far_load_buffers {distance max_gate_area cell lef min_slack} {
     set driver_box [$driver getBBox]
     foreach iterm $loads {
       set load_master [[$iterm getInst] getMaster]
-      if {[$load_master isBlock]} continue
-      set key [$load_master getName]/[[$iterm getMTerm] getName]
-      if {![dict exists $areas $key] || [dict get $areas $key] >= $max_gate_area} continue
+      set macro_pin [$load_master isBlock]
+      if {!$macro_pin} {
+        set key [$load_master getName]/[[$iterm getMTerm] getName]
+        if {![dict exists $areas $key] || [dict get $areas $key] >= $max_gate_area} continue
+      }
       set box [$iterm getBBox]
       if {abs([$box xCenter] - [$driver_box xCenter]) + abs([$box yCenter] - [$driver_box yCenter]) <= $limit} continue
       set pin [iterm_sta_pin $iterm]
@@ -186,8 +194,9 @@ proc far_load_buffers {distance max_gate_area cell lef min_slack} {
       # A gate on a critical path gets its buffer halfway along the wire
       # instead, which halves the wire into the gate without adding the whole
       # wire's delay behind a small buffer
-      if {$slack eq "" || $slack < $min_slack} {
+      if {$macro_pin || $slack eq "" || $slack < $min_slack} {
         incr critical
+        incr macro_pins $macro_pin
         set x [expr {([$box xCenter] + [$driver_box xCenter]) / 2}]
         set y [expr {([$box yCenter] + [$driver_box yCenter]) / 2}]
       } else {
@@ -203,6 +212,6 @@ proc far_load_buffers {distance max_gate_area cell lef min_slack} {
     insert_buffer -net [get_nets [$net getName]] -load_pins $pin \
       -buffer_cell $cell -location [list $x $y] -buffer_name far_load_buffer_[incr count] -net_name far_load_net_$count
   }
-  utl::info FLW 983 "far load buffers ($cell): $count gates under $max_gate_area um2 over $distance um from their driver, $critical of them with under $min_slack ns of setup slack buffered halfway"
+  utl::info FLW 983 "far load buffers ($cell): $count gates under $max_gate_area um2 or macro pins over $distance um from their driver, $critical of them halfway ($macro_pins macro pins, the rest with under $min_slack ns of setup slack)"
   return $count
 }
