@@ -340,11 +340,15 @@ covers it. Bench runs are named by their plusargs (``test=...``).
      - The head and spare gates open whenever a point could be loaded, and
        the registers behind them load through a mux selected by the head's
        load and the spare's push, so ``rd_ready`` reaches only data pins. The
-       arrival data is selected by the bank read alone.
+       arrival data is selected by the bank read alone. Sign-off of 2d475a3
+       still missed by 0.015 ns from ``rd_ready`` through the level
+       counter's adder, so the level's next value and the loads of the head
+       and spares are now formed from registers for both outcomes and the
+       pop only selects.
      - every bench run, with mutants and coverage (latency 21 cycles, store
        rate 100, as before); back-pressure in ``test=workload``,
-       ``test=resets`` and ``test=arith``; pending: top sign-off after
-       routing
+       ``test=resets`` and ``test=arith``; closed: top sign-off of 68dd507,
+       setup +0.169 ns (runs/top_readout_select.rst)
    * - C6
      - The top was placed on a superseded partition abstract and its
        sign-off started before the partition's had finished, so macros,
