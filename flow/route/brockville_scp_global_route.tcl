@@ -45,7 +45,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 estimate_parasitics -global_routing
 global_route -start_incremental
 far_load_buffers $::env(TOP_FAR_LOAD_DISTANCE) $::env(TOP_FAR_LOAD_GATE_AREA) $::env(TOP_FAR_LOAD_CELL) $::env(SC_LEF) \
-  $::env(TOP_FAR_LOAD_MIN_SLACK)
+  $::env(TOP_FAR_LOAD_MIN_SLACK) $::env(TOP_FAR_MACRO_PIN_DISTANCE)
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_far_loads.rpt
 

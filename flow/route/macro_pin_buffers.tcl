@@ -135,9 +135,11 @@ proc macro_pin_buffers {distance cell min_slack} {
 # clean with the repeater halfway. Clock nets are left alone.
 #
 # Macro pins that macro_pin_buffers left on their long wire, because their
-# path was critical, get the halfway repeater too: an 836 um run into a table
-# SRAM's address pin broke the ratio on met5 (20,147 against 13,589) with 55
-# diodes beside the pin.
+# path was critical, get the halfway repeater too, from `macro_distance` um:
+# an 836 um run into a table SRAM's address pin broke the ratio on met5
+# (20,147 against 13,589) with 55 diodes beside the pin, and a 634 um run into
+# the next address pin broke it on met3 (13,792 against 7,990), about 22 per
+# um of met3, so that runs over some 350 um are at risk.
 
 proc kit_gate_areas {lef} {
   set areas [dict create]
@@ -155,13 +157,14 @@ proc kit_gate_areas {lef} {
   return $areas
 }
 
-proc far_load_buffers {distance max_gate_area cell lef min_slack} {
+proc far_load_buffers {distance max_gate_area cell lef min_slack macro_distance} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   if {$master eq "NULL"} { utl::error FLW 982 "no cell $cell for the far load buffers" }
   set areas [kit_gate_areas $lef]
   if {[dict size $areas] == 0} { utl::error FLW 982 "no ANTENNAGATEAREA in $lef" }
   set limit [ord::microns_to_dbu $distance]
+  set macro_limit [ord::microns_to_dbu $macro_distance]
   set count 0
   set critical 0
   set macro_pins 0
@@ -188,7 +191,8 @@ proc far_load_buffers {distance max_gate_area cell lef min_slack} {
         if {![dict exists $areas $key] || [dict get $areas $key] >= $max_gate_area} continue
       }
       set box [$iterm getBBox]
-      if {abs([$box xCenter] - [$driver_box xCenter]) + abs([$box yCenter] - [$driver_box yCenter]) <= $limit} continue
+      set length [expr {abs([$box xCenter] - [$driver_box xCenter]) + abs([$box yCenter] - [$driver_box yCenter])}]
+      if {$length <= ($macro_pin ? $macro_limit : $limit)} continue
       set pin [iterm_sta_pin $iterm]
       set slack [get_property $pin slack_max]
       # A gate on a critical path gets its buffer halfway along the wire
@@ -212,6 +216,6 @@ proc far_load_buffers {distance max_gate_area cell lef min_slack} {
     insert_buffer -net [get_nets [$net getName]] -load_pins $pin \
       -buffer_cell $cell -location [list $x $y] -buffer_name far_load_buffer_[incr count] -net_name far_load_net_$count
   }
-  utl::info FLW 983 "far load buffers ($cell): $count gates under $max_gate_area um2 or macro pins over $distance um from their driver, $critical of them halfway ($macro_pins macro pins, the rest with under $min_slack ns of setup slack)"
+  utl::info FLW 983 "far load buffers ($cell): $count gates under $max_gate_area um2 over $distance um or macro pins over $macro_distance um from their driver, $critical of them halfway ($macro_pins macro pins, the rest with under $min_slack ns of setup slack)"
   return $count
 }
