@@ -939,3 +939,102 @@ Runs
      -
      - insertion 6.88 ns, skew 0.741 ns; budgets fail on hits, reset, scan, space points' hold
      - top_clock_antenna.rst
+   * - bench, mutants, coverage (pop-selected loads)
+     - a1bfcfd
+     - top
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     - bench, coverage, mutants pass; latency 21, store rate 100
+     - top_readout_select.rst
+   * - top from synthesis, route on a stale 4_cts.odb
+     - a1bfcfd
+     - top
+     - global route
+     -
+     -
+     -
+     -
+     -
+     - failed: ODB-0373 in the flow's stock global route
+     - top_readout_select.rst
+   * - top tree and route
+     - 68dd507
+     - top
+     - routed
+     - 0.00 (GRT)
+     - 0.00 (GRT)
+     - 0.00 (GRT)
+     - 0
+     - 0
+     - H-tree report: insertion 6.826, skew 0.461 ns at the tree stage
+     - top_readout_select.rst
+   * - sign-off --record, partition
+     - 68dd507
+     - partition
+     - sign-off
+     - +0.127
+     - 0.00
+     - +0.061
+     -
+     - 0
+     - SIGNOFF PASS, 28 checks
+     - top_readout_select.rst
+   * - sign-off --record, top
+     - 68dd507
+     - top
+     - sign-off
+     - +0.169
+     - 0.00
+     - +0.066
+     -
+     - 0
+     - SIGNOFF FAIL: slack's pending row no longer fails; antenna 1 net (met5, table SRAM address); cell area 302,972 um2
+     - top_readout_select.rst
+   * - flat timing and budgets
+     - 68dd507
+     - both
+     - flat
+     - +0.127
+     -
+     - +0.066
+     -
+     -
+     - insertion 6.68 ns, skew 0.589 ns, taps 0.005 ns; budgets: hits 7.263, reset 4.046, scan in 8.386, scan out 8.183, space points' hold -0.155
+     - top_readout_select.rst
+   * - top route, halfway repeater for critical macro pins over 700 um
+     - ff13f4b
+     - top
+     - sign-off
+     - +0.182
+     - 0.00
+     - +0.070
+     - 0
+     - 0
+     - SIGNOFF OPEN: antenna 1 net (net14972, met3, 634 um into a table SRAM address pin)
+     - top_readout_select.rst
+   * - top route, halfway repeater for critical macro pins over 350 um
+     - 41a9f33
+     - top
+     - sign-off
+     - +0.165
+     - 0.00
+     - +0.065
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks; cell area 302,669 um2, 157.17 mW
+     - top_readout_select.rst
+   * - flat timing, budgets, targets
+     - 41a9f33
+     - both
+     - flat
+     - +0.127
+     -
+     - +0.065
+     -
+     -
+     - insertion 6.68 ns (fails), skew 0.583 ns, taps 0.005 ns; budgets fail: hits 7.243, reset 4.096, scan in 8.408, scan out 8.209, space points' hold -0.155
+     - top_readout_select.rst

@@ -98,3 +98,64 @@ buffers leave that pin alone because its path is critical (a buffer beside a
 table address pin had cost 0.45 ns at 3026a2f). The far-load buffers now
 take such macro pins too and put their repeater halfway along the run, as
 they do for small gates on critical paths.
+
+The repeater halfway along (``far_load_buffers``) took the critical macro
+pins from 700 um (commit ff13f4b). Four pins got one and ``net20582`` was
+clean, but sign-off then found ``net14972``, a 634 um run from ``place14973``
+(``buf_12``) into ``addr0[3]`` of the same SRAM, 13,792 against 7,990 on
+met3. That is about 22 of ratio per um, so a run of some 350 um is at risk
+into these pins, and the distance for critical macro pins is now 350 um
+(``TOP_FAR_MACRO_PIN_DISTANCE``, commit 41a9f33). Five pins got the
+repeater, and sign-off found no net over the ratio.
+
+Final runs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2d475a3
+     - 41a9f33
+   * - top sign-off
+     - OPEN: slack, antenna
+     - **SIGNOFF PASS**, 30 checks
+   * - top setup at ss, hold at ff (sign-off)
+     - -0.015 ns, +0.085 ns
+     - +0.165 ns, +0.065 ns
+   * - antenna nets
+     - 1
+     - 0
+   * - top cell area, power
+     - 286,262 um2, 152.9 mW
+     - 302,669 um2, 157.17 mW
+   * - flat setup at ss, hold at ff
+     - -0.256 ns, +0.085 ns
+     - +0.127 ns (the partition's own worst), +0.065 ns
+   * - insertion, skew, tap spread (flat, ss)
+     - 6.88, 0.741, 0.005 ns
+     - 6.68, 0.583, 0.005 ns
+   * - hits, reset, scan in, scan out shares (ss)
+     - 7.306, 4.260, 8.237, within
+     - 7.243, 4.096, 8.408, 8.209 (7.1, 4.0, 8.0, 8.0)
+   * - space points' hold share (ff)
+     - -0.080 ns
+     - -0.155 ns (0)
+
+The partition's sign-off is that of 68dd507 (SIGNOFF PASS); nothing that it
+reads changed after that commit. ``make check-targets`` on 41a9f33 fails
+only on insertion: hold buffers 0.25% of cell area at the top (71 cells) and
+1.04% in the partition, IR drop 0.293% (VDD) and 0.307% (VSS) of both levels
+added. Scan shift passed through all eleven chains of the top's netlist.
+
+The taps now come 3.31 ns after the corner pin (3.51 ns at 2d475a3): the
+tree of the new placement needed two cells of branch padding rather than
+three. This took skew from 0.741 to 0.583 ns and insertion from 6.88 to
+6.68 ns, and it moved every budget share by about 0.2 ns the other way,
+because the shares count from the partitions' clocks. The scan outputs'
+share now breaks its budget too.
+
+Not valid: a scratch route of 68dd507 with the budgets written into the
+flow's constraints (a max delay to each partition input) read the tree
+stage's saved constraints at global route, so it ran without them and
+matched the flow's own route exactly. It was not repeated.
