@@ -301,7 +301,8 @@ covers it. Bench runs are named by their plusargs (``test=...``).
        specification and the H-tree report.
      - partition sign-off, clocks item passes; top sign-off, clocks item
        passes (was 90 register pins over 150 ps) (runs/top_clock_antenna.rst);
-       open: insertion 6.88 ns and skew 0.725 ns in flat timing (were 7.76 and 0.949 ns)
+       skew 0.583 ns in flat timing of 41a9f33, met; open: insertion 6.68 ns
+       (were 7.76 and 0.949 ns at 367b908) (runs/top_readout_select.rst)
    * - C3
      - The top's 950 slew pins after routing came from a repair on
        global-route parasitics, and the partition's ECO round stopped with
@@ -327,8 +328,10 @@ covers it. Bench runs are named by their plusargs (``test=...``).
        beside every small gate over 700 um from its driver where the path has
        1.0 ns of slack; three repair rounds in detailed routing. The
        global-route repair may leave congestion to the detailed router.
-     - open: 2 nets into or2 inputs on the critical table-address path, each
-       a 945 um run (was 30) (runs/top_clock_antenna.rst)
+     - closed: top sign-off of 41a9f33 finds no net over the ratio, with a
+       repeater halfway along each critical run over 350 um into a macro pin
+       and over 700 um into a small gate (was 30 nets at 367b908)
+       (runs/top_readout_select.rst)
    * - C5
      - Full sign-off of the top gave -0.041 ns of setup at ss from the
        ``rd_ready`` port (input delay 6.25 ns of the 12.5 ns period) into the

@@ -11,10 +11,11 @@ edge. ``clk_core`` (80 MHz) enters at the southwest corner and ``clk_fabric``
 (40 MHz, AHB-Lite) on the west edge. The two are asynchronous. The block has
 two modes, ``func`` and scan ``shift``.
 
-The block is not signed off. The recorded sign-off runs end SIGNOFF PASS for
-the partition and SIGNOFF OPEN for the top, with antenna (1 net) and setup
-(-0.015 ns on one endpoint) open (``runs/signoff.csv``, commit 2d475a3).
-Flat timing and the budgets were run on the same commit.
+Both levels end SIGNOFF PASS in their recorded sign-off runs
+(``runs/signoff.csv``, commit 41a9f33, the partition's on 68dd507 with the
+same inputs). The block as a whole is not signed off, because flat timing
+misses insertion and the partition's port budgets are exceeded by the
+top's share of five port groups, all of which flat timing meets.
 Every open item is listed at the end with its figure.
 
 Hand-off package
@@ -176,9 +177,9 @@ partitions' met4 supply pins and the SRAMs' met4 rings (``vccd1``, ``vssd1``).
 
 The specification allows 3% of static drop per rail, 1.0% inside a partition
 and 2.0% at the top. ``make check-targets`` on the sign-off runs of commit
-3026a2f added both levels to 0.292% on ``VDD`` (partition 0.009%, top
-0.283%) and 0.306% on ``VSS``. The top's sign-off run of that commit puts
-the block at 152.9 mW on the bench's workload (the clock 22.9 mW of it). Both figures
+41a9f33 added both levels to 0.293% on ``VDD`` (partition 0.009%, top
+0.284%) and 0.307% on ``VSS``. The top's sign-off run of that commit puts
+the block at 157.2 mW on the bench's workload. Both figures
 take the SRAMs at the specification's 8 mW per 512x32 and 6 mW per 256x32,
 so they are estimates.
 
@@ -204,37 +205,37 @@ pin.
      - ff
      - run
    * - tap arrival at the partitions' ``clk_core`` pins
-     - 3.51 ns
-     - 1.32 ns
-     - flat timing on extracted parasitics (3026a2f)
+     - 3.31 ns
+     - 1.26 ns
+     - flat timing on extracted parasitics (41a9f33)
    * - tap arrival, placement parasitics with met4's wire RC for the taps
-     - 3.53 ns
-     - 1.38 ns
+     - 3.31 ns
+     - 1.32 ns
      - the top's clock-tree stage, ``htree/reports/top_flow``
    * - spread of the four taps
      - 0.005 ns
      - 0.002 ns
-     - flat timing (3026a2f)
+     - flat timing (41a9f33)
    * - latest register of either level (insertion)
-     - 6.88 ns
-     - 2.55 ns
-     - flat timing (3026a2f)
+     - 6.68 ns
+     - 2.48 ns
+     - flat timing (41a9f33)
    * - skew across both levels
-     - 0.725 ns
-     - 0.237 ns
-     - flat timing (3026a2f)
+     - 0.583 ns
+     - 0.188 ns
+     - flat timing (41a9f33)
    * - mean ``clk_core`` arrival at the top's registers
-     - 6.04 ns
-     - 2.26 ns
-     - top sign-off (3026a2f)
+     - 6.01 ns
+     - not read
+     - top sign-off, port registers (41a9f33)
    * - mean ``clk_fabric`` arrival at the top's registers
-     - 2.13 ns
-     - 0.82 ns
-     - top sign-off (3026a2f)
+     - 2.29 ns
+     - not read
+     - top sign-off, port registers (41a9f33)
 
 The top's tree is balanced so that its registers see the clock with the taps
 plus the partition's own insertion, which the H-tree script reads from
-``scp_partition.clock_latency`` (3.252 ns, the routed partition's mean
+``scp_partition.clock_latency`` (3.251 ns, the routed partition's mean
 arrival at ss). The shipped tree and the rebuild in the package were built
 with that same value.
 
@@ -319,7 +320,7 @@ clocks run at 20 MHz (50 ns) with ``scan_en`` and ``test_mode`` at 1, and
 The chains are stitched after global placement (``flow/place/scan_stitch.tcl``
 writes ``scan_chains.txt`` in each level's reports). A gate-level shift
 through all eleven chains passed on the final netlists (``make
-scan-shift-partition`` and ``make scan-shift-top``, commit 3026a2f).
+scan-shift-partition`` and ``make scan-shift-top``, commit 41a9f33).
 
 Registers
 ---------
@@ -442,10 +443,9 @@ the current package were not compared with sign-off in this way.
 Open items
 ----------
 
-The figures are those of ``signoff/pending`` as it stands: the top's
-recorded sign-off runs of both levels of commit 2d475a3, flat timing and
-``make check-budgets`` on them (``runs/top_clock_antenna.rst``). Each limit
-is the specification's, or sign-off's where the row has no figure.
+The figures are those of ``signoff/pending`` as it stands: the recorded
+sign-off runs of commit 41a9f33, flat timing and ``make check-budgets`` on
+them (``runs/top_readout_select.rst``). Each limit is the specification's.
 
 .. list-table::
    :header-rows: 1
@@ -455,35 +455,22 @@ is the specification's, or sign-off's where the row has no figure.
      - limit
      - effect on integration
    * - ``clock_insertion``
-     - 6.88 ns at ss from the corner pin to the latest register
+     - 6.68 ns at ss from the corner pin to the latest register (taps at
+       3.31 ns, the partition's own tree 3.06 to 3.52 ns)
      - 6.0 ns
-     - the chip must allow 6.88 ns of insertion at ss, not the planned
-       6.0 ns
-   * - ``clock_skew``
-     - 0.741 ns across both levels at ss: the top's earliest sink at
-       6.14 ns, the partitions' latest register at 6.88 ns
-     - 0.7 ns
-     - flat hold is met
+     - the chip must allow 6.68 ns of insertion at ss, not the planned
+       6.0 ns; skew (0.583 ns) and the tap spread (0.005 ns) are met
    * - ``flat_timing``
-     - fails on the two rows above and on setup: -0.256 ns at ss from
-       ``rd_ready`` to the queue's level counter, hold +0.085 ns at ff over
-       both levels
+     - fails on the row above alone; setup +0.127 ns at ss and hold
+       +0.065 ns at ff over both levels, every link and port group met
      - 0 or better
-     - the readout's ready input misses 80 MHz at ss by 0.256 ns in flat timing
+     - none beyond the insertion
    * - ``partition_budgets``
-     - the top's share of the hits (7.306 ns against 7.1), reset (4.260
-       against 4.0) and scan inputs (8.237 against 8.0) at ss, and of the
-       space points' hold at ff (-0.080 ns against 0)
+     - the top's share of the hits (7.243 ns against 7.1), reset (4.096
+       against 4.0), scan inputs (8.408 against 8.0) and scan outputs (8.209
+       against 8.0) at ss, and of the space points' hold at ff (-0.155 ns
+       against 0)
      - every share within its budget
-     - flat timing meets these paths; a top that adds more delay ahead of
-       the partitions' inputs must time them flat
-   * - ``brockville_scp:antenna``
-     - 1 net over the antenna ratio (7,223 against 5,756 on met3, into an
-       or2 input)
-     - none over
-     - the GDS is not clean for tape-out
-   * - ``brockville_scp:slack``
-     - setup -0.015 ns at ss on 1 of 6,778 endpoints, from ``rd_ready``
-       (6.25 ns outside) to the queue's level counter
-     - 0 or better
-     - the readout's ready input needs 0.015 ns more than its budget at ss
+     - flat timing meets these paths; a top that adds more delay around the
+       partitions' pins must time them flat, since the budgets do not cover
+       this top

@@ -361,7 +361,7 @@ top's own sinks keep the met3 estimate, which matched extraction
      - target
    * - corner pin to the taps
      - 2.95 ns
-     - 3.51 ns (flat, extracted), with a delay cell and two clock buffers of
+     - 3.31 ns (flat, extracted), with a delay cell and a clock buffer of
        padding to meet the top's tree
      - taps within 0.1 ns (0.005 ns)
    * - partition's own tree
@@ -370,21 +370,21 @@ top's own sinks keep the met3 estimate, which matched extraction
      -
    * - top's root in the band to its sinks, before balancing
      -
-     - 2.30 to 3.89 ns (tree stage)
+     - 2.37 to 3.77 ns (tree stage)
      -
    * - insertion at any flop or SRAM pin
      - about 4.3 ns
-     - 6.88 ns (flat, extracted)
+     - 6.68 ns (flat, extracted)
      - 6.0 ns or less
    * - skew across both levels
      -
-     - 0.725 ns (flat, extracted)
+     - 0.583 ns (flat, extracted)
      - 0.7 ns or less
 
 The partition's figures are from its routed database with extracted
 parasitics (``flow/report/clock_report.tcl`` on the ECO round's
 ``6_final``), the rest from flat timing of both routed levels of commit
-3026a2f (``runs/top_clock_antenna.rst``) and from the H-tree report after the
+41a9f33 (``runs/top_readout_select.rst``) and from the H-tree report after the
 clock-tree stage (``htree_repaired.rpt``, placement parasitics). The
 partition's own tree is more than twice the plan's estimate, because 4,089
 of its 4,923 registers sit behind 67 clock gates whose subtrees each spread
@@ -396,16 +396,14 @@ mean at sign-off.
 
 Most of the top's registers sit behind clock gates. With each gate split
 into copies that drive at most six registers within 80 um, the top's latest
-sink comes 3.89 ns after the root before balancing (4.3 ns with one gate per
-enable), and the taps are padded to meet it. Two misses follow. Insertion
-misses 6.0 ns by 0.88 ns: the taps come 3.51 ns after the corner pin, and
-the partition's own tree adds up to 3.52 ns. Skew across both levels misses
-0.7 ns by 0.025 ns: the taps, estimated with met4's wire RC, came within
-0.02 ns of extraction, but the top's earliest sink came 0.45 ns earlier
-than its met3 estimate (6.15 against 6.60 ns, against the partitions' latest
-register at 6.88 ns); on the tree of commit 367b908 the top's latest sink
-had matched its estimate. At the tree stage the report read 0.47 ns. Both misses are listed
-in ``signoff/pending``.
+sink comes 3.77 ns after the root before balancing (4.3 ns with one gate per
+enable), and the taps are padded to meet it. Insertion then misses 6.0 ns by
+0.68 ns: the taps come 3.31 ns after the corner pin, and the partition's own
+tree adds up to 3.52 ns. The miss is listed in ``signoff/pending``. Skew
+across both levels is 0.583 ns, with the top's earliest sink (a queue SRAM's
+clock pin) at 6.10 ns and the partitions' latest register at 6.68 ns; at
+commit 2d475a3, on another placement, the taps came 0.2 ns later and skew
+was 0.741 ns.
 
 The insertion limit is shared out by stage, and the H-tree report holds
 each stage to its share after the clock-tree stage, before routing:
@@ -415,10 +413,10 @@ each stage to its share after the clock-tree stage, before routing:
 
    * - stage
      - budget at ss
-     - routed top of commit 3026a2f, tree stage
+     - top of commit 41a9f33, tree stage
    * - corner pin to the taps
      - 2.4 ns
-     - 3.53 ns (padded to meet the top's sinks)
+     - 3.31 ns (padded to meet the top's sinks)
    * - tap to the partition's latest register
      - 3.6 ns
      - 3.52 ns
@@ -427,7 +425,7 @@ each stage to its share after the clock-tree stage, before routing:
      - 2.84 ns
    * - top's root to its latest sink
      - 3.4 ns
-     - 4.04 ns
+     - 3.89 ns
 
 The top's own tree is the stage that misses by most (``runs/top_rebuild.rst``
 and ``runs/top_clock_antenna.rst`` list the trials on it).

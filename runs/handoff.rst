@@ -24,3 +24,22 @@ refuses a source that is missing or not that of the recorded runs.
 The top in the package is not signed off: its antenna, clock-slew and
 electrical items are open (``signoff/pending``), so the GDS is not clean
 for tape-out.
+
+Release 1.0
+-----------
+
+Run: ``make handoff`` on commit a6e5e7a, after the recorded sign-off runs of
+the partition (commit 68dd507) and the top (commit 41a9f33; neither level's
+inputs changed after those commits), ``make views-top`` and ``make
+htree-rebuild``. It wrote 45 files and the manifest, whose head reads::
+
+  commit          a6e5e7aa783b5cdc93cfa9637ba19fd44dce4c50
+  tree            clean
+  sign-off        scp_partition   SIGNOFF PASS  run 2026-12-24 15:44:09 UTC to 2026-12-24 15:57:53 UTC, signoff 1.6d
+  sign-off        brockville_scp  SIGNOFF PASS  run 2026-12-24 17:53:58 UTC to 2026-12-24 18:12:46 UTC, signoff 1.6d
+  files           45, 669,306,371 bytes
+
+Both levels pass sign-off in this package, and the top's GDS has no
+antenna, DRC or LVS item open. The design is still not signed off as a
+whole: flat timing misses insertion (6.68 ns) and the partition's budgets
+are exceeded by the top's share of five port groups (``signoff/pending``).

@@ -233,3 +233,40 @@ The rebuild's report at ss, placement parasitics, from the corner pin:
 
 Six threads were run this time, as the Makefile sets, and the flow's and
 the rebuild's trees are the same.
+
+Rebuild of the release placement
+--------------------------------
+
+Run: ``make htree-rebuild`` on the placed top of commit a1bfcfd (the
+placement that 68dd507 and 41a9f33 route), six threads, then
+``scripts/compare_htree.py``::
+
+  134 figures compared, 0 differ; 0 changed lines in the tool's clock reports
+
+The rebuild's report at ss, placement parasitics, from the corner pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - target
+   * - tap spread
+     - 0.000 ns
+     - 0.1 ns
+   * - insertion, worst of both levels
+     - 6.826 ns
+     - 6.0 ns, missed
+   * - skew across both levels
+     - 0.461 ns
+     - 0.7 ns
+   * - hold buffers, top
+     - 64 cells, 640.6 um2, 0.20% of cell area
+     - under 8%
+   * - other delay cells, top
+     - 586, 2.03% of cell area
+     -
+
+Flat timing of the routed top on this tree reads 6.68 ns of insertion and
+0.583 ns of skew (``runs/top_readout_select.rst``). The hold cells of the
+routed top (71, 0.25%) include those of the repairs after the tree stage.

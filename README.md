@@ -10,19 +10,26 @@ four space-point streams, applies each sensor segment's transform from three
 for a 64-bit readout port. Control and status use an AHB-Lite slave on a
 40 MHz fabric clock.
 
-![Routed top brockville_scp of commit 3026a2f, 2,191 x 3,607 um](runs/top_final.png)
+![Routed top brockville_scp of commit 41a9f33, 2,191 x 3,607 um](runs/top_final.png)
 
-*The routed top `brockville_scp` (`runs/top_clock_antenna.rst`): the four
+*The routed top `brockville_scp` (`runs/top_readout_select.rst`): the four
 partitions in a 2x2 array at the south, the band above them, the three
 tables in row N3 with 300 um gaps, and the point queue in rows N2 and N1,
 180 um in from the west edge. The partition's picture is
 `runs/partition_final.png`, the top's congestion map after its clock tree
 `runs/top_congestion.png`.*
 
-The design is **not signed off**. The latest sign-off runs are of commit 2d475a3. The partition `scp_partition` ends **SIGNOFF PASS** with 28 checks. The top, routed again on the same clock tree with repeaters halfway along critical long runs and a 0.3 ns setup margin at global route, ends **SIGNOFF OPEN** with two items open (`runs/top_clock_antenna.rst`): setup misses by 0.015 ns on one of 6,778 endpoints, from the readout's `rd_ready` port to the queue's level counter, and 1 net breaks the antenna ratio (7,223 against 5,756 on met3). The table-address path that missed by 0.058 ns at commit 3026a2f now meets, and both of that commit's antenna nets are clean. Flat timing on 2d475a3 meets hold (+0.085 ns), every link and port group, and misses setup on that rd_ready path (-0.256 ns, as its input delay counts from another reference register there), insertion (6.88 ns) and skew (0.741 ns); `make check-budgets` still finds the hits, reset and scan shares and the space points' hold share over their budgets. The table below is of commit 3026a2f, the last commit whose figures were all taken again together. The open items
-stand in `signoff/pending` with their figures and attempts. The figures
-below name the run and commit that made them; sign-off figures are from the
-recorded runs in `runs/signoff.csv`.
+This is release 1.0. Both levels end **SIGNOFF PASS**: the partition
+`scp_partition` with 28 checks and the top `brockville_scp` with 30. The
+design as a whole is **not signed off**, because two of the project's own
+checks across both levels still fail. Flat timing meets setup, hold, skew
+and the tap spread but not insertion (6.68 ns against 6.0 ns at ss), and
+`make check-budgets` finds five of the partition's port budgets exceeded by
+the top's share of those paths, which flat timing meets. Both stand in
+`signoff/pending` with their figures and attempts. The figures below are of
+commit 41a9f33 (the partition's sign-off ran on 68dd507, whose inputs to it
+are the same), recorded in `runs/signoff.csv`, and `make signoff` from a
+clean clone of the release commit is described in `runs/clean_clone.rst`.
 
 ## Targets and results
 
@@ -30,42 +37,37 @@ Figures from sign-off use its own extraction; "tree stage" figures use
 placement parasitics. SRAM figures rest on typical-only views and are
 estimates.
 
-| target | limit | measured | run | commit |
-|---|---|---|---|---|
-| latency, later hit to stored point | 22 cycles at most | 21 (neighbor copy, T = 2) on the RTL and on the routed partition's netlist in the top's RTL (four seeds); 18 split, 16 unsplit | partition sign-off, `bench` and `gatesim` (`final/test=latency`; `FIGURE latency_cycles`) | 3026a2f |
-| store rate, all partitions backed up | 100 per 100 cycles at least | 100 | partition sign-off, `bench` (`FIGURE store_rate_pct`) | 3026a2f |
-| mutants, partition draw | 85% all, 70% control | all caught; control 19 of 20 (survivor 93, review C11) | partition sign-off, `mutants` | 3026a2f |
-| mutants, top draw | 85% all, 70% control | pass | top sign-off, `mutants` | 3026a2f |
-| coverage, lines and branches | 90% | pass at both levels | sign-off, `coverage` | 3026a2f |
-| partition size | 16,000 cells planned, 32,000 ceiling | 47,174 cells in the flow's synthesis (area script, needed by the window's timing), 4,923 flops; sign-off's own count passes its ceiling | partition sign-off, `size`; `runs/synthesis_settings.rst` | 3026a2f |
-| top's own size | 13,000 cells planned | 11,926 (flat synthesis) | top sign-off, `size` | 3026a2f |
-| partition setup at ss, routed, 5% OCV, 0.4 ns | 0 or better | +0.127 ns | partition sign-off, `slack` | 3026a2f |
-| partition hold, routed | 0 or better | +0.061 ns | partition sign-off, `slack` | 3026a2f |
-| top setup at ss, routed | 0 or better | -0.058 ns on 1 of 6,778 endpoints (table SRAM address); +0.068 ns at 367b908 | top sign-off, `slack` | 3026a2f |
-| top hold, routed | 0 or better | +0.059 ns | top sign-off, `slack` | 3026a2f |
-| top DRC, LVS, IR (2.0% share), routing | clean, within share | pass | top sign-off | 3026a2f |
-| top antenna | none | 2 nets over (11,863 against 9,581 and 11,501 against 11,320 on met3, into or2 inputs); 30 at 367b908 | top sign-off, `antenna` | 3026a2f |
-| top clock slew at tt | 150 ps | 0 of 2,666 register clock pins over (worst 115 ps); 90 over at 367b908 | top sign-off, `clocks` | 3026a2f |
-| top slew at ss | Liberty and SDC | 0 pins over (worst 0.51 ns); 41 over at 367b908 | top sign-off, `electrical` | 3026a2f |
-| partition utilization | 50% | 51.6% of the core after routing (die 905.28 x 905.76 um, 819,966 um2 against the goal of 825,000) | `scripts/check_floorplan.py --final`; partition sign-off, `goals` | 3026a2f |
-| top die | goal 7,950,000 um2 | 2,191.44 x 3,606.72 um, 7,903,910 um2 | top sign-off, `goals` | 3026a2f |
-| partition port registers, clock spread | 0.3 ns from the mean | pass; clock slew pass | partition sign-off, `clocks` | 3026a2f |
-| partition DRC, LVS, antenna, IR (1.0% share) | clean, within share | pass | partition sign-off | 3026a2f |
-| IR drop of both levels added, per rail | 3% or less | VDD 0.292%, VSS 0.306% | `make check-targets` | 3026a2f |
-| partition's own clock tree at ss | plan 1.3 ns | 3.06 to 3.52 ns, mean 3.25 ns (routed) | `flow/report/clock_report.tcl` on the ECO round's `6_final` | 3026a2f |
-| insertion delay from the corner pin | 6.0 ns or less | 6.88 ns (flat, extracted); 7.05 ns at the tree stage | flat timing; H-tree report | 3026a2f |
-| skew across both levels | 0.7 ns or less | 0.725 ns (flat, extracted); 0.471 ns at the tree stage | same | 3026a2f |
-| spread of the four taps | 0.1 ns or less | 0.005 ns at ss (flat, extracted) | same | 3026a2f |
-| hold buffers, top | under 8% of cell area | 0.20% (56 hold cells; 502 other delay cells, 379 of them the tree's) | `make check-targets` | 3026a2f |
-| hold buffers, partition | under 8% of cell area | 1.04% (416 hold cells) | `make check-targets` | 3026a2f |
-| channels between partitions | 100 um at most | 79.6 um centre, 81.6 um between the rows | `scripts/check_floorplan.py --final` | 3026a2f |
-| top global route after the tree (R9) | no overflow | 0 overflowed gcell edges | `make congestion-top` | 3026a2f |
-| H-tree rebuild on a clean copy | equal to the flow's tree | 133 figures compared, 0 differ | `make htree-rebuild`, `scripts/compare_htree.py` | 3026a2f |
-| scan shift, gate level, final netlists | every chain | partition 2 of 2; top 11 of 11 | `make scan-shift-partition`, `scan-shift-top` | 3026a2f |
-| four-state reset simulation | no unknown control output | 0 of 48 samples | `make four-state` | 3026a2f |
-| hold on links and partition-to-top ports, OCV | 0 or better | links +1.008 ns at ff, worst port group +0.259 ns at ff (`u_part2` space points) | flat timing | 3026a2f |
-| flat setup and hold, both levels | 0 or better | setup -0.058 ns at ss (the top's table-address endpoint), hold +0.059 ns at ff | flat timing | 3026a2f |
-| partition budgets in all four placements | every share within its budget | hits 7.306 ns against 7.1, reset 4.304 against 4.0, scan 8.250 against 8.0 (setup, ss); space points' hold -0.085 ns against 0 (ff); the rest within | `make check-budgets` | 3026a2f |
+| target | limit | measured | run |
+|---|---|---|---|
+| latency, later hit to stored point | 22 cycles at most | 21 (neighbor copy, T = 2) on the RTL and on the routed partition's netlist in the top's RTL (four seeds); 18 split, 16 unsplit | partition sign-off, `bench` and `gatesim` (`final/test=latency`; `FIGURE latency_cycles`) |
+| store rate, all partitions backed up | 100 per 100 cycles at least | 100 | partition and top sign-off, `bench` (`FIGURE store_rate_pct`) |
+| mutants, partition draw | 85% all, 70% control | 30 of 30; control 19 of 20 (survivor 93, review C11) | partition sign-off, `mutants` |
+| mutants, top draw | 85% all, 70% control | 30 of 30; control 20 of 20 | top sign-off, `mutants` |
+| coverage, lines and branches | 90% | pass at both levels (top 99.3% of lines, 98.5% of branches) | sign-off, `coverage` |
+| partition size | 16,000 cells planned, 32,000 ceiling | 47,174 cells in the flow's synthesis (area script, needed by the window's timing), 4,923 flops; sign-off's own count passes its ceiling | partition sign-off, `size`; `runs/synthesis_settings.rst` |
+| top's own size | 13,000 cells planned, 26,000 ceiling | 11,991 in synthesis, 11,445 by sign-off's count | top sign-off, `size` |
+| partition setup at ss, routed, 5% OCV, 0.4 ns | 0 or better | +0.127 ns | partition sign-off, `slack` |
+| partition hold, routed | 0 or better | +0.061 ns | partition sign-off, `slack` |
+| top setup at ss, routed | 0 or better | +0.165 ns (-0.015 ns at 2d475a3) | top sign-off, `slack` |
+| top hold, routed | 0 or better | +0.065 ns | top sign-off, `slack` |
+| top antenna | none | 0 nets (1 at 2d475a3, 30 at 367b908) | top sign-off, `antenna` |
+| top DRC, LVS, IR (2.0% share), routing, slew, clocks | clean, within limits | pass; IR 0.284% (VDD), 0.297% (VSS) | top sign-off |
+| power | none | 12.08 mW per partition, 157.17 mW for the top with its partitions (tt, workload) | sign-off, `power` |
+| partition utilization | 50% | 51.6% of the core after routing (die 905.28 x 905.76 um, 819,966 um2 against the goal of 825,000) | `scripts/check_floorplan.py --final`; partition sign-off, `goals` |
+| top die | goal 7,950,000 um2 | 2,191.44 x 3,606.72 um, 7,903,910 um2 | top sign-off, `goals` |
+| partition DRC, LVS, antenna, IR (1.0% share), port clock spread | clean, within limits | pass | partition sign-off |
+| IR drop of both levels added, per rail | 3% or less | VDD 0.293%, VSS 0.307% | `make check-targets` |
+| insertion delay from the corner pin | 6.0 ns or less | **6.68 ns** (flat, extracted); taps at 3.31 ns, the partition's own tree 3.06 to 3.52 ns | flat timing |
+| skew across both levels | 0.7 ns or less | 0.583 ns at ss, 0.188 ns at ff (flat, extracted) | flat timing |
+| spread of the four taps | 0.1 ns or less | 0.005 ns at ss | flat timing |
+| hold buffers, top | under 8% of cell area | 0.25% (71 hold cells; 585 other delay cells, 463 of them the tree's) | `make check-targets` |
+| hold buffers, partition | under 8% of cell area | 1.04% (416 hold cells) | `make check-targets` |
+| channels between partitions | 100 um at most | 79.6 um centre, 81.6 um between the rows | `scripts/check_floorplan.py --final` |
+| H-tree rebuild on a clean copy | equal to the flow's tree | 134 figures compared, 0 differ | `make htree-rebuild`, `scripts/compare_htree.py` |
+| scan shift, gate level, final netlists | every chain | partition 2 of 2; top 11 of 11 | `make scan-shift-partition`, `scan-shift-top` |
+| four-state reset simulation | no unknown control output | 0 of 48 samples | `make four-state` |
+| flat setup and hold, both levels, every link and port group | 0 or better | setup +0.127 ns at ss, hold +0.065 ns at ff | flat timing |
+| partition budgets in all four placements | every share within its budget | **hits 7.243 ns against 7.1, reset 4.096 against 4.0, scan in 8.408 and out 8.209 against 8.0** (setup, ss); **space points' hold -0.155 ns against 0** (ff); the rest within | `make check-budgets` |
 
 ## What is closed and what is open
 
@@ -73,8 +75,9 @@ Closed: the specification, the interface and the review table (`doc/`), the
 reference model, the RTL at `PAIR_DEPTH` 6, the self-checking testbench with
 mutants and coverage at both levels, constraints by mode, the flow of both
 levels to GDS with the partition's ECO round and hand-off views
-(`build/handoff/`), the H-tree script and its rebuild, and the project's own
-checks: gate-level scan shift through all eleven chains
+(`build/handoff/`), sign-off of both levels, the H-tree script and its
+rebuild, the hand-off package (`make handoff`, `runs/handoff.rst`), and the
+project's own checks: gate-level scan shift through all eleven chains
 (`scripts/scan_shift.py`), the four-state reset simulation
 (`scripts/four_state.py`), flat timing across both levels
 (`scripts/flat_timing.py`), the port budgets in all four placements
@@ -83,39 +86,31 @@ and the floorplan check. Each was seen to fail on a bad input.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's setup: -0.058 ns on one endpoint, from the merger's
-  `point_valid` through 10.9 ns of logic and a 945 um run with 34 antenna
-  diodes into a table SRAM's address. A buffer beside that SRAM pin (0.45 ns)
-  had made it -0.186 ns, so pins with under 1.0 ns of slack at placement now
-  go without one.
-- The top's antennas: 2 nets, both 945 um runs in the band into or2 inputs
-  on that critical path, with 34 and 44 diodes (30 nets at 367b908). A
-  repeater halfway along such a run is the next step; it was not run.
+- Insertion, 6.68 ns at ss against 6.0 ns. The partition's own tree takes
+  3.06 to 3.52 ns and leaves the trunk and H-tree 2.5 ns; they take 3.31 ns.
+  A shorter partition tree is the next step.
+- Partition budgets: the top's share of the hits (7.243 ns against 7.1), the
+  reset (4.096 against 4.0), the scan inputs (8.408 against 8.0) and outputs
+  (8.209 against 8.0) at ss, and of the space points' hold (-0.155 ns
+  against 0) at ff. Flat timing meets all of these paths. The top's flow
+  times them through the partition's model and sees over 1 ns of slack on
+  the hits, so nothing repairs them; holding the flow to the budgets is the
+  next step.
 - The top's ECO round stops with DRT-1231 in its incremental route, so it is
-  not part of the top's chain.
-- Insertion (6.88 ns) and skew across both levels (0.725 ns) in flat
-  timing. The taps, now balanced with met4's wire RC, matched extraction
-  within 0.02 ns, but the top's earliest sink came 0.45 ns earlier than its
-  estimate. The partition's own tree (3.06 to 3.52 ns) leaves the taps 2.5 ns
-  for 6.0 ns of insertion; they take 3.51 ns.
-- Partition budgets: the top's share of the hits (7.306 ns against 7.1), the
-  reset (4.304 against 4.0) and the scan inputs (8.250 against 8.0) at ss,
-  and of the space points' hold (-0.085 ns against 0) at ff, exceed the
-  budgets, while flat timing meets those paths.
+  not part of the top's chain; the top closes without it.
 - Mutant 93 survives (review C11).
 - The partition is about three times its planned 16,000 cells at the
   smallest accepted `PAIR_DEPTH`; no function was cut.
-- Release 1.0 is not made and no tag is set: the top's sign-off is open.
-  `make signoff` from a clean clone was last run on commit 73c747c, which
-  rebuilt every figure of that commit exactly (`runs/clean_clone.rst`); it
-  was not run on 3026a2f.
 
 ## RTL freeze
 
 The RTL is frozen at commit 0088ff9, whose change (the point queue keeps
 `rd_ready` off clock-gate enables, review C5) was called for by the top's
 sign-off report. A later RTL change needs a reason from a report, a review or
-a failing test, given in its commit.
+a failing test, given in its commit. There has been one: a1bfcfd forms the
+queue's level and the read-ahead's loads from registers for a pop and for
+none and lets the pop select, because the top's sign-off of 2d475a3 missed
+setup by 0.015 ns from `rd_ready` through the level counter's adder.
 
 ## Layout of the repository
 
