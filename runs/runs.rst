@@ -1038,3 +1038,14 @@ Runs
      -
      - insertion 6.68 ns (fails), skew 0.583 ns, taps 0.005 ns; budgets fail: hits 7.243, reset 4.096, scan in 8.408, scan out 8.209, space points' hold -0.155
      - top_readout_select.rst
+   * - congestion map after the top's tree (make congestion-top)
+     - a5b9b54
+     - top
+     - global route
+     -
+     -
+     -
+     - 0
+     -
+     - 13.74% of routing resources used; runs/top_congestion.png
+     - top_readout_select.rst
