@@ -3,7 +3,9 @@ Brockville-SCP release 1.0
 
 Release 1.0 is the first hand-off of Brockville-SCP to chip integration. Both
 hardened levels pass sign-off: the partition ``scp_partition`` with 28
-checks and the top ``brockville_scp`` with 30. The design as a whole is not
+checks and the top ``brockville_scp`` with 30. With the release bars
+(``signoff run --release``, run on commit a6e5e7a) they pass with 29 and 31
+checks. The design as a whole is not
 signed off, because two of the project's own checks across both levels fail
 (see Open items). The figures below are those of the recorded sign-off runs
 (the top's of commit 41a9f33, the partition's of 68dd507, which has the same

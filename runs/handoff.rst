@@ -43,3 +43,8 @@ Both levels pass sign-off in this package, and the top's GDS has no
 antenna, DRC or LVS item open. The design is still not signed off as a
 whole: flat timing misses insertion (6.68 ns) and the partition's budgets
 are exceeded by the top's share of five port groups (``signoff/pending``).
+
+``signoff run --release`` on the same build, each level with its own
+``--out``: the partition ended SIGNOFF PASS with 29 checks and the top
+SIGNOFF PASS with 31, the ``record`` check of each comparing its figures with
+``runs/signoff.csv``.

@@ -1049,3 +1049,25 @@ Runs
      -
      - 13.74% of routing resources used; runs/top_congestion.png
      - top_readout_select.rst
+   * - sign-off --release, partition
+     - a6e5e7a
+     - partition
+     - sign-off
+     - +0.127
+     - 0.00
+     - +0.061
+     -
+     - 0
+     - SIGNOFF PASS, 29 checks
+     - handoff.rst
+   * - sign-off --release, top
+     - a6e5e7a
+     - top
+     - sign-off
+     - +0.165
+     - 0.00
+     - +0.065
+     -
+     - 0
+     - SIGNOFF PASS, 31 checks
+     - handoff.rst

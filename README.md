@@ -20,7 +20,8 @@ tables in row N3 with 300 um gaps, and the point queue in rows N2 and N1,
 `runs/top_congestion.png`.*
 
 This is release 1.0. Both levels end **SIGNOFF PASS**: the partition
-`scp_partition` with 28 checks and the top `brockville_scp` with 30. The
+`scp_partition` with 28 checks and the top `brockville_scp` with 30, and
+`signoff run --release` passes at both levels (29 and 31 checks). The
 design as a whole is **not signed off**, because two of the project's own
 checks across both levels still fail. Flat timing meets setup, hold, skew
 and the tap spread but not insertion (6.68 ns against 6.0 ns at ss), and
