@@ -9,8 +9,8 @@ checks. The design as a whole is not
 signed off, because two of the project's own checks across both levels fail
 (see Open items). The figures below are those of the recorded sign-off runs
 (the top's of commit 41a9f33, the partition's of 68dd507, which has the same
-inputs) and of ``make signoff`` from a clean clone, described in
-``runs/clean_clone.rst``.
+inputs) and of ``make signoff`` from a clean clone of commit a6e5e7a, which gave the
+same figures (``runs/clean_clone.rst``).
 
 Figures
 -------

@@ -57,3 +57,55 @@ The clone's ``lock`` check was not applicable, because the clone stood
 outside the project's usual folder. The run was not repeated on the final
 commit, whose scripts and constraints differ from 73c747c only in the two
 partition output budgets.
+
+Release 1.0
+-----------
+
+Run: ``make signoff`` in a fresh clone of commit a6e5e7a with an empty
+build folder, six threads for the flows and eight sign-off jobs, niced
+beside the release runs, from 18:33 to 21:00 UTC (2 h 27 min). Every flow stage
+whose hash the clone and the working build both print matched, from the
+partition's placement and tree (``4_1_cts`` 42ecc6e8) and routing
+(``5_2_route`` 79bc9173) to the top's placement, tree (``4_1_cts``
+82096788) and routing (``5_2_route`` 3c63d849), and so did the partition's
+run-time views. The one difference is the partition's ``5_1_grt.odb``
+(bf7172f2 in the clone, e132ad3c in the working build), whose stage logs
+are the same line for line; it was not traced, and the routed database
+that follows it is the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - verdict in the clone
+     - figures, as in the working build
+   * - partition sign-off
+     - SIGNOFF PASS, 28 checks
+     - setup +0.127 ns, hold +0.061 ns, 12.08 mW
+   * - top sign-off
+     - SIGNOFF PASS, 30 checks
+     - setup +0.165 ns, hold +0.065 ns, 157.17 mW, 302,670 um2 of cells
+   * - flat timing
+     - FAIL on insertion
+     - setup +0.127 ns, hold +0.065 ns, insertion 6.680 ns, skew 0.583 ns,
+       taps 0.005 ns
+   * - partition budgets
+     - FAIL
+     - hits 7.243 ns, reset 4.096, scan in 8.408, scan out 8.209 (setup,
+       ss), space points' hold -0.155 ns (ff)
+   * - target checks
+     - FAIL on insertion
+     - hold buffers 1.04% and 0.25%, IR 0.293% (VDD) and 0.307% (VSS),
+       skew 0.583 ns, taps 0.005 ns
+   * - scan shift
+     - PASS at both levels
+     - 2 and 11 chains
+   * - four-state check
+     - PASS
+     -
+
+``make signoff`` ended with ``failed: flat-timing check-budgets
+check-targets``, the three items in ``signoff/pending``. Every figure in the
+README's table is the same in the clone. The clone's ``lock`` check was not
+applicable, as before, because the clone stood outside the project's usual
+folder.

@@ -1071,3 +1071,14 @@ Runs
      - 0
      - SIGNOFF PASS, 31 checks
      - handoff.rst
+   * - make signoff from a clean clone
+     - a6e5e7a
+     - both
+     - sign-off
+     - +0.127 (flat)
+     -
+     - +0.065 (flat)
+     - 0
+     - 0
+     - both levels SIGNOFF PASS; fails on flat insertion, budgets, targets; every figure as in the working build
+     - clean_clone.rst

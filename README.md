@@ -29,8 +29,9 @@ and the tap spread but not insertion (6.68 ns against 6.0 ns at ss), and
 the top's share of those paths, which flat timing meets. Both stand in
 `signoff/pending` with their figures and attempts. The figures below are of
 commit 41a9f33 (the partition's sign-off ran on 68dd507, whose inputs to it
-are the same), recorded in `runs/signoff.csv`, and `make signoff` from a
-clean clone of the release commit is described in `runs/clean_clone.rst`.
+are the same), recorded in `runs/signoff.csv`. `make signoff` from a clean
+clone of commit a6e5e7a, with an empty build folder, gave every one of them
+again (`runs/clean_clone.rst`); it fails only on the open items.
 
 ## Targets and results
 
