@@ -376,3 +376,66 @@ Run again on the recorded sign-off runs of commit 367b908, with those
 maxima: every group is within its budget in all four placements except the
 space points' hold share (-0.398 ns at ff in ``u_part2``), which stays in
 ``signoff/pending``.
+
+The top's flow held to the input budgets
+----------------------------------------
+
+Run: the top of commit a6e5e7a again from its placement, in a scratch copy
+at four threads, with ``constraints/brockville_scp/flow.sdc`` holding each
+partition input of the groups that broke their budgets (hits, ``rst_n``,
+``scan_in``) to them: a maximum delay to the pin of the partition's mean
+register latency plus the budget, with the setup uncertainty and the pin's
+own setup in the partition's timing model added back, per edge, because
+the timer takes both off the limit. The clock-tree stage's repair reads
+the file, so the tree was built again; it came out as the release's tree
+(2 cells of branch padding, 1,896 leaf cells). Sign-off's extraction
+(``--only parasitics,slack,antenna`` on that database) and ``make
+check-budgets`` on it followed. Flat timing, the full sign-off and the rest
+of the chain were not run on it.
+
+Cause. The top's own timing sees a partition's input through the
+partition's model, from the partition's clock pin, and the hits to the
+upper row had 1.3 ns of slack there while their share outside the partition
+was over the budget: a ``buf_8`` and three ``buf_4`` repeaters took 1.66 ns
+over the 1.18 mm from the south pins (``wire4342``, ``place15250``,
+``place15249``, ``macro_pin_buffer_299`` into ``u_part2/hit_b_data[5]``).
+Nothing in the flow repaired them.
+
+Global route read -0.79 ns (TNS -25.4 ns) on the new limits before its
+repair and 0.00 ns after it. Sign-off's slack on that database was
++0.207 ns for setup and +0.077 ns for hold, with no antenna net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - share, worst of the four placements
+     - budget
+     - release (41a9f33)
+     - with the limits in the flow
+   * - hits, setup at ss
+     - 7.1 ns
+     - 7.243 ns
+     - 7.046 ns
+   * - reset, setup at ss
+     - 4.0 ns
+     - 4.096 ns
+     - 3.535 ns
+   * - scan inputs, setup at ss
+     - 8.0 ns
+     - 8.408 ns
+     - 7.882 ns
+   * - scan outputs, setup at ss
+     - 8.0 ns
+     - 8.209 ns
+     - 8.282 ns
+   * - space points' outputs, hold at ff
+     - 0 ns
+     - -0.155 ns
+     - -0.146 ns
+
+Every input group now keeps to its budget. The two output groups do not,
+because the limits cover inputs only: the scan outputs need the same limit
+from each partition's output pin to the west pins, and the space points'
+hold needs a minimum delay after the pin. The limits are committed after
+release 1.0, so that the next run of the top takes them; the release's
+databases were built without them.

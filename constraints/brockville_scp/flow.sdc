@@ -33,3 +33,31 @@ source [file join $::env(SCP_CONSTRAINTS) interface.sdc]
 set_input_delay -clock clk_core -max $control_budget [get_ports {scan_en test_mode}]
 set_input_delay -clock clk_core -min 0.0 [get_ports {scan_en test_mode}]
 set_false_path -hold -from [get_ports {scan_en test_mode}]
+
+# Partition budgets. The top's own timing counts its paths into a partition
+# from the partition's clock pin through its timing model, which left the
+# hits to the upper row 1.3 ns of slack while their share outside the
+# partition broke its 7.1 ns budget (a buf_8 and three buf_4 repeaters,
+# 1.7 ns over 1.2 mm). The flow holds the inputs that broke their budgets to
+# them instead: a pin's arrival at most the partition's mean register latency
+# plus the budget after its tap. The timer adds the tap's latency to the
+# limit and takes off the setup uncertainty and the pin's setup in the
+# partition's timing model, so both are added back, per edge.
+if {![info exists ::scp_views]} {
+  set latency_file [open $::env(SCP_PARTITION_LATENCY_FILE)]
+  set partition_latency [string trim [read $latency_file]]
+  close $latency_file
+  foreach {pins budget} {{hit_a_* hit_b_*} 7.1 rst_n 4.0 scan_in* 8.0} {
+    foreach instance [get_cells u_part*] {
+      set clock_pin [get_pins -of_objects $instance -filter "name == clk_core"]
+      foreach pin [get_pins [lmap name $pins { string cat [get_full_name $instance]/ $name }]] {
+        foreach edge [get_timing_edges -from $clock_pin -to $pin] {
+          if {![string match "* setup" [get_property $edge full_name]]} continue
+          set limit [expr {$partition_latency + $budget + 0.4}]
+          set_max_delay [expr {$limit + [get_property $edge delay_max_rise]}] -rise_to $pin
+          set_max_delay [expr {$limit + [get_property $edge delay_max_fall]}] -fall_to $pin
+        }
+      }
+    }
+  }
+}
