@@ -42,8 +42,11 @@ set_false_path -hold -from [get_ports {scan_en test_mode}]
 # them instead: a pin's arrival at most the partition's mean register latency
 # plus the budget after its tap. The timer adds the tap's latency to the
 # limit and takes off the setup uncertainty and the pin's setup in the
-# partition's timing model, so both are added back, per edge.
-if {![info exists ::scp_views]} {
+# partition's timing model, so both are added back, per edge. The limits
+# wait for the routed partition's latency file, which the top's floorplan
+# needs in the full chain; CI synthesizes the top on the placed abstract
+# alone, without it.
+if {![info exists ::scp_views] && [file exists $::env(SCP_PARTITION_LATENCY_FILE)]} {
   set latency_file [open $::env(SCP_PARTITION_LATENCY_FILE)]
   set partition_latency [string trim [read $latency_file]]
   close $latency_file
