@@ -96,8 +96,13 @@ Open, each with its figure in `signoff/pending`:
   (8.209 against 8.0) at ss, and of the space points' hold (-0.155 ns
   against 0) at ff. Flat timing meets all of these paths. The top's flow
   times them through the partition's model and sees over 1 ns of slack on
-  the hits, so nothing repairs them; holding the flow to the budgets is the
-  next step.
+  the hits, so nothing repairs them. After release 1.0 the top's flow
+  constraints hold the inputs to their budgets; run from the tree stage in a
+  scratch copy, this brought the hits, reset and scan inputs within budget
+  and left the scan outputs (8.282 ns) and the space points' hold
+  (-0.146 ns) over (`runs/partition_budgets.rst`). The databases of 1.0 were
+  built without these limits, and the full chain has not been run with
+  them.
 - The top's ECO round stops with DRT-1231 in its incremental route, so it is
   not part of the top's chain; the top closes without it.
 - Mutant 93 survives (review C11).
