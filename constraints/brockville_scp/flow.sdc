@@ -63,4 +63,47 @@ if {![info exists ::scp_views] && [file exists $::env(SCP_PARTITION_LATENCY_FILE
       }
     }
   }
+
+  # The scan outputs' share is the wire from a partition's pin to the west
+  # pins. It counts from the partition's reference register, the port's
+  # output delay from the top's, and the tree balances the two. A maximum
+  # delay through the pin, without clock latency or uncertainty, replaces
+  # the port's check: the model's clock-to-output arc with the timer's 5%
+  # derate, and the budget. Without it the routed top took 3.3 ns from
+  # u_part2 to the west pins, where the budget leaves 3.0 ns, because the
+  # repair saw 2 ns of slack on the port's own check.
+  foreach instance [get_cells u_part*] {
+    set clock_pin [get_pins -of_objects $instance -filter "name == clk_core"]
+    foreach pin [get_pins [get_full_name $instance]/scan_out*] {
+      foreach edge [get_timing_edges -from $clock_pin -to $pin] {
+        set limit 8.0
+        set_max_delay [expr {$limit + 1.05 * [get_property $edge delay_max_rise]}] -ignore_clock_latency \
+          -rise_through $pin -to $core_scan_out
+        set_max_delay [expr {$limit + 1.05 * [get_property $edge delay_max_fall]}] -ignore_clock_latency \
+          -fall_through $pin -to $core_scan_out
+      }
+    }
+  }
+
+  # The space points' hold share is the least delay from a partition's pin
+  # to the merger's skid registers, less the lag of their clock behind the
+  # partition's reference register at ff, and it must not be negative. A
+  # minimum delay through the pin adds to the hold check the model's fastest
+  # clock-to-output arc with the 5% early derate, less the partition's early
+  # mean latency at ff from its pin and the hold uncertainty. The tap
+  # cancels. The limit never eases the plain check.
+  set fast_latency_file [open $::env(SCP_PARTITION_FAST_LATENCY_FILE)]
+  set fast_latency [string trim [read $fast_latency_file]]
+  close $fast_latency_file
+  foreach instance [get_cells u_part*] {
+    set clock_pin [get_pins -of_objects $instance -filter "name == clk_core"]
+    foreach pin [get_pins [lmap name {sp_data* sp_valid} { string cat [get_full_name $instance]/ $name }]] {
+      foreach edge [get_timing_edges -from $clock_pin -to $pin] {
+        foreach {transition property} {-rise_through delay_min_rise -fall_through delay_min_fall} {
+          set limit [expr {0.95 * [get_property $edge $property] - $fast_latency - 0.05}]
+          if {$limit > 0.0} { set_min_delay $limit $transition $pin }
+        }
+      }
+    }
+  }
 }

@@ -19,12 +19,28 @@ foreach inst [get_cells -hierarchical *] {
     set clock_pins [concat $clock_pins [get_pins -of_objects $inst -filter "direction == input" */clk*]]
   }
 }
+# Late arrivals, or early ones where CLOCK_ARRIVAL is early (hold budgets).
+# With LATENCY_FROM_PIN the driver that the SDC puts on the clock port is
+# left out (the earliest arrival on the port's net), because a level up the
+# tap's arrival holds the real one.
+set arrival_property arrival_max_rise
+if {[info exists ::env(CLOCK_ARRIVAL)] && $::env(CLOCK_ARRIVAL) eq "early"} {
+  set arrival_property arrival_min_rise
+}
+set pin_arrival 0.0
+if {[info exists ::env(LATENCY_FROM_PIN)]} {
+  set pin_arrival 1e9
+  foreach load [get_pins -of_objects [get_nets clk_core]] {
+    set pin_arrival [expr {min($pin_arrival, [get_property $load $arrival_property])}]
+  }
+}
 set arrivals {}
 foreach pin $clock_pins {
   set master [get_property [get_cells -of_objects $pin] ref_name]
   if {[string match *dlclkp* $master]} continue
-  set arrival [get_property $pin arrival_max_rise]
+  set arrival [get_property $pin $arrival_property]
   if {$arrival eq ""} continue
+  set arrival [expr {$arrival - $pin_arrival}]
   lappend arrivals [list $arrival [get_full_name $pin]]
 }
 if {[llength $arrivals] == 0} { utl::error FLW 940 "no register clock pins found" }
@@ -36,7 +52,7 @@ set mean [expr {$total / $count}]
 lassign [lindex $arrivals 0] earliest earliest_pin
 lassign [lindex $arrivals end] latest latest_pin
 
-puts "\n== clock arrival, corner $::env(CORNERS)"
+puts "\n== clock arrival ($arrival_property, less [format %.3f $pin_arrival] ns at the pin), corner $::env(CORNERS)"
 puts [format "registers  %d" $count]
 puts [format "earliest   %.3f ns  %s" $earliest $earliest_pin]
 puts [format "latest     %.3f ns  %s" $latest $latest_pin]
