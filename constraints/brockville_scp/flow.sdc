@@ -51,7 +51,7 @@ if {![info exists ::scp_views] && [file exists $::env(SCP_PARTITION_LATENCY_FILE
   set partition_latency [string trim [read $latency_file]]
   close $latency_file
   foreach {pins budget} {{hit_a_* hit_b_*} 7.1 rst_n 4.0 scan_in* 8.0} {
-    foreach instance [get_cells u_part*] {
+    foreach instance [get_cells -filter "ref_name == scp_partition" u_part*] {
       set clock_pin [get_pins -of_objects $instance -filter "name == clk_core"]
       foreach pin [get_pins [lmap name $pins { string cat [get_full_name $instance]/ $name }]] {
         foreach edge [get_timing_edges -from $clock_pin -to $pin] {
@@ -72,7 +72,7 @@ if {![info exists ::scp_views] && [file exists $::env(SCP_PARTITION_LATENCY_FILE
   # derate, and the budget. Without it the routed top took 3.3 ns from
   # u_part2 to the west pins, where the budget leaves 3.0 ns, because the
   # repair saw 2 ns of slack on the port's own check.
-  foreach instance [get_cells u_part*] {
+  foreach instance [get_cells -filter "ref_name == scp_partition" u_part*] {
     set clock_pin [get_pins -of_objects $instance -filter "name == clk_core"]
     foreach pin [get_pins [get_full_name $instance]/scan_out*] {
       foreach edge [get_timing_edges -from $clock_pin -to $pin] {
@@ -95,7 +95,7 @@ if {![info exists ::scp_views] && [file exists $::env(SCP_PARTITION_LATENCY_FILE
   set fast_latency_file [open $::env(SCP_PARTITION_FAST_LATENCY_FILE)]
   set fast_latency [string trim [read $fast_latency_file]]
   close $fast_latency_file
-  foreach instance [get_cells u_part*] {
+  foreach instance [get_cells -filter "ref_name == scp_partition" u_part*] {
     set clock_pin [get_pins -of_objects $instance -filter "name == clk_core"]
     foreach pin [get_pins [lmap name {sp_data* sp_valid} { string cat [get_full_name $instance]/ $name }]] {
       foreach edge [get_timing_edges -from $clock_pin -to $pin] {
