@@ -150,6 +150,8 @@ views-partition: eco-partition views
 	cp constraints/scp_partition/func.sdc constraints/scp_partition/shift.sdc constraints/scp_partition/interface.sdc $(HANDOFF)/
 	$(call run_script,scp_partition,clock_report,clock_slow,REPORT_STAGE=6_final REPORT_SPEF=$(CURDIR)/$(PARTITION_FINAL)/6_final.spef \
 		CORNERS=slow LATENCY_FILE=$(CURDIR)/$(HANDOFF)/scp_partition.clock_latency,eco)
+	$(call run_script,scp_partition,clock_report,clock_slow_pin,REPORT_STAGE=6_final REPORT_SPEF=$(CURDIR)/$(PARTITION_FINAL)/6_final.spef \
+		CORNERS=slow LATENCY_FROM_PIN=1 LATENCY_FILE=$(CURDIR)/$(HANDOFF)/scp_partition_slow.clock_latency,eco)
 	$(call run_script,scp_partition,clock_report,clock_fast,REPORT_STAGE=6_final REPORT_SPEF=$(CURDIR)/$(PARTITION_FINAL)/6_final.spef \
 		CORNERS=fast CLOCK_ARRIVAL=early LATENCY_FROM_PIN=1 LATENCY_FILE=$(CURDIR)/$(HANDOFF)/scp_partition_fast.clock_latency,eco)
 	python3 flow/views/runtime_views.py lef --free met5 $(HANDOFF)/scp_partition.lef $(HANDOFF)/scp_partition.runtime.lef
@@ -158,6 +160,7 @@ views-partition: eco-partition views
 	$(call update,$(HANDOFF)/scp_partition.runtime.lef,$(VIEWS)/scp_partition.lef)
 	$(call update,$(HANDOFF)/scp_partition.clock_latency,$(VIEWS)/scp_partition.clock_latency)
 	$(call update,$(HANDOFF)/scp_partition.clock_latency.range,$(VIEWS)/scp_partition.clock_latency.range)
+	$(call update,$(HANDOFF)/scp_partition_slow.clock_latency,$(VIEWS)/scp_partition_slow.clock_latency)
 	$(call update,$(HANDOFF)/scp_partition_fast.clock_latency,$(VIEWS)/scp_partition_fast.clock_latency)
 
 # Abstract of the placed partition, which lets the top start before the
@@ -186,7 +189,8 @@ $(VIEWS)/scp_partition.lef:
 # top back to its floorplan.
 PARTITION_STAMP = $(VIEWS)/scp_partition.sha256
 PARTITION_VIEW_FILES = $(VIEWS)/scp_partition.lef $(VIEWS)/scp_partition_slow.lib $(VIEWS)/scp_partition_fast.lib \
-	$(VIEWS)/scp_partition.clock_latency $(VIEWS)/scp_partition.clock_latency.range $(VIEWS)/scp_partition_fast.clock_latency
+	$(VIEWS)/scp_partition.clock_latency $(VIEWS)/scp_partition.clock_latency.range $(VIEWS)/scp_partition_slow.clock_latency \
+	$(VIEWS)/scp_partition_fast.clock_latency
 
 # The routed partition's views come first, so that the top is synthesized
 # once, on them
@@ -319,6 +323,7 @@ handoff:
 		$(foreach source,$(htree_sources),--file htree/$(source)=$(source)) \
 		--file htree/scp_partition.clock_latency=$(VIEWS)/scp_partition.clock_latency \
 		--file htree/scp_partition.clock_latency.range=$(VIEWS)/scp_partition.clock_latency.range \
+		--file htree/scp_partition_slow.clock_latency=$(VIEWS)/scp_partition_slow.clock_latency \
 		--file htree/scp_partition_fast.clock_latency=$(VIEWS)/scp_partition_fast.clock_latency \
 		--file htree/reports/top_flow/htree_repaired.rpt=$(TOP_REPORTS)/htree_repaired.rpt \
 		--file htree/reports/rebuild/htree_repaired.rpt=$(HTREE_REBUILD_REPORTS)/htree_repaired.rpt \

@@ -26,7 +26,8 @@ that the two ends do not share is not in S; flat timing's slack figures hold it.
 
 Shares are taken at ss for setup and at ff for hold, in func and in shift. A port whose net is held constant or
 has nothing on the far side of the pin is listed and not measured. A port without a clk_core path is a failure in
-func and counts as not timed in shift. Anything that can't be read or measured fails.
+func and counts as not timed in shift, and so does a group without a measured port in func, unless every one of its
+ports is held constant. Anything that can't be read or measured fails.
 """
 
 import argparse
@@ -437,8 +438,10 @@ def main():
                 if untimed and mode != "func":
                     not_measured.append(f"{label} {instance} {GROUP_NAMES[key]} {direction}, not timed in {mode}: "
                                         + ", ".join(line.split(":")[0] for line in untimed))
+                # A group whose every port is tied at the top (module_id) has nothing to measure
+                held = len(skipped) == len(ports) and all(item.endswith(" constant") for item in skipped)
                 if not measured:
-                    if mode == "func":
+                    if mode == "func" and not held:
                         problems.append(f"{label}: {instance} {GROUP_NAMES[key]} {direction} has no measured port")
                     rows.append((mode, corner, instance, key, direction, None, budget, None, "n/a", "", ""))
                     continue

@@ -40,14 +40,17 @@ set_false_path -hold -from [get_ports {scan_en test_mode}]
 # partition broke its 7.1 ns budget (a buf_8 and three buf_4 repeaters,
 # 1.7 ns over 1.2 mm). The flow holds the inputs that broke their budgets to
 # them instead: a pin's arrival at most the partition's mean register latency
-# plus the budget after its tap. The timer adds the tap's latency to the
-# limit and takes off the setup uncertainty and the pin's setup in the
-# partition's timing model, so both are added back, per edge. The limits
+# from its clock pin plus the budget after its tap. The latency that the
+# H-tree balances with also holds the 0.19 ns of the partition SDC's clock
+# driver, which let the hits of u_part2 reach 7.108 ns. The timer adds the
+# tap's latency to the limit and takes off the setup uncertainty and the
+# pin's setup in the partition's timing model, so both are added back, per
+# edge. The limits
 # wait for the routed partition's latency file, which the top's floorplan
 # needs in the full chain; CI synthesizes the top on the placed abstract
 # alone, without it.
 if {![info exists ::scp_views] && [file exists $::env(SCP_PARTITION_LATENCY_FILE)]} {
-  set latency_file [open $::env(SCP_PARTITION_LATENCY_FILE)]
+  set latency_file [open $::env(SCP_PARTITION_SLOW_LATENCY_FILE)]
   set partition_latency [string trim [read $latency_file]]
   close $latency_file
   foreach {pins budget} {{hit_a_* hit_b_*} 7.1 rst_n 4.0 scan_in* 8.0} {

@@ -1,7 +1,9 @@
 # Clock tree of the top: the scripted trunk and H-tree around the stock call
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts/brockville_scp_htree.tcl
 export SCP_PARTITION_LATENCY_FILE = $(VIEWS_DIR)/scp_partition.clock_latency
-# early, at ff, for the top's hold limits on the space points
+# Partition latencies from its clock pin for the budget limits in the flow
+# SDC: late at ss for the inputs, early at ff for the space points' hold
+export SCP_PARTITION_SLOW_LATENCY_FILE = $(VIEWS_DIR)/scp_partition_slow.clock_latency
 export SCP_PARTITION_FAST_LATENCY_FILE = $(VIEWS_DIR)/scp_partition_fast.clock_latency
 # Clock gates split into groups of at most 6 registers within 80 um, each
 # driven directly by its gate (flow/cts/scp_partition_gate_split.tcl)
