@@ -1082,3 +1082,80 @@ Runs
      - 0
      - both levels SIGNOFF PASS; fails on flat insertion, budgets, targets; every figure as in the working build
      - clean_clone.rst
+   * - input budget limits in the top's flow, from the tree stage (scratch)
+     - 5a98f90
+     - top
+     - sign-off checks (parasitics, slack, antenna)
+     - +0.207
+     -
+     - +0.077
+     -
+     -
+     - budgets: hits 7.046, reset 3.535, scan in 7.882 within; scan out 8.282 and space points' hold -0.146 over
+     - partition_budgets.rst
+   * - top tool tree with 600 and 800 um buffer steps (scratch, tree stage)
+     - 10758f8
+     - top
+     - tree stage
+     -
+     -
+     -
+     -
+     -
+     - insertion estimate 6.826 and 7.046 ns against 6.826 at 250 um; not taken
+     - top_tree_buffer_distance.rst
+   * - top from synthesis with the input and output budget limits, flow check
+     - 10758f8
+     - top
+     - placement
+     -
+     -
+     -
+     -
+     -
+     - failed: 56 unmatched pins, the limits also took the floorplan's tie cells (u_part0_4)
+     - partition_budgets.rst
+   * - sign-off --record, partition
+     - dacb57d
+     - partition
+     - sign-off
+     - +0.127
+     - 0.00
+     - +0.061
+     -
+     - 0
+     - SIGNOFF PASS, 28 checks; figures as at 68dd507
+     - partition_budgets.rst
+   * - top from synthesis with the budget limits, to GDS
+     - dacb57d
+     - top
+     - GDS
+     - 0.00 (GRT)
+     - 0.00 (GRT)
+     - 0.00 (GRT)
+     - 0
+     - 0
+     - H-tree report: insertion 6.826, skew 0.461 ns; 124 hold buffers at the tree
+     - partition_budgets.rst
+   * - sign-off --record, top
+     - dacb57d
+     - top
+     - sign-off
+     - +0.253
+     - 0.00
+     - +0.085
+     -
+     - 0
+     - SIGNOFF PASS, 30 checks; cell area 299,650 um2, 156.10 mW
+     - partition_budgets.rst
+   * - flat timing and budgets
+     - dacb57d
+     - both
+     - flat
+     - +0.127
+     -
+     - +0.085
+     -
+     -
+     - insertion 6.636 ns (fails), skew 0.629 ns, taps 0.005 ns; budgets fail on u_part2's hits alone, 7.108 ns against 7.1
+     - partition_budgets.rst
