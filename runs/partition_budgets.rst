@@ -439,3 +439,87 @@ from each partition's output pin to the west pins, and the space points'
 hold needs a minimum delay after the pin. The limits are committed after
 release 1.0, so that the next run of the top takes them; the release's
 databases were built without them.
+
+Limits on the output side, and the full chain
+---------------------------------------------
+
+Runs: the top from synthesis to GDS at six threads with the limits of
+commit dacb57d, then ``signoff run --record`` at both levels (the
+partition's first, with four jobs, the top's after it with twelve), then
+``make flat-timing`` and ``make check-budgets`` at four sessions each.
+
+Two more limits came into ``constraints/brockville_scp/flow.sdc``. The
+routed top of the scratch run above took 3.34 ns from ``u_part2``'s
+``scan_out[1]`` pin to the west pins (a ``buf_4`` at the pin, three more
+``buf_4``, a ``clkbuf_16``, a ``buf_16`` and a ``buf_12``), where the
+budget leaves 3.0 ns, because the port's own check had 1.95 ns of slack.
+A maximum delay through each partition's scan outputs, without clock
+latency, of the model's clock-to-output arc (with the 5% derate) plus the
+budget now holds them. The space points' hold share is the least delay
+from the pin to the merger's skid registers less the lag of their clock
+behind the partition's reference register, so a minimum delay through each
+``sp_*`` pin adds the model's fastest arc less the partition's early mean
+latency at ff from its pin (``scp_partition_fast.clock_latency``,
+1.078 ns, new in the partition's views) and the hold uncertainty. On that
+scratch database, read with the new file, the two limits gave -0.36 ns on
+the scan output and -0.03 ns on the space points, near the shares.
+
+The first start stopped in the flow check after placement::
+
+  [WARNING STA-0363] pin 'u_part0_4/hit_a_*' not found.
+  [ERROR FLW-0960] flow checks failed: constraints
+
+``get_cells u_part*`` also took the floorplan's tie cells, which are named
+after their loads. The limits now take the instances whose master is
+``scp_partition`` (commit 8178a7d). The placement was kept, since at
+synthesis, where the flow writes the SDC that the floorplan and placement
+read, those cells do not exist yet.
+
+Both levels signed off (top +0.253 ns setup, +0.085 ns hold). Every share
+was within its budget but one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - share, worst of the four placements
+     - budget
+     - release (41a9f33)
+     - dacb57d
+   * - hits, setup at ss
+     - 7.1 ns
+     - 7.243 ns
+     - 7.108 ns (``u_part2``)
+   * - reset, setup at ss
+     - 4.0 ns
+     - 4.096 ns
+     - 3.834 ns
+   * - scan inputs, setup at ss
+     - 8.0 ns
+     - 8.408 ns
+     - 7.797 ns
+   * - scan outputs, setup at ss
+     - 8.0 ns
+     - 8.209 ns
+     - 6.989 ns
+   * - space points' outputs, hold at ff
+     - 0 ns
+     - -0.155 ns
+     - +0.078 ns
+
+The hits missed because the input limits counted from the latency that the
+H-tree balances with, 3.251 ns, which the partition's own session measures
+behind the ``clkbuf_8`` that its flow SDC puts on the clock port (0.191 ns
+at ss). At the top that port is driven by the H-tree's row buffer, whose
+delay is already in the tap's arrival. The limits now read the late mean at
+ss from the pin, 3.061 ns (``scp_partition_slow.clock_latency``, commit
+12150e8). The H-tree keeps its input, so the tree and its balance do not
+move.
+
+The same report listed a problem in every run since the check was written:
+``events and module in has no measured port``. That group holds only
+``module_id``, which the top ties, so it can never have a share.
+``scripts/check_budgets.py`` now lists such a group as not measured when
+every one of its ports is held constant, and still fails a group with no
+measured port for any other reason. Run again on the figures of this run
+(``--figures-from``), it failed on the two hits rows alone, so the over-budget
+input still fails it.
