@@ -1159,3 +1159,47 @@ Runs
      -
      - insertion 6.636 ns (fails), skew 0.629 ns, taps 0.005 ns; budgets fail on u_part2's hits alone, 7.108 ns against 7.1
      - partition_budgets.rst
+   * - sign-off --record, partition
+     - 1ab3879
+     - partition
+     - sign-off
+     - +0.127
+     - 0.00
+     - +0.061
+     -
+     - 0
+     - SIGNOFF PASS, 28 checks; figures as at 68dd507
+     - partition_budgets.rst
+   * - top from synthesis with the limits counted from the partition's pin, to GDS
+     - 1ab3879
+     - top
+     - GDS
+     - 0.00 (GRT)
+     - 0.00 (GRT)
+     - 0.00 (GRT)
+     - 0
+     - 0
+     - H-tree report: insertion 6.826, skew 0.461 ns; 0 antenna nets after detailed route
+     - partition_budgets.rst
+   * - sign-off --record, top
+     - 1ab3879
+     - top
+     - sign-off
+     - +0.243
+     - 0.00
+     - +0.082
+     -
+     - 0
+     - SIGNOFF PASS, 30 checks; cell area 300,530 um2, 156.10 mW
+     - partition_budgets.rst
+   * - flat timing, budgets, targets, scan shift, four-state, H-tree rebuild
+     - 1ab3879
+     - both
+     - own checks
+     - +0.127 (flat)
+     -
+     - +0.082 (flat)
+     -
+     -
+     - budgets PASS (hits 6.968, space points' hold +0.085); flat fails on insertion alone, 6.629 ns; skew 0.652 ns; scan 2/2 and 11/11; H-tree rebuild 132 figures, 0 differ
+     - partition_budgets.rst
