@@ -12,11 +12,10 @@ edge. ``clk_core`` (80 MHz) enters at the southwest corner and ``clk_fabric``
 two modes, ``func`` and scan ``shift``.
 
 Both levels end SIGNOFF PASS in their recorded sign-off runs
-(``runs/signoff.csv``, commit 41a9f33, the partition's on 68dd507 with the
-same inputs). The block as a whole is not signed off, because flat timing
-misses insertion and the partition's port budgets are exceeded by the
-top's share of five port groups, all of which flat timing meets.
-Every open item is listed at the end with its figure.
+(``runs/signoff.csv``, commit 1ab3879), and the partition's port budgets
+hold in all four placements. The block as a whole is not signed off,
+because flat timing misses insertion. Every open item is listed at the end
+with its figure.
 
 Hand-off package
 ----------------
@@ -46,9 +45,9 @@ comes after both. Repository files are taken as committed at ``HEAD``.
        the top's views (``make views-top``)
    * - ``htree``
      - the H-tree script and everything it reads, in the repository's
-       layout, the partition latency file it reads, and the tree reports of
-       the top's flow (``reports/top_flow``) and of the rebuild
-       (``reports/rebuild``)
+       layout, the partition latency files that it and the flow SDC read,
+       and the tree reports of the top's flow (``reports/top_flow``) and of
+       the rebuild (``reports/rebuild``)
      - ``flow/``, ``constraints/brockville_scp``, ``build/views``, the
        top's clock-tree stage and ``make htree-rebuild``
 
@@ -177,9 +176,9 @@ partitions' met4 supply pins and the SRAMs' met4 rings (``vccd1``, ``vssd1``).
 
 The specification allows 3% of static drop per rail, 1.0% inside a partition
 and 2.0% at the top. ``make check-targets`` on the sign-off runs of commit
-41a9f33 added both levels to 0.293% on ``VDD`` (partition 0.009%, top
-0.284%) and 0.307% on ``VSS``. The top's sign-off run of that commit puts
-the block at 157.2 mW on the bench's workload. Both figures
+1ab3879 added both levels to 0.288% on ``VDD`` (partition 0.009%, top
+0.279%) and 0.300% on ``VSS``. The top's sign-off run of that commit puts
+the block at 156.1 mW on the bench's workload. Both figures
 take the SRAMs at the specification's 8 mW per 512x32 and 6 mW per 256x32,
 so they are estimates.
 
@@ -205,9 +204,9 @@ pin.
      - ff
      - run
    * - tap arrival at the partitions' ``clk_core`` pins
-     - 3.31 ns
-     - 1.26 ns
-     - flat timing on extracted parasitics (41a9f33)
+     - 3.26 ns
+     - 1.23 ns
+     - flat timing on extracted parasitics (1ab3879)
    * - tap arrival, placement parasitics with met4's wire RC for the taps
      - 3.31 ns
      - 1.32 ns
@@ -215,23 +214,23 @@ pin.
    * - spread of the four taps
      - 0.005 ns
      - 0.002 ns
-     - flat timing (41a9f33)
+     - flat timing (1ab3879)
    * - latest register of either level (insertion)
-     - 6.68 ns
-     - 2.48 ns
-     - flat timing (41a9f33)
+     - 6.63 ns
+     - 2.46 ns
+     - flat timing (1ab3879)
    * - skew across both levels
-     - 0.583 ns
-     - 0.188 ns
-     - flat timing (41a9f33)
+     - 0.652 ns
+     - 0.211 ns
+     - flat timing (1ab3879)
    * - mean ``clk_core`` arrival at the top's registers
-     - 6.01 ns
-     - not read
-     - top sign-off, port registers (41a9f33)
+     - 5.88 ns
+     - 2.21 ns
+     - top sign-off, port registers (1ab3879)
    * - mean ``clk_fabric`` arrival at the top's registers
-     - 2.29 ns
-     - not read
-     - top sign-off, port registers (41a9f33)
+     - 2.23 ns
+     - 0.85 ns
+     - top sign-off, port registers (1ab3879)
 
 The top's tree is balanced so that its registers see the clock with the taps
 plus the partition's own insertion, which the H-tree script reads from
@@ -241,8 +240,9 @@ with that same value.
 
 The port budgets count from the mean clock arrival at the top's registers,
 not from the clock pin. The chip should therefore balance its own flops on
-paths to and from the block against that arrival (6.99 ns after the
-``clk_core`` pin at ss), not against the pin.
+paths to and from the block against that arrival (a mean of 5.88 ns after
+the ``clk_core`` pin at ss at the top's port registers), not against the
+pin.
 
 Resets
 ------
@@ -320,7 +320,7 @@ clocks run at 20 MHz (50 ns) with ``scan_en`` and ``test_mode`` at 1, and
 The chains are stitched after global placement (``flow/place/scan_stitch.tcl``
 writes ``scan_chains.txt`` in each level's reports). A gate-level shift
 through all eleven chains passed on the final netlists (``make
-scan-shift-partition`` and ``make scan-shift-top``, commit 41a9f33).
+scan-shift-partition`` and ``make scan-shift-top``, commit 1ab3879).
 
 Registers
 ---------
@@ -444,8 +444,8 @@ Open items
 ----------
 
 The figures are those of ``signoff/pending`` as it stands: the recorded
-sign-off runs of commit 41a9f33, flat timing and ``make check-budgets`` on
-them (``runs/top_readout_select.rst``). Each limit is the specification's.
+sign-off runs of commit 1ab3879, flat timing and ``make check-budgets`` on
+them (``runs/partition_budgets.rst``). Each limit is the specification's.
 
 .. list-table::
    :header-rows: 1
@@ -455,22 +455,13 @@ them (``runs/top_readout_select.rst``). Each limit is the specification's.
      - limit
      - effect on integration
    * - ``clock_insertion``
-     - 6.68 ns at ss from the corner pin to the latest register (taps at
-       3.31 ns, the partition's own tree 3.06 to 3.52 ns)
+     - 6.63 ns at ss from the corner pin to the latest register (taps at
+       3.26 ns, the partition's own tree 3.06 to 3.52 ns)
      - 6.0 ns
-     - the chip must allow 6.68 ns of insertion at ss, not the planned
-       6.0 ns; skew (0.583 ns) and the tap spread (0.005 ns) are met
+     - the chip must allow 6.63 ns of insertion at ss, not the planned
+       6.0 ns; skew (0.652 ns) and the tap spread (0.005 ns) are met
    * - ``flat_timing``
      - fails on the row above alone; setup +0.127 ns at ss and hold
-       +0.065 ns at ff over both levels, every link and port group met
+       +0.082 ns at ff over both levels, every link and port group met
      - 0 or better
      - none beyond the insertion
-   * - ``partition_budgets``
-     - the top's share of the hits (7.243 ns against 7.1), reset (4.096
-       against 4.0), scan inputs (8.408 against 8.0) and scan outputs (8.209
-       against 8.0) at ss, and of the space points' hold at ff (-0.155 ns
-       against 0)
-     - every share within its budget
-     - flat timing meets these paths; a top that adds more delay around the
-       partitions' pins must time them flat, since the budgets do not cover
-       this top

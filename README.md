@@ -10,28 +10,28 @@ four space-point streams, applies each sensor segment's transform from three
 for a 64-bit readout port. Control and status use an AHB-Lite slave on a
 40 MHz fabric clock.
 
-![Routed top brockville_scp of commit 41a9f33, 2,191 x 3,607 um](runs/top_final.png)
+![Routed top brockville_scp of commit 1ab3879, 2,191 x 3,607 um](runs/top_final.png)
 
-*The routed top `brockville_scp` (`runs/top_readout_select.rst`): the four
+*The routed top `brockville_scp` (`runs/partition_budgets.rst`): the four
 partitions in a 2x2 array at the south, the band above them, the three
 tables in row N3 with 300 um gaps, and the point queue in rows N2 and N1,
 180 um in from the west edge. The partition's picture is
 `runs/partition_final.png`, the top's congestion map after its clock tree
 `runs/top_congestion.png`.*
 
-This is release 1.0. Both levels end **SIGNOFF PASS**: the partition
-`scp_partition` with 28 checks and the top `brockville_scp` with 30, and
-`signoff run --release` passes at both levels (29 and 31 checks). The
-design as a whole is **not signed off**, because two of the project's own
-checks across both levels still fail. Flat timing meets setup, hold, skew
-and the tap spread but not insertion (6.68 ns against 6.0 ns at ss), and
-`make check-budgets` finds five of the partition's port budgets exceeded by
-the top's share of those paths, which flat timing meets. Both stand in
-`signoff/pending` with their figures and attempts. The figures below are of
-commit 41a9f33 (the partition's sign-off ran on 68dd507, whose inputs to it
-are the same), recorded in `runs/signoff.csv`. `make signoff` from a clean
-clone of commit a6e5e7a, with an empty build folder, gave every one of them
-again (`runs/clean_clone.rst`); it fails only on the open items.
+Both levels end **SIGNOFF PASS**: the partition `scp_partition` with 28
+checks and the top `brockville_scp` with 30, both run on commit 1ab3879 and
+recorded in `runs/signoff.csv`. The partition's port budgets now hold in all
+four placements (`make check-budgets` passes), because the top's flow
+constraints hold the partitions' inputs, scan outputs and space points'
+hold to them. The design as a whole is **not signed off**, because flat
+timing misses the insertion limit (6.629 ns against 6.0 ns at ss); it meets
+setup, hold, skew and the tap spread. The miss stands in `signoff/pending`
+with its figure and attempts. The figures below are of commit 1ab3879.
+Release 1.0 (tag v1.0, figures of commit 41a9f33) was built without the
+budget limits; `make signoff` from a clean clone of it gave its figures
+again (`runs/clean_clone.rst`). The limits' chain has not been run from a
+clean clone, nor `signoff run --release`.
 
 ## Targets and results
 
@@ -50,26 +50,26 @@ estimates.
 | top's own size | 13,000 cells planned, 26,000 ceiling | 11,991 in synthesis, 11,445 by sign-off's count | top sign-off, `size` |
 | partition setup at ss, routed, 5% OCV, 0.4 ns | 0 or better | +0.127 ns | partition sign-off, `slack` |
 | partition hold, routed | 0 or better | +0.061 ns | partition sign-off, `slack` |
-| top setup at ss, routed | 0 or better | +0.165 ns (-0.015 ns at 2d475a3) | top sign-off, `slack` |
-| top hold, routed | 0 or better | +0.065 ns | top sign-off, `slack` |
-| top antenna | none | 0 nets (1 at 2d475a3, 30 at 367b908) | top sign-off, `antenna` |
-| top DRC, LVS, IR (2.0% share), routing, slew, clocks | clean, within limits | pass; IR 0.284% (VDD), 0.297% (VSS) | top sign-off |
-| power | none | 12.08 mW per partition, 157.17 mW for the top with its partitions (tt, workload) | sign-off, `power` |
+| top setup at ss, routed | 0 or better | +0.243 ns (+0.165 ns at 41a9f33) | top sign-off, `slack` |
+| top hold, routed | 0 or better | +0.082 ns | top sign-off, `slack` |
+| top antenna | none | 0 nets | top sign-off, `antenna` |
+| top DRC, LVS, IR (2.0% share), routing, slew, clocks | clean, within limits | pass; IR 0.279% (VDD), 0.289% (VSS) | top sign-off |
+| power | none | 12.08 mW per partition, 156.10 mW for the top with its partitions (tt, workload) | sign-off, `power` |
 | partition utilization | 50% | 51.6% of the core after routing (die 905.28 x 905.76 um, 819,966 um2 against the goal of 825,000) | `scripts/check_floorplan.py --final`; partition sign-off, `goals` |
 | top die | goal 7,950,000 um2 | 2,191.44 x 3,606.72 um, 7,903,910 um2 | top sign-off, `goals` |
 | partition DRC, LVS, antenna, IR (1.0% share), port clock spread | clean, within limits | pass | partition sign-off |
-| IR drop of both levels added, per rail | 3% or less | VDD 0.293%, VSS 0.307% | `make check-targets` |
-| insertion delay from the corner pin | 6.0 ns or less | **6.68 ns** (flat, extracted); taps at 3.31 ns, the partition's own tree 3.06 to 3.52 ns | flat timing |
-| skew across both levels | 0.7 ns or less | 0.583 ns at ss, 0.188 ns at ff (flat, extracted) | flat timing |
+| IR drop of both levels added, per rail | 3% or less | VDD 0.288%, VSS 0.300% | `make check-targets` |
+| insertion delay from the corner pin | 6.0 ns or less | **6.629 ns** (flat, extracted); taps at 3.26 ns, the partition's own tree 3.06 to 3.52 ns | flat timing |
+| skew across both levels | 0.7 ns or less | 0.652 ns at ss, 0.211 ns at ff (flat, extracted) | flat timing |
 | spread of the four taps | 0.1 ns or less | 0.005 ns at ss | flat timing |
-| hold buffers, top | under 8% of cell area | 0.25% (71 hold cells; 585 other delay cells, 463 of them the tree's) | `make check-targets` |
+| hold buffers, top | under 8% of cell area | 0.43% (131 hold cells; 595 other delay cells, 471 of them the tree's) | `make check-targets` |
 | hold buffers, partition | under 8% of cell area | 1.04% (416 hold cells) | `make check-targets` |
 | channels between partitions | 100 um at most | 79.6 um centre, 81.6 um between the rows | `scripts/check_floorplan.py --final` |
-| H-tree rebuild on a clean copy | equal to the flow's tree | 134 figures compared, 0 differ | `make htree-rebuild`, `scripts/compare_htree.py` |
+| H-tree rebuild on a clean copy | equal to the flow's tree | 132 figures compared, 0 differ | `make htree-rebuild`, `scripts/compare_htree.py` |
 | scan shift, gate level, final netlists | every chain | partition 2 of 2; top 11 of 11 | `make scan-shift-partition`, `scan-shift-top` |
 | four-state reset simulation | no unknown control output | 0 of 48 samples | `make four-state` |
-| flat setup and hold, both levels, every link and port group | 0 or better | setup +0.127 ns at ss, hold +0.065 ns at ff | flat timing |
-| partition budgets in all four placements | every share within its budget | **hits 7.243 ns against 7.1, reset 4.096 against 4.0, scan in 8.408 and out 8.209 against 8.0** (setup, ss); **space points' hold -0.155 ns against 0** (ff); the rest within | `make check-budgets` |
+| flat setup and hold, both levels, every link and port group | 0 or better | setup +0.127 ns at ss, hold +0.082 ns at ff | flat timing |
+| partition budgets in all four placements | every share within its budget | pass; tightest hits 6.968 ns against 7.1, link out 6.820 against 7.0, scan in 7.657 and out 7.032 against 8.0 (setup, ss), space points' hold +0.085 ns against 0 (ff) | `make check-budgets` |
 
 ## What is closed and what is open
 
@@ -84,25 +84,19 @@ project's own checks: gate-level scan shift through all eleven chains
 (`scripts/four_state.py`), flat timing across both levels
 (`scripts/flat_timing.py`), the port budgets in all four placements
 (`scripts/check_budgets.py`), the target checks (`scripts/check_targets.py`)
-and the floorplan check. Each was seen to fail on a bad input.
+and the floorplan check. Each was seen to fail on a bad input. The port
+budgets hold because the top's flow SDC holds each partition input, scan
+output and space-point output to its budget (`runs/partition_budgets.rst`).
 
 Open, each with its figure in `signoff/pending`:
 
-- Insertion, 6.68 ns at ss against 6.0 ns. The partition's own tree takes
-  3.06 to 3.52 ns and leaves the trunk and H-tree 2.5 ns; they take 3.31 ns.
-  A shorter partition tree is the next step.
-- Partition budgets: the top's share of the hits (7.243 ns against 7.1), the
-  reset (4.096 against 4.0), the scan inputs (8.408 against 8.0) and outputs
-  (8.209 against 8.0) at ss, and of the space points' hold (-0.155 ns
-  against 0) at ff. Flat timing meets all of these paths. The top's flow
-  times them through the partition's model and sees over 1 ns of slack on
-  the hits, so nothing repairs them. After release 1.0 the top's flow
-  constraints hold the inputs to their budgets; run from the tree stage in a
-  scratch copy, this brought the hits, reset and scan inputs within budget
-  and left the scan outputs (8.282 ns) and the space points' hold
-  (-0.146 ns) over (`runs/partition_budgets.rst`). The databases of 1.0 were
-  built without these limits, and the full chain has not been run with
-  them.
+- Insertion, 6.629 ns at ss against 6.0 ns. The partition's own tree takes
+  3.06 to 3.52 ns and leaves the trunk and H-tree 2.5 ns; they take 3.26 ns,
+  because the taps are matched to the top's own registers, whose tool tree
+  ends 6.57 ns after the corner pin at the tree stage. Longer buffer steps
+  in that tree did not help (`runs/top_tree_buffer_distance.rst`). A shorter
+  partition tree, or a top tree whose latest register comes near 5.7 ns, is
+  the next step.
 - The top's ECO round stops with DRT-1231 in its incremental route, so it is
   not part of the top's chain; the top closes without it.
 - Mutant 93 survives (review C11).
