@@ -632,3 +632,13 @@ measured. ``make check-budgets`` takes the budgets from the partition's SDC as
 the timer reads it in each mode, fails if any number in the table above
 differs from them, and fails on any share beyond its budget in any of the four
 placements.
+
+The top's own timing sees a partition's port path through the partition's
+timing model from the tap, so it can pass a path whose share is over the
+budget. The top's flow SDC therefore holds the shares that the routed top
+had broken. Each input of the hits, ``rst_n`` and ``scan_in*`` gets a
+maximum delay of the partition's mean latency from its pin plus the budget,
+each ``scan_out*`` a maximum delay from the pin to the west pins of the
+model's arc plus the budget, and each ``sp_*`` output a minimum delay that
+keeps its hold share at 0 or above. The derivation is in the SDC's comments
+(``constraints/brockville_scp/flow.sdc``).

@@ -523,3 +523,67 @@ every one of its ports is held constant, and still fails a group with no
 measured port for any other reason. Run again on the figures of this run
 (``--figures-from``), it failed on the two hits rows alone, so the over-budget
 input still fails it.
+
+Run again with the limits counted from the pin
+----------------------------------------------
+
+Runs: the top from synthesis to GDS on commit 12150e8 (six threads), then
+``signoff run --record`` of the partition (four jobs) and, after it had
+finished, of the top (twelve jobs), both on commit 1ab3879, whose build
+inputs are those of 12150e8. Then ``make flat-timing``, ``make
+check-budgets``, ``make check-targets``, both scan shifts, the four-state
+check and ``make htree-rebuild``.
+
+Global route repaired 224 setup endpoints on the tighter input limits and
+ended at 0.00 ns; detailed route left no antenna net. Both levels ended
+SIGNOFF PASS (top setup +0.243 ns, hold +0.082 ns, cell area 300,530 um2).
+``make check-budgets`` passed::
+
+  hits                         in   func   setup     6.321    6.968    6.961    6.328      7.1    0.132  ok
+  scan                         in   func   setup     5.879    6.467    7.657    7.241        8    0.343  ok
+  scan                         out  func   setup     5.922    5.976    7.032    6.962        8    0.968  ok
+  space points                 out  func   hold      0.309    0.202    0.085    0.149        0    0.085  ok
+  Every measured share is within its budget, and the table agrees.
+  PORT BUDGETS PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - share, worst of the four placements
+     - budget
+     - release (41a9f33)
+     - dacb57d
+     - 1ab3879
+   * - hits, setup at ss
+     - 7.1 ns
+     - 7.243 ns
+     - 7.108 ns
+     - 6.968 ns
+   * - reset, setup at ss
+     - 4.0 ns
+     - 4.096 ns
+     - 3.834 ns
+     - 3.253 ns
+   * - scan inputs, setup at ss
+     - 8.0 ns
+     - 8.408 ns
+     - 7.797 ns
+     - 7.657 ns
+   * - scan outputs, setup at ss
+     - 8.0 ns
+     - 8.209 ns
+     - 6.989 ns
+     - 7.032 ns
+   * - space points' outputs, hold at ff
+     - 0 ns
+     - -0.155 ns
+     - +0.078 ns
+     - +0.085 ns
+
+The tightest margins left are the link outputs (6.820 ns against 7.0) and
+the link ready input (2.884 ns against 3.0), which no limit holds. Flat
+timing fails on insertion alone (6.629 ns against 6.0 ns); skew rose from
+0.583 to 0.652 ns against 0.7, and setup +0.127 ns and hold +0.082 ns hold
+over both levels. Hold cells at the top rose from 71 to 131 (0.43% of the
+cell area); where they stand was not traced. The row ``partition_budgets``
+left ``signoff/pending``.
