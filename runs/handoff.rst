@@ -48,3 +48,27 @@ are exceeded by the top's share of five port groups (``signoff/pending``).
 ``--out``: the partition ended SIGNOFF PASS with 29 checks and the top
 SIGNOFF PASS with 31, the ``record`` check of each comparing its figures with
 ``runs/signoff.csv``.
+
+Hand-off of the runs with the budget limits
+-------------------------------------------
+
+Run: ``make handoff`` on commit e1e9575, after the recorded sign-off runs of
+both levels on commit 1ab3879 (no build input changed after it), ``make
+views-top`` and ``make htree-rebuild`` (132 figures compared, 0 differ). The
+package gained ``htree/scp_partition_slow.clock_latency`` and
+``htree/scp_partition_fast.clock_latency``, which the top's flow SDC reads::
+
+  commit          e1e9575da7c10c85a95d84e096c8ba580eba4833
+  tree            clean
+  sign-off        scp_partition   SIGNOFF PASS  run 2026-12-24 23:34:54 UTC to 2026-12-24 23:48:45 UTC, signoff 1.6d
+  sign-off        brockville_scp  SIGNOFF PASS  run 2026-12-25 00:14:42 UTC to 2026-12-25 00:33:57 UTC, signoff 1.6d
+  files           47, 668,330,950 bytes
+
+``signoff run --release`` on the same build, started on commit d54f271
+(commit 2173a27, records and the specification's budget paragraph, landed
+while it ran), each level
+with its own ``--out`` (``build/signoff/release_partition_11`` and
+``release_top_11``): the partition ended SIGNOFF PASS with 29 checks and the
+top SIGNOFF PASS with 31. The design is still not signed off as a whole,
+because flat timing misses insertion (6.629 ns). This build was not made
+from a clean clone, and no release was tagged.

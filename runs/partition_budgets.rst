@@ -587,3 +587,28 @@ timing fails on insertion alone (6.629 ns against 6.0 ns); skew rose from
 over both levels. Hold cells at the top rose from 71 to 131 (0.43% of the
 cell area); where they stand was not traced. The row ``partition_budgets``
 left ``signoff/pending``.
+
+Worst paths of the sign-off runs of 1ab3879, func mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and check
+     - slack
+     - path
+   * - top, setup at ss
+     - +0.243 ns
+     - ``u_tables.g_table[2].u_sram.u_macro/dout1[10]`` to ``u_bridge.rdata[10]``
+   * - top, hold at ff
+     - +0.082 ns
+     - ``u_transform.x_sum4[32]`` to ``u_merger.point_segment[4]`` (SCD)
+   * - partition, setup at ss
+     - +0.127 ns
+     - ``u_front_a.u_splitter.out_valid`` to ``u_window/g_side[0].unmatched_reg``
+   * - partition, hold at ff
+     - +0.076 ns (+0.061 ns over every mode)
+     - ``lnk_in_data[8]`` to ``u_link_rx.skid[1][8]``
+
+``make congestion-top`` on the tree of this run: 0 overflow on every layer,
+13.59% of the routing resources used (met2 the fullest at 18.09%); the map
+is ``runs/top_congestion.png``.

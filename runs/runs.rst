@@ -1203,3 +1203,36 @@ Runs
      -
      - budgets PASS (hits 6.968, space points' hold +0.085); flat fails on insertion alone, 6.629 ns; skew 0.652 ns; scan 2/2 and 11/11; H-tree rebuild 132 figures, 0 differ
      - partition_budgets.rst
+   * - hand-off package
+     - e1e9575
+     - both
+     - hand-off
+     -
+     -
+     -
+     -
+     -
+     - 47 files and manifest, both verdicts SIGNOFF PASS
+     - handoff.rst
+   * - sign-off --release, partition and top
+     - d54f271
+     - both
+     - sign-off
+     - +0.243 (top)
+     - 0.00
+     - +0.082 (top)
+     -
+     - 0
+     - SIGNOFF PASS, 29 and 31 checks
+     - handoff.rst
+   * - congestion map after the top's tree (make congestion-top)
+     - 1ab3879
+     - top
+     - global route
+     -
+     -
+     -
+     - 0
+     -
+     - 13.59% of routing resources used; runs/top_congestion.png
+     - partition_budgets.rst
