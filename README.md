@@ -30,8 +30,10 @@ setup, hold, skew and the tap spread. The miss stands in `signoff/pending`
 with its figure and attempts. The figures below are of commit 1ab3879.
 Release 1.0 (tag v1.0, figures of commit 41a9f33) was built without the
 budget limits; `make signoff` from a clean clone of it gave its figures
-again (`runs/clean_clone.rst`). The limits' chain has not been run from a
-clean clone, nor `signoff run --release`.
+again (`runs/clean_clone.rst`). On the build of 1ab3879, `signoff run
+--release` passes at both levels (29 and 31 checks) and `make handoff` wrote
+the package of commit e1e9575 (`runs/handoff.rst`); that build has not been
+made from a clean clone.
 
 ## Targets and results
 
