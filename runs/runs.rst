@@ -1236,3 +1236,14 @@ Runs
      -
      - 13.59% of routing resources used; runs/top_congestion.png
      - partition_budgets.rst
+   * - CI on a fresh clone, empty HOME, system paths only
+     - 2173a27
+     - both
+     - CI
+     -
+     -
+     -
+     -
+     -
+     - 8 passed, 0 failed
+     -
