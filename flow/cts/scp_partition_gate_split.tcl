@@ -1,5 +1,4 @@
-# Clock gates split by location before a clock tree (the top uses it; the
-# partition trials of runs/partition_clock_tree_split.rst did not take it)
+# Clock gates split by location before a clock tree
 
 source [file join [file dirname [info script]] .. place padding.tcl]
 
@@ -108,6 +107,7 @@ if {[info exists ::env(SCP_GATE_GROUP_SIZE)]} { set group_size $::env(SCP_GATE_G
 set group_extent 100.0
 if {[info exists ::env(SCP_GATE_GROUP_EXTENT)]} { set group_extent $::env(SCP_GATE_GROUP_EXTENT) }
 set far_off 30.0
+if {[info exists ::env(SCP_GATE_MOVE_DISTANCE)]} { set far_off $::env(SCP_GATE_MOVE_DISTANCE) }
 set direct_sinks $group_size
 if {[info exists ::env(SCP_GATE_DIRECT_SINKS)]} { set direct_sinks $::env(SCP_GATE_DIRECT_SINKS) }
 set strong_gate [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]

@@ -27,5 +27,17 @@ export MIN_ROUTING_LAYER = met1
 export PLACE_DENSITY = 0.58
 export SCAN_CHAINS = clk_core {0 1}
 
+# Clock tree. Only the configuration gate is split by location, into groups
+# of at most 200 registers (flow/cts/scp_partition_gate_split.tcl). Its 410
+# registers lie across the whole partition, and the one subtree that the tool
+# built for them spread them over 0.61 ns at ss, which put the latest port
+# registers 0.44 ns after the mean. Every other gate has at most 118
+# registers, and each keeps its place and its own subtree.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts/scp_partition_gate_split.tcl
+export SCP_GATE_GROUP_SIZE = 200
+export SCP_GATE_GROUP_EXTENT = 2000
+export SCP_GATE_DIRECT_SINKS = 0
+export SCP_GATE_MOVE_DISTANCE = 2000
+
 # Global route: met1 to met4 only, so the lower layers carry most of the pins
 export GRT_LAYER_ADJUSTMENTS = met1 0.6 met2 0.45 met3 0.2 met4 0.15
