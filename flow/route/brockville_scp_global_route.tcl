@@ -62,6 +62,7 @@ report_tns
 report_wns -min
 # Antenna repair must add diodes to the H-tree's nets too (ODB-0373 on a
 # dont_touch net otherwise), so their mark is lifted first
+set ::scp_global_route 1
 source [file join [file dirname [info script]] brockville_scp_pre_detail_route.tcl]
 source $::env(POST_GLOBAL_ROUTE_TCL)
 
