@@ -88,8 +88,9 @@ if {![info exists ::scp_views] && [file exists $::env(SCP_PARTITION_LATENCY_FILE
     }
   }
 
-  # The space points' hold share is the least delay from a partition's pin
-  # to the merger's skid registers, less the lag of their clock behind the
+  # The hold share of the space points and the event pulses is the least
+  # delay from a partition's pin to the merger's skid registers or the
+  # counters' clock gates, less the lag of their clock behind the
   # partition's reference register at ff, and it must not be negative. A
   # minimum delay through the pin adds to the hold check the model's fastest
   # clock-to-output arc with the 5% early derate, less the partition's early
@@ -100,7 +101,7 @@ if {![info exists ::scp_views] && [file exists $::env(SCP_PARTITION_LATENCY_FILE
   close $fast_latency_file
   foreach instance [get_cells -filter "ref_name == scp_partition" u_part*] {
     set clock_pin [get_pins -of_objects $instance -filter "name == clk_core"]
-    foreach pin [get_pins [lmap name {sp_data* sp_valid} { string cat [get_full_name $instance]/ $name }]] {
+    foreach pin [get_pins [lmap name {sp_data* sp_valid evt_*} { string cat [get_full_name $instance]/ $name }]] {
       foreach edge [get_timing_edges -from $clock_pin -to $pin] {
         foreach {transition property} {-rise_through delay_min_rise -fall_through delay_min_fall} {
           set limit [expr {0.95 * [get_property $edge $property] - $fast_latency - 0.05}]
