@@ -403,12 +403,16 @@ parasitics (``flow/report/clock_report.tcl`` on the ECO round's
 41a9f33 (``runs/top_readout_select.rst``) and from the H-tree report after the
 clock-tree stage (``htree_repaired.rpt``, placement parasitics). The
 partition's own tree is more than twice the plan's estimate, because 4,089
-of its 4,923 registers sit behind 67 clock gates whose subtrees each spread
+of its 4,923 registers sit behind clock gates whose subtrees each spread
 over much of the block, and its balance delays the early subtrees to match
 (``flow/cts/scp_partition_clock_balance.tcl``: slow leaves split, every
 early subtree delayed ahead of its gate or buffer, early port registers
-given a cell of their own). Its port registers lie within 0.3 ns of the
-mean at sign-off.
+given a cell of their own). Before the tree is built, the configuration
+gate, whose 410 registers lie across the whole block, is split by location
+into copies of at most 200 registers (seven in the current build). With one
+gate, the tool's subtree spread those registers over 0.61 ns at ss, and they
+ended up to 0.44 ns after the port registers' mean. The port registers must
+lie within 0.3 ns of the mean at sign-off.
 
 Most of the top's registers sit behind clock gates. With each gate split
 into copies that drive at most six registers within 80 um, the top's latest

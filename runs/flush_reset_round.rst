@@ -173,6 +173,102 @@ share in ``u_part0`` and ``u_part3`` (4.041 and 4.080 ns against 4.0, at the
 configuration gate's enable) and the events' hold share in ``u_part1``
 (-0.142 ns against 0, ``evt_unpaired`` into a counter's split clock gate).
 
+Third partition: the configuration gate split
+---------------------------------------------
+
+A probe of the second partition's tree stage (arrivals at ss with placement
+parasitics, ``get_fanout`` and ``get_fanin`` from the ports as in the
+balance) listed 142 port registers more than 0.2 ns after the port
+registers' mean, all of them in ``u_config``. Their clock gate drives 412
+registers spread across the whole block. The tool gave it one subtree, and
+to balance that subtree it hung the gate high in the tree (clock pin at
+1.301 ns, against about 2.2 ns for the other gates), which left the
+registers below it between 3.164 and 3.773 ns::
+
+    u_config/u_gate.u_cell  clk 1.301 gclk 1.808 sinks 412 3.164..3.773
+
+No pad can take that spread out, because the balance pads a gate's subtree
+only as a whole. From commit 375f517 the partition runs
+``flow/cts/scp_partition_gate_split.tcl`` before its tree, with settings that
+split a gate only when it has more than a set number of registers
+(``SCP_GATE_GROUP_SIZE``), move no gate, and leave every copy its own
+subtree. Only the configuration gate is over the limit. Both limits were run
+on copies of the second partition's placed database, with four threads each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - copies
+     - registers (ns)
+     - mean (ns)
+     - port registers, worst from the mean
+     - over 0.25 ns
+   * - one gate (second partition)
+     - 1
+     - 3.102 to 3.774
+     - 3.313
+     - 0.461 ns
+     - 138
+   * - groups of at most 120
+     - 10
+     - 3.074 to 3.616
+     - 3.232
+     - 0.157 ns
+     - 0
+   * - groups of at most 200
+     - 7
+     - 2.948 to 3.506
+     - 3.156
+     - 0.123 ns
+     - 0
+
+Both met setup and hold at the tree stage. The build takes 200, which is
+closer and gives the earlier latest register. ``make views-partition`` from
+the tree stage then routed the partition with 0 violations, and its ECO
+round read setup +0.130 ns and hold +0.082 ns before and +0.129 and
++0.081 ns after, with 27 output buffers added. The routed partition's
+registers lie between 2.925 and 3.428 ns at ss from its pin, with a mean of
+3.112 ns (3.137 to 3.764 ns and 3.349 ns in the second partition).
+
+``make signoff-partition SIGNOFF_JOBS=4`` on that database passed the port
+registers' clock::
+
+    port_skew/func/ss_100C_1v60/clk_core  pass  0.19109 ns (at most 0.3),
+      u_output_queue.g_entry[5].contents[34]$_DFFE_PP_/CLK at 3.825,
+      mean 3.634; 0 of 1576 port registers over
+
+It ended SIGNOFF FAIL with 26 checks passed, setup +0.118 ns and hold
++0.078 ns. ``clocks`` failed only on the pending row that the pass made
+stale, which was then removed, and ``record`` on the power and wire length
+recorded at commit 1ab3879 (11.277 against 12.084 mW, 1.772e6 against
+1.7252e6 um).
+
+Global routing of the second top
+--------------------------------
+
+The second top, built on the second partition with the tap-only estimate
+of commit 600e92f, stopped in global routing, in the pass that routes the
+clock nets on met4 and met5 alone::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_core_top_branch_1
+    [ERROR GRT-0183] Net clknet_4_12_0_clk_core: heap underflow during 3D maze routing.
+
+The router drops a net's non-default rule where it is congested and starts
+its overflow iterations again after each drop. On the first top it dropped
+a rule five times and then completed. Here it dropped six and failed on a net of the tool's tree that runs
+between the queue rows. The same error had stopped the router earlier in
+the project on the tool's own rules, which the flow has cleared since. It
+matches known global router faults (OpenROAD issues 10156 and 10273). The
+database keeps the rule after such a drop, so detailed routing had routed
+those nets to their rule all along. From commit 44ac10b global routing plans
+the trunk, H-tree and top branch without their rule, and detailed routing
+sets it back from a property of each net. The first try set it back before
+the global route script's antenna repair, whose reroute dropped it again and
+failed on ``net18006``; it is now set back in the detailed routing stage
+alone. The second top then routed globally without a drop, and detailed
+routing, with the rule on 6 nets, ended at 0 violations and 0 antenna nets.
+
 Not run in this round: sign-off of a top on a passing partition, flat timing
 and ``make check-budgets`` on such a pair, ``make check-targets``, scan
 shift, the four-state check on the netlists, the H-tree rebuild and the
