@@ -269,7 +269,81 @@ failed on ``net18006``; it is now set back in the detailed routing stage
 alone. The second top then routed globally without a drop, and detailed
 routing, with the rule on 6 nets, ended at 0 violations and 0 antenna nets.
 
-Not run in this round: sign-off of a top on a passing partition, flat timing
-and ``make check-budgets`` on such a pair, ``make check-targets``, scan
-shift, the four-state check on the netlists, the H-tree rebuild and the
-hand-off package.
+Third top: sign-off, flat timing and budgets
+--------------------------------------------
+
+``make views-top power-sources`` built the third top on the third partition
+(its RTL and flow at commit 71a0dda). The H-tree report of its tree stage
+estimated the taps at 3.540 ns, the top's sinks at 6.460 to 6.730 ns and the
+skew across both levels at 0.508 ns. Global routing kept the rule off the
+H-tree's nets (14 rules cleared, 6 kept for detailed routing), detailed
+routing put it back on those 6 and ended at 0 violations. The feed points
+that ``make power-sources`` wrote were the committed ones.
+
+``make signoff-top SIGNOFF_JOBS=10`` passed 27 checks: setup +0.185 ns,
+hold +0.075 ns, IR 0.294% on ``VDD`` and 0.305% on ``VSS``, DRC, LVS,
+antenna and clocks. It failed ``electrical`` on one pin::
+
+    slew/func/ss_100C_1v60  1 pins over; worst
+      u_tables.g_table[0].u_sram.u_macro/addr0[2] 0.7961 ns (at most 0.75)
+
+That net runs about 500 um from a far-load ``buf_8`` at x = 534 um along the
+table SRAM's south edge to its pin at x = 41 um, with 62 antenna diodes that
+detailed routing's repair left on it. ``levels`` failed because the
+partition's report says FAIL (its stale pending row and ``record``), and
+``record`` on figures recorded at 1ab3879.
+
+``make flat-timing FLAT_JOBS=4`` on the two sign-off runs met setup
+(+0.164 ns at ss) and hold (+0.075 ns at ff) on every link and port group,
+with the taps 0.0052 ns apart, and failed on insertion and skew::
+
+    clock/insertion 6.7220 in func ss_100C_1v60 (<= 6.0): u_part1/u_window/g_side[0].g_slot[2].s_stored[7]$_DFF_P_/CLK
+    clock/skew 0.7782 in func ss_100C_1v60 (<= 0.7): earliest u_queue.g_spare[0].spare_register[61]$_DFFE_PP_/CLK at 5.9438
+
+The top's tree came out earlier than its estimate: its sinks lie between
+5.944 and 6.562 ns (5 below 6.0 ns, 124 below 6.1 ns, 525 below 6.2 ns,
+read on the top alone with sign-off's extraction), against 6.460 to
+6.730 ns at the tree stage. The partitions' latest register is 6.722 ns.
+
+``make check-budgets FLAT_JOBS=4`` on the same pair passed. The two groups
+that missed on the first pair now hold: the reset's setup share is at most
+3.349 ns against 4.0 (its launch register is no longer late, because the
+top's tree was balanced on the tap-only estimate), and the events' hold
+share is at least +0.285 ns against 0, with the minimum delay of commit
+71a0dda through the event pins. The links compose with 0.738 and 0.507 ns
+to spare. The tightest shares are the scan input at 7.904 ns against 8.0 and
+the space points' hold at +0.063 ns. ``make scan-shift-partition``,
+``make scan-shift-top`` (on the flow's routed top) and ``make four-state``
+passed: 2 of 2 and 11 of 11 chains, 48 samples with no unknown output.
+
+ECO trial on the third top
+--------------------------
+
+The top's ECO round (``make eco-top``, not part of the chain) was tried on
+the third top with one more step: every top register whose clock came more
+than 0.65 ns before the partitions' latest register (the latest tap plus the
+latest latency of the partition's views) got a ``clkbuf_2`` of its own. In
+that session the taps read 3.453 ns, not the 3.47 ns of flat timing, and the
+step padded far more registers than flat timing puts below the limit::
+
+    [INFO FLW-0979] ECO: 635 registers before 6.231 ns at ss (latest tap 3.453 ns,
+      partition latest 3.428 ns) given a clock buffer of their own
+    [INFO FLW-0983] ECO cells: 681 added, 46 resized, 0 moved, 0 removed
+
+Its incremental detailed route stayed at 519 violations for the rest of its
+iterations and started again at 540 after an antenna repair, so the round
+was stopped and the step and the chain change that went with it were taken
+out again. The difference between the session's arrivals and flat timing's
+was not found. A smaller step, or a buffer beside the one slow SRAM pin
+alone, was not tried.
+
+While that trial was being set up, ``make eco-top`` also started the
+partition's ECO round again, because ``flow/eco/eco.tcl`` had become newer
+than the partition's GDS, and the round deleted the partition's final
+database before it was stopped. The round was run again with the same input
+(``make eco-round-partition``): 27 cells added and 1 resized as before, the
+same netlist and the same SPEF body, with new dates in the GDS and the SPEF
+header. The partition's sign-off was run again on it, with ``--record``.
+
+Not run in this round: the top's sign-off on a database without the slew
+miss, the hand-off package and ``make signoff`` from a clean clone.

@@ -1313,3 +1313,91 @@ Runs
      -
      - 8 passed, 0 failed
      -
+   * - partition tree stage, configuration gate split (groups of 120 and 200)
+     - 375f517
+     - partition
+     - clock tree
+     - 0.00
+     - 0.00
+     - 0.00
+     -
+     -
+     - port registers within 0.157 and 0.123 ns of the mean (0.461 with one gate)
+     - flush_reset_round.rst
+   * - third partition of the round, routed and ECO round
+     - 375f517
+     - partition
+     - ECO round
+     - +0.129
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - registers 2.925 to 3.428 ns at ss, mean 3.112
+     - flush_reset_round.rst
+   * - third partition, sign-off
+     - 375f517
+     - partition
+     - sign-off
+     - +0.118
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 26 checks pass; port skew 0.19109 ns (0.3); record fails on power and wire length
+     - flush_reset_round.rst
+   * - second top (on the second partition), global route
+     - 600e92f
+     - top
+     - global route
+     -
+     -
+     -
+     -
+     -
+     - GRT-0183 heap underflow after six rule drops, twice
+     - flush_reset_round.rst
+   * - second top, rules kept out of global routing
+     - 44ac10b
+     - top
+     - routed
+     -
+     -
+     -
+     -
+     - 0
+     - flat: setup +0.156, hold +0.037, skew 0.6894, insertion 6.8485 ns
+     - flush_reset_round.rst
+   * - third top (on the third partition), sign-off
+     - 71a0dda
+     - top
+     - sign-off
+     - +0.185
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 27 checks pass; slew 0.7961 ns at one table SRAM pin (0.75); IR 0.294% and 0.305%
+     - flush_reset_round.rst
+   * - flat timing and port budgets on the third pair
+     - 71a0dda
+     - both
+     - flat timing
+     - +0.164
+     -
+     - +0.075
+     -
+     -
+     - skew 0.7782 ns (0.7), insertion 6.722 ns (6.0); check-budgets passes, links compose (0.738, 0.507 ns)
+     - flush_reset_round.rst
+   * - scan shift and four-state on the third pair
+     - 71a0dda
+     - both
+     - gate level
+     -
+     -
+     -
+     -
+     -
+     - partition 2 of 2 chains, top 11 of 11; 48 samples, 0 unknown
+     -
