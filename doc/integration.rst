@@ -11,16 +11,16 @@ edge. ``clk_core`` (80 MHz) enters at the southwest corner and ``clk_fabric``
 (40 MHz, AHB-Lite) on the west edge. The two are asynchronous. The block has
 two modes, ``func`` and scan ``shift``.
 
-Both levels end SIGNOFF PASS in their recorded sign-off runs
-(``runs/signoff.csv``, commit 1ab3879), and the partition's port budgets
-hold in all four placements. Those runs predate the current RTL, link budgets
-and clock routing; the layout round on them (``runs/flush_reset_round.rst``)
-has no signed-off partition yet. The outline, straps, feed points and pin
-positions below are those of that round's routed top (commit 8998978,
-printed by ``scripts/integration_figures.py``); the timing, IR and clock
-figures are still those of 1ab3879 where not marked otherwise. The block as a whole is not signed off,
-because flat timing misses insertion. Every open item is listed at the end
-with its figure.
+On the current RTL the partition (commit 375f517) passes its sign-off, and
+the partition's port budgets hold in all four placements with the top of
+commit 71a0dda. That top fails its sign-off on one slew (0.796 ns at ss on
+a table SRAM's address pin, against 0.75 ns), and flat timing of the pair
+misses skew and insertion, so the block is not signed off
+(``runs/flush_reset_round.rst``). The outline, straps, feed points and pin
+positions below were printed by ``scripts/integration_figures.py`` from the
+routed top of commit 8998978; the top of 71a0dda has the same floorplan and
+wrote the same feed points. Timing, IR and clock figures name their commit.
+Every open item is listed at the end with its figure.
 
 Hand-off package
 ----------------

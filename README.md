@@ -10,9 +10,9 @@ four space-point streams, applies each sensor segment's transform from three
 for a 64-bit readout port. Control and status use an AHB-Lite slave on a
 40 MHz fabric clock.
 
-![Routed top brockville_scp of commit 1ab3879, 2,191 x 3,607 um](runs/top_final.png)
+![Routed top brockville_scp of commit 71a0dda, 2,191 x 3,607 um](runs/top_final.png)
 
-*The routed top `brockville_scp` (`runs/partition_budgets.rst`): the four
+*The routed top `brockville_scp` (`runs/flush_reset_round.rst`): the four
 partitions in a 2x2 array at the south, the band above them, the three
 tables in row N3 with 300 um gaps, and the point queue in rows N2 and N1,
 180 um in from the west edge. The partition's picture is
@@ -22,29 +22,28 @@ tables in row N3 with 300 um gaps, and the point queue in rows N2 and N1,
 The RTL, the partition's link budgets and the top's clock routing changed
 after commit 1ab3879 (the window's flush, the AHB-Lite slave in and after
 reset, the counters' reads, link budgets that compose, and the trunk and
-H-tree held to met4 and met5). The layout round on those changes
-(`runs/flush_reset_round.rst`) is not complete: the function checks pass at
-both levels, but the partition's sign-off failed on the spread of its port
-registers' clock in both builds (0.3133 and 0.44418 ns against 0.3), so no
-level of the current RTL is signed off. The figures in the table below are
-those of commit 1ab3879 and describe the earlier RTL, except where a row
-names the round.
+H-tree held to met4 and met5). In the layout round on those changes
+(`runs/flush_reset_round.rst`) the partition of commit 375f517 passes every
+check of its sign-off (setup +0.118 ns, hold +0.078 ns, port registers
+within 0.191 ns of the mean), and the port budgets hold in all four
+placements (`make check-budgets` passes). The top of commit 71a0dda passes
+27 checks of its sign-off but fails `electrical` on one pin: 0.796 ns of slew
+at ss on a table SRAM's address pin against 0.75 ns. Flat timing of that
+pair meets setup (+0.164 ns) and hold (+0.075 ns) on every link and port
+group and misses skew (0.778 ns against 0.7) and insertion (6.722 ns
+against 6.0). So the current RTL is **not signed off** at the top or as a
+whole. Each miss stands in `signoff/pending` with its figure and cause. Rows
+of the table below that name no commit are those of commit 1ab3879 and
+describe the earlier RTL.
 
-Both levels end **SIGNOFF PASS**: the partition `scp_partition` with 28
-checks and the top `brockville_scp` with 30, both run on commit 1ab3879 and
-recorded in `runs/signoff.csv`. The partition's port budgets now hold in all
-four placements (`make check-budgets` passes), because the top's flow
-constraints hold the partitions' inputs, scan outputs and space points'
-hold to them. The design as a whole is **not signed off**, because flat
-timing misses the insertion limit (6.629 ns against 6.0 ns at ss); it meets
-setup, hold, skew and the tap spread. The miss stands in `signoff/pending`
-with its figure and attempts. The figures below are of commit 1ab3879.
-Release 1.0 (tag v1.0, figures of commit 41a9f33) was built without the
-budget limits; `make signoff` from a clean clone of it gave its figures
-again (`runs/clean_clone.rst`). On the build of 1ab3879, `signoff run
---release` passes at both levels (29 and 31 checks) and `make handoff` wrote
-the package of commit e1e9575 (`runs/handoff.rst`); that build has not been
-made from a clean clone.
+On that earlier RTL both levels ended **SIGNOFF PASS** (commit 1ab3879,
+recorded in `runs/signoff.csv` until this round), and flat timing missed
+insertion alone (6.629 ns). Release 1.0 (tag v1.0, figures of commit
+41a9f33) was built without the budget limits; `make signoff` from a clean
+clone of it gave its figures again (`runs/clean_clone.rst`). On the build of
+1ab3879, `signoff run --release` passed at both levels (29 and 31 checks)
+and `make handoff` wrote the package of commit e1e9575
+(`runs/handoff.rst`); that build has not been made from a clean clone.
 
 ## Targets and results
 
@@ -61,28 +60,28 @@ estimates.
 | coverage, lines and branches | 90% | pass at both levels (top 99.3% of lines, 98.5% of branches) | sign-off, `coverage` |
 | partition size | 16,000 cells planned, 32,000 ceiling | 47,174 cells in the flow's synthesis (area script, needed by the window's timing), 4,923 flops; sign-off's own count passes its ceiling | partition sign-off, `size`; `runs/synthesis_settings.rst` |
 | top's own size | 13,000 cells planned, 26,000 ceiling | 11,991 in synthesis, 11,445 by sign-off's count | top sign-off, `size` |
-| partition setup at ss, routed, 5% OCV, 0.4 ns | 0 or better | +0.127 ns | partition sign-off, `slack` |
-| partition hold, routed | 0 or better | +0.061 ns | partition sign-off, `slack` |
-| top setup at ss, routed | 0 or better | +0.243 ns (+0.165 ns at 41a9f33) | top sign-off, `slack` |
-| top hold, routed | 0 or better | +0.082 ns | top sign-off, `slack` |
-| top antenna | none | 0 nets | top sign-off, `antenna` |
-| top DRC, LVS, IR (2.0% share), routing, slew, clocks | clean, within limits | pass; IR 0.279% (VDD), 0.289% (VSS) | top sign-off |
-| power | none | 12.08 mW per partition, 156.10 mW for the top with its partitions (tt, workload) | sign-off, `power` |
+| partition setup at ss, routed, 5% OCV, 0.4 ns | 0 or better | +0.118 ns (375f517) | partition sign-off, `slack` |
+| partition hold, routed | 0 or better | +0.078 ns (375f517) | partition sign-off, `slack` |
+| top setup at ss, routed | 0 or better | +0.185 ns (71a0dda) | top sign-off, `slack` |
+| top hold, routed | 0 or better | +0.075 ns (71a0dda) | top sign-off, `slack` |
+| top antenna | none | 0 nets (71a0dda) | top sign-off, `antenna` |
+| top DRC, LVS, IR (2.0% share), routing, slew, clocks | clean, within limits | **slew 0.796 ns at ss on `u_tables.g_table[0]`'s `addr0[2]` against 0.75 ns**; the rest pass, IR 0.294% (VDD), 0.305% (VSS) (71a0dda) | top sign-off |
+| power | none | 11.28 mW per partition (375f517), 151.9 mW for the top with its partitions (71a0dda) (tt, workload) | sign-off, `power` |
 | partition utilization | 50% | 51.6% of the core after routing (die 905.28 x 905.76 um, 819,966 um2 against the goal of 825,000) | `scripts/check_floorplan.py --final`; partition sign-off, `goals` |
 | top die | goal 7,950,000 um2 | 2,191.44 x 3,606.72 um, 7,903,910 um2 | top sign-off, `goals` |
-| partition DRC, LVS, antenna, IR (1.0% share), port clock spread | clean, within limits | pass | partition sign-off |
+| partition DRC, LVS, antenna, IR (1.0% share), port clock spread | clean, within limits | pass; port registers within 0.191 ns of the mean at ss (375f517) | partition sign-off |
 | IR drop of both levels added, per rail | 3% or less | VDD 0.288%, VSS 0.300% | `make check-targets` |
-| insertion delay from the corner pin | 6.0 ns or less | **6.629 ns** (flat, extracted); taps at 3.26 ns, the partition's own tree 3.06 to 3.52 ns | flat timing |
-| skew across both levels | 0.7 ns or less | 0.652 ns at ss, 0.211 ns at ff (flat, extracted) | flat timing |
-| spread of the four taps | 0.1 ns or less | 0.005 ns at ss | flat timing |
+| insertion delay from the corner pin | 6.0 ns or less | **6.722 ns** (flat, extracted, 71a0dda); taps at 3.47 ns, the partition's own tree 2.93 to 3.43 ns; 6.629 ns at 1ab3879 | flat timing |
+| skew across both levels | 0.7 ns or less | **0.778 ns** at ss, 0.252 ns at ff (flat, extracted, 71a0dda); 0.652 ns at 1ab3879 | flat timing |
+| spread of the four taps | 0.1 ns or less | 0.005 ns at ss (71a0dda) | flat timing |
 | hold buffers, top | under 8% of cell area | 0.43% (131 hold cells; 595 other delay cells, 471 of them the tree's) | `make check-targets` |
 | hold buffers, partition | under 8% of cell area | 1.04% (416 hold cells) | `make check-targets` |
 | channels between partitions | 100 um at most | 79.6 um centre, 81.6 um between the rows | `scripts/check_floorplan.py --final` |
 | H-tree rebuild on a clean copy | equal to the flow's tree | 132 figures compared, 0 differ | `make htree-rebuild`, `scripts/compare_htree.py` |
-| scan shift, gate level, final netlists | every chain | partition 2 of 2; top 11 of 11 | `make scan-shift-partition`, `scan-shift-top` |
-| four-state reset simulation | no unknown control output | 0 of 48 samples | `make four-state` |
-| flat setup and hold, both levels, every link and port group | 0 or better | setup +0.127 ns at ss, hold +0.082 ns at ff | flat timing |
-| partition budgets in all four placements | every share within its budget | pass; tightest hits 6.968 ns against 7.1, link out 6.820 against 7.0, scan in 7.657 and out 7.032 against 8.0 (setup, ss), space points' hold +0.085 ns against 0 (ff) | `make check-budgets` |
+| scan shift, gate level, final netlists | every chain | partition 2 of 2; top 11 of 11 (71a0dda) | `make scan-shift-partition`, `scan-shift-top` |
+| four-state reset simulation | no unknown control output | 0 of 48 samples (71a0dda) | `make four-state` |
+| flat setup and hold, both levels, every link and port group | 0 or better | setup +0.164 ns at ss, hold +0.075 ns at ff (71a0dda) | flat timing |
+| partition budgets in all four placements | every share within its budget | pass (71a0dda); tightest scan in 7.904 ns and hits 6.886 ns against 8.0 and 7.1 (setup, ss), space points' hold +0.063 ns against 0 (ff); the link budgets compose with 0.738 and 0.507 ns to spare | `make check-budgets` |
 
 ## What is closed and what is open
 
@@ -90,39 +89,39 @@ Closed: the specification, the interface and the review table (`doc/`), the
 reference model, the RTL at `PAIR_DEPTH` 6, the self-checking testbench with
 mutants and coverage at both levels, constraints by mode, the flow of both
 levels to GDS with the partition's ECO round and hand-off views
-(`build/handoff/`), sign-off of both levels, the H-tree script and its
-rebuild, the hand-off package (`make handoff`, `runs/handoff.rst`), and the
-project's own checks: gate-level scan shift through all eleven chains
+(`build/handoff/`), sign-off of both levels on the earlier RTL and of the
+partition on the current one, the H-tree script and its rebuild, the
+hand-off package of the earlier RTL (`make handoff`, `runs/handoff.rst`),
+and the project's own checks: gate-level scan shift through all eleven chains
 (`scripts/scan_shift.py`), the four-state reset simulation
 (`scripts/four_state.py`), flat timing across both levels
 (`scripts/flat_timing.py`), the port budgets in all four placements
 (`scripts/check_budgets.py`), the target checks (`scripts/check_targets.py`)
 and the floorplan check. Each was seen to fail on a bad input. The port
 budgets hold because the top's flow SDC holds each partition input, scan
-output and space-point output to its budget (`runs/partition_budgets.rst`).
+output, space-point output and event output to its budget
+(`runs/partition_budgets.rst`, `runs/flush_reset_round.rst`).
 
 Open, each with its figure in `signoff/pending`:
 
-- The current RTL's layout round: the partition's port registers' clock
-  spread (0.44418 ns against 0.3 with the tool's latency chains removed,
-  0.3133 ns with them); the top on a passing partition, flat timing, the
-  target checks, scan shift, the H-tree rebuild and the hand-off have not
-  been run on the current RTL. `make check-budgets` on the first pair of the
-  round found the link budgets composing (0.764 and 0.432 ns to spare) but
-  missed on the reset's setup share (4.080 ns against 4.0) and the events'
-  hold share (-0.142 ns). The first top of the round
-  passed every physical check of its sign-off and held the trunk, H-tree and
-  top branch to met4 and met5 (4,092 of 4,190 um), but its flat timing
-  failed on skew (1.48 ns) and hold (-0.151 ns), because its tree was
-  balanced on an estimate that the flow no longer uses.
-
-- Insertion, 6.629 ns at ss against 6.0 ns. The partition's own tree takes
-  3.06 to 3.52 ns and leaves the trunk and H-tree 2.5 ns; they take 3.26 ns,
-  because the taps are matched to the top's own registers, whose tool tree
-  ends 6.57 ns after the corner pin at the tree stage. Longer buffer steps
-  in that tree did not help (`runs/top_tree_buffer_distance.rst`). A shorter
-  partition tree, or a top tree whose latest register comes near 5.7 ns, is
-  the next step.
+- The top of the current RTL (commit 71a0dda) misses slew on one table SRAM
+  address pin, 0.796 ns at ss against 0.75 ns: a 500 um run from a far-load
+  buffer with 62 antenna diodes on it. A buffer beside that pin, in the top's
+  ECO round or in the flow's macro-pin step, is the next step.
+- Skew across both levels, 0.778 ns at ss against 0.7 ns in flat timing of
+  that pair. The top's tree came out earlier than its tree-stage estimate
+  (its sinks 5.94 to 6.56 ns against 6.46 to 6.73 ns), while the partitions'
+  latest register is at 6.72 ns. A trial ECO round that gave 635 early top
+  registers a clock buffer of their own did not converge in detailed routing
+  (519 violations) and was stopped; it is not in the tree.
+- Insertion, 6.722 ns at ss against 6.0 ns (6.629 ns at 1ab3879). The
+  partition's own tree takes 2.93 to 3.43 ns; the taps come at 3.47 ns,
+  because they are matched to the top's own registers, whose tool tree ends
+  about 6.5 ns after the corner pin. Longer buffer steps in that tree did not
+  help (`runs/top_tree_buffer_distance.rst`). A shorter partition tree, or a
+  top tree whose latest register comes near 5.7 ns, is the next step.
+- Not run on the current RTL: `make check-targets` beyond what this README
+  names, the hand-off package, and `make signoff` from a clean clone.
 - The top's ECO round stops with DRT-1231 in its incremental route, so it is
   not part of the top's chain; the top closes without it.
 - Mutant 93 survives (review C11).
