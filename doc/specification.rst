@@ -377,30 +377,30 @@ early against extraction (``runs/flush_reset_round.rst``).
      - target
    * - corner pin to the taps
      - 2.95 ns
-     - 3.31 ns (flat, extracted), with a delay cell and a clock buffer of
-       padding to meet the top's tree
+     - 3.47 ns (flat, extracted), padded to meet the top's tree
      - taps within 0.1 ns (0.005 ns)
    * - partition's own tree
      - 1.3 ns
-     - 3.06 to 3.52 ns, mean 3.25 ns (routed partition)
+     - 2.93 to 3.43 ns, mean 3.11 ns (routed partition)
      -
    * - top's root in the band to its sinks, before balancing
      -
-     - 2.37 to 3.77 ns (tree stage)
+     - 2.09 to 3.76 ns (tree stage)
      -
    * - insertion at any flop or SRAM pin
      - about 4.3 ns
-     - 6.68 ns (flat, extracted)
+     - 6.72 ns (flat, extracted)
      - 6.0 ns or less
    * - skew across both levels
      -
-     - 0.583 ns (flat, extracted)
+     - 0.778 ns (flat, extracted)
      - 0.7 ns or less
 
 The partition's figures are from its routed database with extracted
 parasitics (``flow/report/clock_report.tcl`` on the ECO round's
-``6_final``), the rest from flat timing of both routed levels of commit
-41a9f33 (``runs/top_readout_select.rst``) and from the H-tree report after the
+``6_final``) of commit 375f517, the rest from flat timing of that partition
+with the routed top of commit 71a0dda (``runs/flush_reset_round.rst``) and
+from the top's H-tree report after the
 clock-tree stage (``htree_repaired.rpt``, placement parasitics). The
 partition's own tree is more than twice the plan's estimate, because 4,089
 of its 4,923 registers sit behind clock gates whose subtrees each spread
@@ -416,14 +416,14 @@ lie within 0.3 ns of the mean at sign-off.
 
 Most of the top's registers sit behind clock gates. With each gate split
 into copies that drive at most six registers within 80 um, the top's latest
-sink comes 3.77 ns after the root before balancing (4.3 ns with one gate per
+sink comes 3.76 ns after the root before balancing (4.3 ns with one gate per
 enable), and the taps are padded to meet it. Insertion then misses 6.0 ns by
-0.68 ns: the taps come 3.31 ns after the corner pin, and the partition's own
-tree adds up to 3.52 ns. The miss is listed in ``signoff/pending``. Skew
-across both levels is 0.583 ns, with the top's earliest sink (a queue SRAM's
-clock pin) at 6.10 ns and the partitions' latest register at 6.68 ns; at
-commit 2d475a3, on another placement, the taps came 0.2 ns later and skew
-was 0.741 ns.
+0.72 ns: the taps come 3.47 ns after the corner pin, and the partition's own
+tree adds up to 3.43 ns. Skew across both levels is 0.778 ns, with the
+top's earliest register at 5.94 ns and the partitions' latest at 6.72 ns,
+because the top's tree came out about 0.5 ns earlier than its estimate at
+the tree stage. Both misses are listed in ``signoff/pending``. On the
+earlier RTL (commit 1ab3879) skew was 0.652 ns and insertion 6.63 ns.
 
 The insertion limit is shared out by stage, and the H-tree report holds
 each stage to its share after the clock-tree stage, before routing:
@@ -433,13 +433,13 @@ each stage to its share after the clock-tree stage, before routing:
 
    * - stage
      - budget at ss
-     - top of commit 41a9f33, tree stage
+     - top of commit 71a0dda, tree stage
    * - corner pin to the taps
      - 2.4 ns
-     - 3.31 ns (padded to meet the top's sinks)
+     - 3.54 ns (padded to meet the top's sinks)
    * - tap to the partition's latest register
      - 3.6 ns
-     - 3.52 ns
+     - 3.43 ns
    * - corner pin to the top's root in the band
      - 2.6 ns
      - 2.84 ns
