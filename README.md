@@ -23,9 +23,9 @@ The RTL, the partition's link budgets and the top's clock routing changed
 after commit 1ab3879 (the window's flush, the AHB-Lite slave in and after
 reset, the counters' reads, link budgets that compose, and the trunk and
 H-tree held to met4 and met5). In the layout round on those changes
-(`runs/flush_reset_round.rst`) the partition of commit 375f517 passes every
-check of its sign-off (setup +0.118 ns, hold +0.078 ns, port registers
-within 0.191 ns of the mean), and the port budgets hold in all four
+(`runs/flush_reset_round.rst`) the partition of commit 375f517 ends
+**SIGNOFF PASS** with 27 checks, recorded in `runs/signoff.csv` (setup
++0.118 ns, hold +0.078 ns, port registers within 0.191 ns of the mean), and the port budgets hold in all four
 placements (`make check-budgets` passes). The top of commit 71a0dda passes
 27 checks of its sign-off but fails `electrical` on one pin: 0.796 ns of slew
 at ss on a table SRAM's address pin against 0.75 ns. Flat timing of that
@@ -36,8 +36,8 @@ whole. Each miss stands in `signoff/pending` with its figure and cause. Rows
 of the table below that name no commit are those of commit 1ab3879 and
 describe the earlier RTL.
 
-On that earlier RTL both levels ended **SIGNOFF PASS** (commit 1ab3879,
-recorded in `runs/signoff.csv` until this round), and flat timing missed
+On that earlier RTL both levels ended **SIGNOFF PASS** (commit 1ab3879; the
+top's figures in `runs/signoff.csv` are still those of that run), and flat timing missed
 insertion alone (6.629 ns). Release 1.0 (tag v1.0, figures of commit
 41a9f33) was built without the budget limits; `make signoff` from a clean
 clone of it gave its figures again (`runs/clean_clone.rst`). On the build of
