@@ -345,5 +345,21 @@ database before it was stopped. The round was run again with the same input
 same netlist and the same SPEF body, with new dates in the GDS and the SPEF
 header. The partition's sign-off was run again on it, with ``--record``.
 
+The plain ECO round (``make eco-round-top`` on the same sign-off extraction,
+without the padding step) was run next for the slew miss. It started from
+setup -0.171 ns on the flow's constraints (the budget limits among them)
+and one slew violation, added 45 output buffers and resized 46 cells, and
+rerouted 174 nets. One pin had no access point (DRT-1231 on
+``u_counters.g_counter[10].u_counter.count_gray[2]``'s ``RESET_B``), so its
+net was routed again whole. Detailed routing fell from 11,480 to 203
+violations and then stayed at 203 from its 9th to its 64th iteration, so
+this round was stopped too, and sign-off, the views and the hand-off still
+read the flow's routed top. A buffer placed by hand beside the one slow pin
+was not tried.
+
+``make htree-rebuild`` rebuilt the third top's tree on a clean copy of its
+placed database: ``scripts/compare_htree.py`` compared 133 figures and
+found none that differ.
+
 Not run in this round: the top's sign-off on a database without the slew
 miss, the hand-off package and ``make signoff`` from a clean clone.

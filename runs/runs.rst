@@ -1401,3 +1401,47 @@ Runs
      -
      - partition 2 of 2 chains, top 11 of 11; 48 samples, 0 unknown
      -
+   * - top ECO round with a clock buffer for 635 early registers
+     - 71a0dda
+     - top
+     - ECO route, stopped
+     -
+     -
+     -
+     -
+     - 519
+     - not converging; step not kept
+     - flush_reset_round.rst
+   * - top ECO round, plain
+     - 71a0dda
+     - top
+     - ECO route, stopped
+     - -0.171 before
+     - -0.425 before
+     - +0.075 before
+     -
+     - 203
+     - 45 port buffers, 46 resized; 203 violations from iteration 9 to 64
+     - flush_reset_round.rst
+   * - H-tree rebuild of the third top
+     - 71a0dda
+     - top
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     - 133 figures compared, 0 differ
+     -
+   * - third partition, sign-off again with --record
+     - 375f517
+     - partition
+     - sign-off
+     - +0.118
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - SIGNOFF PASS, 27 checks
+     - flush_reset_round.rst

@@ -67,17 +67,18 @@ estimates.
 | top antenna | none | 0 nets (71a0dda) | top sign-off, `antenna` |
 | top DRC, LVS, IR (2.0% share), routing, slew, clocks | clean, within limits | **slew 0.796 ns at ss on `u_tables.g_table[0]`'s `addr0[2]` against 0.75 ns**; the rest pass, IR 0.294% (VDD), 0.305% (VSS) (71a0dda) | top sign-off |
 | power | none | 11.28 mW per partition (375f517), 151.9 mW for the top with its partitions (71a0dda) (tt, workload) | sign-off, `power` |
-| partition utilization | 50% | 51.6% of the core after routing (die 905.28 x 905.76 um, 819,966 um2 against the goal of 825,000) | `scripts/check_floorplan.py --final`; partition sign-off, `goals` |
+| partition utilization | 50% | 51.7% of the core after routing (die 905.28 x 905.76 um) (375f517) | `scripts/check_floorplan.py --final`; partition sign-off, `goals` |
 | top die | goal 7,950,000 um2 | 2,191.44 x 3,606.72 um, 7,903,910 um2 | top sign-off, `goals` |
 | partition DRC, LVS, antenna, IR (1.0% share), port clock spread | clean, within limits | pass; port registers within 0.191 ns of the mean at ss (375f517) | partition sign-off |
-| IR drop of both levels added, per rail | 3% or less | VDD 0.288%, VSS 0.300% | `make check-targets` |
+| IR drop of both levels added, per rail | 3% or less | VDD 0.302%, VSS 0.313% (partition 0.008%, top 0.294% and 0.305%; 375f517 and 71a0dda) | `make check-targets` |
 | insertion delay from the corner pin | 6.0 ns or less | **6.722 ns** (flat, extracted, 71a0dda); taps at 3.47 ns, the partition's own tree 2.93 to 3.43 ns; 6.629 ns at 1ab3879 | flat timing |
 | skew across both levels | 0.7 ns or less | **0.778 ns** at ss, 0.252 ns at ff (flat, extracted, 71a0dda); 0.652 ns at 1ab3879 | flat timing |
 | spread of the four taps | 0.1 ns or less | 0.005 ns at ss (71a0dda) | flat timing |
-| hold buffers, top | under 8% of cell area | 0.43% (131 hold cells; 595 other delay cells, 471 of them the tree's) | `make check-targets` |
-| hold buffers, partition | under 8% of cell area | 1.04% (416 hold cells) | `make check-targets` |
-| channels between partitions | 100 um at most | 79.6 um centre, 81.6 um between the rows | `scripts/check_floorplan.py --final` |
-| H-tree rebuild on a clean copy | equal to the flow's tree | 132 figures compared, 0 differ | `make htree-rebuild`, `scripts/compare_htree.py` |
+| hold buffers, top | under 8% of cell area | 0.40% (122 hold cells; 563 other delay cells, 440 of them the tree's) (71a0dda) | `make check-targets` |
+| hold buffers, partition | under 8% of cell area | 0.89% (357 hold cells) (375f517) | `make check-targets` |
+| channels between partitions | 100 um at most | 79.6 um centre, 81.6 um between the rows (71a0dda) | `scripts/check_floorplan.py --final` |
+| trunk, H-tree and top branch on met4 and met5 | met4 and met5 | 4,090 of 4,194 um (the rest is pin access on met1 to met3) (71a0dda) | `scripts/check_floorplan.py --final` |
+| H-tree rebuild on a clean copy | equal to the flow's tree | 133 figures compared, 0 differ (71a0dda) | `make htree-rebuild`, `scripts/compare_htree.py` |
 | scan shift, gate level, final netlists | every chain | partition 2 of 2; top 11 of 11 (71a0dda) | `make scan-shift-partition`, `scan-shift-top` |
 | four-state reset simulation | no unknown control output | 0 of 48 samples (71a0dda) | `make four-state` |
 | flat setup and hold, both levels, every link and port group | 0 or better | setup +0.164 ns at ss, hold +0.075 ns at ff (71a0dda) | flat timing |
@@ -106,8 +107,9 @@ Open, each with its figure in `signoff/pending`:
 
 - The top of the current RTL (commit 71a0dda) misses slew on one table SRAM
   address pin, 0.796 ns at ss against 0.75 ns: a 500 um run from a far-load
-  buffer with 62 antenna diodes on it. A buffer beside that pin, in the top's
-  ECO round or in the flow's macro-pin step, is the next step.
+  buffer with 62 antenna diodes on it. The top's ECO round was tried for
+  it, but its detailed route stayed at 203 violations and was stopped. A
+  buffer beside that pin in the flow's macro-pin step is the next step.
 - Skew across both levels, 0.778 ns at ss against 0.7 ns in flat timing of
   that pair. The top's tree came out earlier than its tree-stage estimate
   (its sinks 5.94 to 6.56 ns against 6.46 to 6.73 ns), while the partitions'
@@ -120,8 +122,9 @@ Open, each with its figure in `signoff/pending`:
   about 6.5 ns after the corner pin. Longer buffer steps in that tree did not
   help (`runs/top_tree_buffer_distance.rst`). A shorter partition tree, or a
   top tree whose latest register comes near 5.7 ns, is the next step.
-- Not run on the current RTL: `make check-targets` beyond what this README
-  names, the hand-off package, and `make signoff` from a clean clone.
+- Not run on the current RTL: the hand-off package, `signoff run
+  --release`, and `make signoff` from a clean clone. `make check-targets`
+  fails on the skew and insertion above and passes the rest.
 - The top's ECO round stops with DRT-1231 in its incremental route, so it is
   not part of the top's chain; the top closes without it.
 - Mutant 93 survives (review C11).
