@@ -185,11 +185,10 @@ partitions' met4 supply pins and the SRAMs' met4 rings (``vccd1``, ``vssd1``).
 
 The specification allows 3% of static drop per rail, 1.0% inside a partition
 and 2.0% at the top. ``make check-targets`` on the sign-off runs of commit
-1ab3879 added both levels to 0.288% on ``VDD`` (partition 0.009%, top
-0.279%) and 0.300% on ``VSS``. On the feed points of the routed top of
-commit 8998978 the top's own drop was 0.310% (its sign-off run in
-``runs/flush_reset_round.rst``). The top's sign-off run of 1ab3879 puts
-the block at 156.1 mW on the bench's workload. Both figures
+375f517 (partition) and 71a0dda (top) added both levels to 0.302% on
+``VDD`` (partition 0.008%, top 0.294%) and 0.313% on ``VSS``. The top's
+sign-off run of 71a0dda puts the block at 151.9 mW on the bench's workload.
+Both figures
 take the SRAMs at the specification's 8 mW per 512x32 and 6 mW per 256x32,
 so they are estimates.
 
@@ -216,43 +215,43 @@ pin.
      - ff
      - run
    * - tap arrival at the partitions' ``clk_core`` pins
-     - 3.26 ns
-     - 1.23 ns
-     - flat timing on extracted parasitics (1ab3879)
-   * - tap arrival, placement parasitics with met4's wire RC for the taps
-     - 3.31 ns
-     - 1.32 ns
-     - the top's clock-tree stage, ``htree/reports/top_flow``
+     - 3.47 ns
+     - 1.29 ns
+     - flat timing on extracted parasitics (71a0dda)
+   * - tap arrival, placement parasitics with met4/met5 wire RC for the taps
+     - 3.54 ns
+     - 1.39 ns
+     - the top's clock-tree stage (71a0dda), ``htree_repaired.rpt``
    * - spread of the four taps
      - 0.005 ns
      - 0.002 ns
-     - flat timing (1ab3879)
+     - flat timing (71a0dda)
    * - latest register of either level (insertion)
-     - 6.63 ns
-     - 2.46 ns
-     - flat timing (1ab3879)
+     - 6.72 ns
+     - 2.47 ns
+     - flat timing (71a0dda)
    * - skew across both levels
-     - 0.652 ns
-     - 0.211 ns
-     - flat timing (1ab3879)
+     - 0.778 ns
+     - 0.252 ns
+     - flat timing (71a0dda)
    * - mean ``clk_core`` arrival at the top's registers
-     - 5.88 ns
-     - 2.21 ns
-     - top sign-off, port registers (1ab3879)
+     - 5.95 ns
+     - 2.22 ns
+     - top sign-off, port registers (71a0dda)
    * - mean ``clk_fabric`` arrival at the top's registers
      - 2.23 ns
      - 0.85 ns
-     - top sign-off, port registers (1ab3879)
+     - top sign-off, port registers (71a0dda)
 
 The top's tree is balanced so that its registers see the clock with the taps
 plus the partition's own insertion, which the H-tree script reads from
-``scp_partition.clock_latency`` (3.251 ns, the routed partition's mean
-arrival at ss). The shipped tree and the rebuild in the package were built
+``scp_partition.clock_latency`` (3.112 ns, the routed partition's mean
+arrival at ss). The flow's tree and its rebuild (``make htree-rebuild``) were built
 with that same value.
 
 The port budgets count from the mean clock arrival at the top's registers,
 not from the clock pin. The chip should therefore balance its own flops on
-paths to and from the block against that arrival (a mean of 5.88 ns after
+paths to and from the block against that arrival (a mean of 5.95 ns after
 the ``clk_core`` pin at ss at the top's port registers), not against the
 pin.
 
@@ -330,9 +329,10 @@ clocks run at 20 MHz (50 ns) with ``scan_en`` and ``test_mode`` at 1, and
 
 The chains are stitched after global placement (``flow/place/scan_stitch.tcl``
 writes ``scan_chains.txt`` in each level's reports); the lengths above are
-those of commit 8998978. A gate-level shift
-through all eleven chains passed on the final netlists (``make
-scan-shift-partition`` and ``make scan-shift-top``, commit 1ab3879).
+those of commit 8998978 and again of 71a0dda. A gate-level shift through
+all eleven chains passed on the final netlists (``make
+scan-shift-partition`` and ``make scan-shift-top``, commits 375f517 and
+71a0dda).
 
 Registers
 ---------
@@ -457,9 +457,10 @@ the current package were not compared with sign-off in this way.
 Open items
 ----------
 
-The figures are those of ``signoff/pending`` as it stands: the recorded
-sign-off runs of commit 1ab3879, flat timing and ``make check-budgets`` on
-them (``runs/partition_budgets.rst``). Each limit is the specification's.
+The figures are those of ``signoff/pending`` as it stands: the partition's
+sign-off of commit 375f517, the top's of 71a0dda, and flat timing and
+``make check-budgets`` on them (``runs/flush_reset_round.rst``). Each limit
+is the specification's.
 
 .. list-table::
    :header-rows: 1
@@ -468,14 +469,21 @@ them (``runs/partition_budgets.rst``). Each limit is the specification's.
      - figure
      - limit
      - effect on integration
+   * - ``brockville_scp:electrical:slew``
+     - 0.796 ns at ss on ``u_tables.g_table[0]``'s ``addr0[2]``, in func and
+       shift
+     - 0.75 ns
+     - none at the block's pins; the SRAM's read address bit sees a slow edge
    * - ``clock_insertion``
-     - 6.63 ns at ss from the corner pin to the latest register (taps at
-       3.26 ns, the partition's own tree 3.06 to 3.52 ns)
+     - 6.72 ns at ss from the corner pin to the latest register (taps at
+       3.47 ns, the partition's own tree 2.93 to 3.43 ns)
      - 6.0 ns
-     - the chip must allow 6.63 ns of insertion at ss, not the planned
-       6.0 ns; skew (0.652 ns) and the tap spread (0.005 ns) are met
+     - the chip must allow 6.72 ns of insertion at ss, not the planned
+       6.0 ns; the tap spread (0.005 ns) is met
    * - ``flat_timing``
-     - fails on the row above alone; setup +0.127 ns at ss and hold
-       +0.082 ns at ff over both levels, every link and port group met
-     - 0 or better
-     - none beyond the insertion
+     - fails on skew, 0.778 ns at ss, and on the insertion above; setup
+       +0.164 ns at ss and hold +0.075 ns at ff over both levels, every
+       link and port group met
+     - skew 0.7 ns, slack 0 or better
+     - none at the block's pins, because hold and setup are met with the
+       skew as it is

@@ -77,7 +77,7 @@ estimates.
 | hold buffers, top | under 8% of cell area | 0.40% (122 hold cells; 563 other delay cells, 440 of them the tree's) (71a0dda) | `make check-targets` |
 | hold buffers, partition | under 8% of cell area | 0.89% (357 hold cells) (375f517) | `make check-targets` |
 | channels between partitions | 100 um at most | 79.6 um centre, 81.6 um between the rows (71a0dda) | `scripts/check_floorplan.py --final` |
-| trunk, H-tree and top branch on met4 and met5 | met4 and met5 | 4,090 of 4,194 um (the rest is pin access on met1 to met3) (71a0dda) | `scripts/check_floorplan.py --final` |
+| trunk, H-tree and top branch on met4 and met5 | met4 and met5 | 4,090 of 4,194 um, the rest within the check's allowance for pin access (71a0dda) | `scripts/check_floorplan.py --final` |
 | H-tree rebuild on a clean copy | equal to the flow's tree | 133 figures compared, 0 differ (71a0dda) | `make htree-rebuild`, `scripts/compare_htree.py` |
 | scan shift, gate level, final netlists | every chain | partition 2 of 2; top 11 of 11 (71a0dda) | `make scan-shift-partition`, `scan-shift-top` |
 | four-state reset simulation | no unknown control output | 0 of 48 samples (71a0dda) | `make four-state` |
