@@ -304,9 +304,11 @@ covers it. Bench runs are named by their plusargs (``test=...``).
        specification and the H-tree report.
      - partition sign-off, clocks item passes; top sign-off, clocks item
        passes (was 90 register pins over 150 ps) (runs/top_clock_antenna.rst);
-       skew 0.652 ns in flat timing of 1ab3879, met; open: insertion
-       6.629 ns (6.68 ns at 41a9f33, 7.76 and 0.949 ns at 367b908)
-       (runs/partition_budgets.rst, runs/top_tree_buffer_distance.rst)
+       skew 0.652 ns in flat timing of 1ab3879, met; open: skew 0.778 ns
+       and insertion 6.722 ns on the current RTL (375f517 and 71a0dda),
+       insertion 6.629 ns at 1ab3879 (6.68 ns at 41a9f33, 7.76 and 0.949 ns
+       at 367b908) (runs/flush_reset_round.rst, runs/partition_budgets.rst,
+       runs/top_tree_buffer_distance.rst)
    * - C3
      - The top's 950 slew pins after routing came from a repair on
        global-route parasitics, and the partition's ECO round stopped with
