@@ -125,8 +125,9 @@ Open, each with its figure in `signoff/pending`:
 - Not run on the current RTL: the hand-off package, `signoff run
   --release`, and `make signoff` from a clean clone. `make check-targets`
   fails on the skew and insertion above and passes the rest.
-- The top's ECO round stops with DRT-1231 in its incremental route, so it is
-  not part of the top's chain; the top closes without it.
+- The top's ECO round is not part of the top's chain. Its incremental route
+  stopped with DRT-1231 on earlier tops, and on the top of 71a0dda it stayed
+  at 203 violations.
 - Mutant 93 survives (review C11).
 - The partition is about three times its planned 16,000 cells at the
   smallest accepted `PAIR_DEPTH`; no function was cut.
