@@ -1445,3 +1445,14 @@ Runs
      - 0
      - SIGNOFF PASS, 27 checks
      - flush_reset_round.rst
+   * - CI on a fresh clone, empty HOME
+     - 0dbef4c
+     - both
+     - CI
+     -
+     -
+     -
+     -
+     -
+     - 8 passed, 0 failed
+     -
