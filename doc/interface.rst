@@ -122,8 +122,8 @@ the design relies on and does not check except where stated.
 
 After a core reset each side discards its hits until it has seen its first
 ``last``. The event that ends there is lost on that side; pairing resumes with
-the next event. That last still sets the side's done tag and makes its end-of-
-edge record, like a last with valid low. The event number, not a count of
+the next event. That last still sets the side's done tag and makes its
+end-of-edge record, like a last with valid low. The event number, not a count of
 ``last`` pulses, tags every sub-cluster, so a core reset in mid-traffic never
 leaves the sides misaligned.
 
@@ -595,8 +595,9 @@ AHB-Lite register map
 Only 32-bit accesses are defined, and ``ahb_hsize`` is not checked. A
 transfer starts when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 1.
 Reads of write-only or unmapped addresses return 0, and writes to read-only or
-unmapped addresses are ignored. All these end OKAY. ``ID``, ``STATUS`` and the
-unmapped addresses answer with no wait state, and ``COUNT[n]`` with one.
+unmapped addresses are ignored. All these end OKAY. Reads of 0x0100 to 0x01FF
+answer with one wait state, and every other access outside 0x1000 to 0x3FFF
+with none.
 
 .. list-table::
    :header-rows: 1
