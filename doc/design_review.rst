@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. A second reading of the plan added N1 to
-N5, the design work itself added D1 to D12, and a reading of the first
+N5, the design work itself added D1 to D14, and a reading of the first
 routed levels added C1 to C8, and its follow-up C10 and C11. Each row gives the failing
 case, its severity, the fix or the reason for none, and the test or run that
 covers it. Bench runs are named by their plusargs (``test=...``).
@@ -46,8 +46,7 @@ covers it. Bench runs are named by their plusargs (``test=...``).
        leave at the start of the sender's event and wait in four foreign
        entries per side that local eviction does not touch. An event is
        flushed when the neighbor's end-of-edge records, which follow its
-       copies, show it finished, or once both local sides have ended the
-       next event (D12).
+       copies, show it finished (D12).
      - ``test=edge``, checks "R2 and R3: a copy from module 0 waits for module 1's high-edge partner" and "R3: a short event in module 1 stores its high-edge entry before the copy"
    * - R4
      - Entries had no event tag, so a side-b sub-cluster of event N paired
@@ -426,13 +425,38 @@ covers it. Bench runs are named by their plusargs (``test=...``).
        one event paired with side b's strip 500 four events on, and 200 short
        events a few idle cycles apart gave 77 such pairs in the model.
      - serious
-     - A tag is also finished once both local sides have ended the next event
-       and not both the one after, whatever the neighbor's done tags say. A
-       copy that arrives after that loses its pair, and one held on the link
-       until both local sides have ended the second event after its own can
-       still pair four events on (interface, Events and flushing).
+     - Events are numbered by each stream's count of ``last`` pulses, which
+       copies and end-of-edge records carry, mapped onto the count of one
+       reference stream. An event is finished once all four done numbers have
+       reached it, and each tag holds one event at a time (interface, Events
+       and flushing).
      - ``test=events``, checks "module 0 (1, 2, 3): lone side-a strip, then
        four events in five cycles" and "short events a few idle cycles apart",
-       every point and counter against the model; each term of the rule by
-       "side a one event ahead", "copy from a neighbor one event ahead" and
-       "copy of tag 3 ... after a core reset"
+       every point and counter against the model, which fails any pair of two
+       events; "side a one event ahead", "copy from a neighbor one event
+       ahead" and "copy of tag 3 ... after a core reset"
+   * - D13
+     - With a tag also finished once both local sides had ended the next
+       event, a copy still queued on the link found its partner flushed.
+       Module 0's side-b copy of strip 6, behind seven other copies, lost its
+       pair with module 1's strips 1022 and 1023 whenever the next event
+       ended one to seven cycles later, and a copy held four events on paired
+       with a sub-cluster of the later event (charge field 12 for 10).
+     - serious
+     - As D12. No event is finished before the neighbor's end-of-edge
+       records, which follow each of its copies, and a copy of an older event
+       than the one holding its tag is counted as unpaired and not stored.
+     - ``test=events``, checks "copy behind seven others on the link, next
+       event 1 (to 8) cycles on, still pairs", "copy pairs in its own event,
+       not with the strip four events on", "copy of an older event than the
+       one holding its tag" and "side b is the reference, the neighbor's
+       first last ends the next event"
+   * - D14
+     - ``ahb_hreadyout`` followed the valid flag of the address phase held
+       over the slave's reset, which had no reset, so from a random power-up
+       state it could be low until the third fabric edge of the first reset.
+     - serious
+     - The ``rst_fabric_n`` pin clears that flag asynchronously.
+     - every bench run checks ``ahb_hreadyout`` from the start of the
+       power-up reset; ``gatesim`` repeats each run from random and all-ones
+       starts

@@ -66,10 +66,12 @@ Window and queues
 
 The record in a side's output register at edge o is that side's newcomer in
 the cycle from o to o+1, and its end-of-event flag updates the side's done tag
-at edge o+1. Pairing, eviction and flushing are decided in that cycle and take
+and done number at edge o+1. Pairing, eviction and flushing are decided in that cycle and take
 effect at edge o+1. Entries of a finished event are freed at the edge after
-the cycle in which the event is finished; an entry that pairs in that cycle is
-not counted as unpaired.
+the cycle in which the event is finished, or in which a newcomer of a later
+event takes its tag; an entry that pairs in that cycle is not counted as
+unpaired. The window's reference stream is set at the edge of the first
+end-of-event flag after a core reset.
 
 A pair formed at edge e enters the refit at edge e when the pair queue is
 empty, and otherwise joins the queue, whose head enters the refit at each
@@ -91,13 +93,14 @@ sent at the first free edge with no copy queued or half sent.
 The receiver holds up to two records in a skid register and drives
 ``lnk_in_ready`` high exactly while the skid holds fewer than two. Behind the
 skid, an assembly stage holds one record: it takes a copy's head, then its
-tail, and computes the scaled charges with the receiver's own k. The skid's
-oldest record moves into the stage at an edge where the stage is empty, waits
-for that tail, or is emptied at that edge. A complete copy in the stage at
+tail, computes the scaled charges with the receiver's own k, and turns the
+record's event count into the window's event number. The skid's oldest record
+moves into the stage at an edge where the window has its reference stream and
+the stage is empty, waits for that tail, or is emptied at that edge. A complete copy in the stage at
 edge e is its side's newcomer in the cycle from e to e+1 unless that side has
 a local record with a sub-cluster in its output register, and leaves at e+1 if
 it was the newcomer. An end-of-edge record in the stage at edge e updates the
-neighbor side's done tag and leaves at edge e+1.
+neighbor side's done tag and done number and leaves at edge e+1.
 
 The space-point port into the top works the same way: a 2-entry skid with
 ``sp_ready`` high while it holds fewer than two points.
@@ -159,9 +162,9 @@ hit to the edge that writes the point, from which ``rd_valid`` shows it.
      - 18
      - 21
 
-A copy takes two link records because it needs 36 bits (first strip 3, width
-5, charge sum 11, weighted offset sum 14, side 1, tag 2). The tail costs the
-neighbor case one of the two spare cycles, and leaves one.
+A copy takes two link records because it needs 44 bits (first strip 3, width
+5, charge sum 11, weighted offset sum 14, side 1, tag 2, event count 8). The
+tail costs the neighbor case one of the two spare cycles, and leaves one.
 
 Clocks, resets and modes
 ------------------------

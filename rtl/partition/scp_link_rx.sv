@@ -2,7 +2,9 @@
 // skid register and move one at a time into an assembly stage, which joins a
 // copy's head and tail and forms its scaled charges with our own k. A complete
 // copy leaves when its side has no local record in the output register, and an
-// end-of-edge record leaves at the next edge.
+// end-of-edge record leaves at the next edge. Records wait in the skid until the
+// window has its reference stream, whose first tag turns the sender's counts
+// into the window's event numbers.
 module scp_link_rx (
   input  logic        clk,
   input  logic        rst_n,
@@ -12,10 +14,13 @@ module scp_link_rx (
   input  logic [3:0]  charge_k,
   input  logic        local_busy_a,
   input  logic        local_busy_b,
+  input  logic        reference_known,
+  input  logic [1:0]  reference_tag,
   output logic        lnk_in_ready,
   output logic        copy_valid,
   output logic        copy_side,
   output logic [1:0]  copy_tag,
+  output logic [7:0]  copy_number,
   output logic [10:0] copy_first,
   output logic [10:0] copy_last,
   output logic [10:0] copy_q,
@@ -24,7 +29,8 @@ module scp_link_rx (
   output logic [15:0] copy_hi,
   output logic        nbr_end_valid,
   output logic        nbr_end_side,
-  output logic [1:0]  nbr_end_tag
+  output logic [1:0]  nbr_end_tag,
+  output logic [7:0]  nbr_end_number
 );
 
   localparam logic [1:0] KIND_HEAD = 2'b01;
@@ -39,12 +45,15 @@ module scp_link_rx (
   logic        skid_write;
   logic [31:0] oldest;
   logic [1:0]  oldest_kind;
+  logic [7:0]  oldest_count;
+  logic [1:0]  oldest_shift;
 
   logic        stage_head;
   logic        stage_full;
   logic        stage_end;
   logic        stage_side;
   logic [1:0]  stage_tag;
+  logic [7:0]  stage_number;
   logic [2:0]  stage_first;
   logic [5:0]  stage_last;
   logic [10:0] stage_q;
@@ -96,7 +105,7 @@ module scp_link_rx (
   assign side_busy = stage_side ? local_busy_b : local_busy_a;
   assign stage_leave = stage_end | (stage_full & !side_busy);
   assign stage_open = (!stage_head & !stage_end) | (stage_head & !stage_full) | stage_leave;
-  assign move = (skid_count != 2'd0) & stage_open;
+  assign move = (skid_count != 2'd0) & stage_open & reference_known;
 
   // A tail with no head waiting is dropped, and a head or end-of-edge record
   // replaces a head still waiting. Neither happens on a working link.
@@ -141,9 +150,14 @@ module scp_link_rx (
     assign charge_term[b] = ({5'd0, stage_q} << b) & {16{charge_k[b]}};
   end
 
+  // event number from the sender's count, n = c + s with s signed
+  assign oldest_count = oldest_kind[1] ? oldest[26:19] : oldest[7:0];
+  assign oldest_shift = oldest[28:27] - oldest_count[1:0] + 2'd1 - reference_tag;
+
   always_ff @(posedge head_clock) begin
     stage_side <= oldest[29];
     stage_tag <= oldest[28:27];
+    stage_number <= oldest_count + {{6{oldest_shift[1]}}, oldest_shift};
     stage_first <= oldest[26:24];
     stage_last <= {3'b000, oldest[26:24]} + {1'b0, oldest[23:19]} - 6'd1;
     stage_q <= oldest[18:8];
@@ -161,6 +175,7 @@ module scp_link_rx (
   assign copy_valid = stage_full;
   assign copy_side = stage_side;
   assign copy_tag = stage_tag;
+  assign copy_number = stage_number;
   assign copy_first = {8'b10000000, stage_first};
   assign copy_last = {5'b10000, stage_last};
   assign copy_q = stage_q;
@@ -171,5 +186,6 @@ module scp_link_rx (
   assign nbr_end_valid = stage_end;
   assign nbr_end_side = stage_side;
   assign nbr_end_tag = stage_tag;
+  assign nbr_end_number = stage_number;
 
 endmodule

@@ -3,7 +3,8 @@
 // straight to the link register in parallel with its output register when
 // nothing else waits, otherwise into an 8-entry queue, and is dropped when the
 // queue has no room. End-of-edge records wait, one per side, until no copy is
-// queued or half sent.
+// queued or half sent. Copies and records carry their side's count of ends,
+// which lets the receiver tell apart events that share a tag.
 module scp_link_tx (
   input  logic        clk,
   input  logic        rst_n,
@@ -32,20 +33,24 @@ module scp_link_tx (
   output logic [1:0]  copy_drops
 );
 
-  // A copy is {side, tag, first[2:0], width, Q, S}, and its upper 22 bits
-  // are the head record's bits 29:8.
-  logic [35:0] copy_data_a;
-  logic [35:0] copy_data_b;
+  // A copy is {side, tag, first[2:0], width, Q, count, S}, and its upper 30
+  // bits are the head record's bits 29:0.
+  logic [43:0] copy_data_a;
+  logic [43:0] copy_data_b;
+  logic [7:0]  end_count_a;
+  logic [7:0]  end_count_b;
+  logic [7:0]  copy_count_a;
+  logic [7:0]  copy_count_b;
   logic        copy_a;
   logic        copy_b;
 
   logic [2:0]  head;
   logic [2:0]  tail;
   logic [3:0]  count;
-  logic [35:0] entry [8];
+  logic [43:0] entry [8];
   logic [7:0]  entry_enable;
   logic [7:0]  entry_clock;
-  logic [35:0] queue_head;
+  logic [43:0] queue_head;
   logic        queue_empty;
 
   logic        tail_valid;
@@ -74,8 +79,24 @@ module scp_link_tx (
   // copies from the output registers
   assign copy_a = next_load_a & next_valid_a & (next_first_a[9:3] == 7'd0);
   assign copy_b = next_load_b & next_valid_b & (next_first_b[9:3] == 7'd0);
-  assign copy_data_a = {1'b0, next_tag_a, next_first_a[2:0], next_width_a, next_q_a, next_s_a};
-  assign copy_data_b = {1'b1, next_tag_b, next_first_b[2:0], next_width_b, next_q_b, next_s_b};
+  assign copy_data_a = {1'b0, next_tag_a, next_first_a[2:0], next_width_a, next_q_a, copy_count_a, next_s_a};
+  assign copy_data_b = {1'b1, next_tag_b, next_first_b[2:0], next_width_b, next_q_b, copy_count_b, next_s_b};
+
+  // A copy's event ends after the output register's record, which may end
+  // the event before it.
+  assign copy_count_a = end_count_a + 8'd1 + {7'd0, out_end_a};
+  assign copy_count_b = end_count_b + 8'd1 + {7'd0, out_end_b};
+
+  // ends of each side since the core reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_count_a <= 8'd0;
+      end_count_b <= 8'd0;
+    end else begin
+      end_count_a <= end_count_a + {7'd0, out_end_a};
+      end_count_b <= end_count_b + {7'd0, out_end_b};
+    end
+  end
 
   // sending order
   assign queue_empty = count == 4'd0;
@@ -88,20 +109,20 @@ module scp_link_tx (
   assign send_any = tail_valid | !queue_empty | copy_a | copy_b | eoe_pending_a | eoe_pending_b;
 
   always_comb begin
-    send_data = {2'b11, 1'b1, eoe_tag_b, 27'd0};
+    send_data = {2'b11, 1'b1, eoe_tag_b, end_count_b, 19'd0};
     send_tail_s = next_s_b;
     if (tail_valid) begin
       send_data = {2'b10, 16'd0, tail_s};
     end else if (!queue_empty) begin
-      send_data = {2'b01, queue_head[35:14], 8'd0};
+      send_data = {2'b01, queue_head[43:14]};
       send_tail_s = queue_head[13:0];
     end else if (copy_a) begin
-      send_data = {2'b01, copy_data_a[35:14], 8'd0};
+      send_data = {2'b01, copy_data_a[43:14]};
       send_tail_s = next_s_a;
     end else if (copy_b) begin
-      send_data = {2'b01, copy_data_b[35:14], 8'd0};
+      send_data = {2'b01, copy_data_b[43:14]};
     end else if (eoe_pending_a) begin
-      send_data = {2'b11, 1'b0, eoe_tag_a, 27'd0};
+      send_data = {2'b11, 1'b0, eoe_tag_a, end_count_a, 19'd0};
     end
   end
 
@@ -133,7 +154,7 @@ module scp_link_tx (
 
   // queue entries, clock gated
   for (genvar i = 0; i < 8; i++) begin : g_entry
-    logic [35:0] value;
+    logic [43:0] value;
 
     assign entry_enable[i] = (accept_a & (tail == i)) | (accept_b & (slot_b == i));
 

@@ -5,7 +5,9 @@
 // and the side-b newcomer searches the side-a entries. All candidates' charge
 // differences are compared against each other at once, so the best match
 // costs one compare level, and the outcome reaches the valid bits through
-// registered one-hot selects in the next cycle.
+// registered one-hot selects in the next cycle. Events are numbered by the
+// count of ends of a reference stream, and each tag holds one event at a
+// time, so a late copy never meets a later event under its tag.
 module scp_pair_window #(
   parameter int PAIR_DEPTH = 8
 ) (
@@ -36,6 +38,7 @@ module scp_pair_window #(
   input  logic        copy_valid,
   input  logic        copy_side,
   input  logic [1:0]  copy_tag,
+  input  logic [7:0]  copy_number,
   input  logic [10:0] copy_first,
   input  logic [10:0] copy_last,
   input  logic [10:0] copy_q,
@@ -46,8 +49,12 @@ module scp_pair_window #(
   input  logic        nbr_end_valid,
   input  logic        nbr_end_side,
   input  logic [1:0]  nbr_end_tag,
+  input  logic [7:0]  nbr_end_number,
 
   input  logic [5:0]  overlap_d,
+
+  output logic        reference_known,
+  output logic [1:0]  reference_tag,
 
   output logic        pair0_valid,
   output logic [10:0] pair0_a_first,
@@ -113,11 +120,24 @@ module scp_pair_window #(
   assign local_lo[1]    = b_lo;
   assign local_hi[1]    = b_hi;
 
+  // Event numbers of the four streams' done counts, and the event holding
+  // each tag
+  logic [7:0]  local_count    [2];
+  logic [7:0]  next_number    [2];
+  logic [7:0]  done_number    [4];
+  logic [3:0]  held_known;
+  logic [7:0]  held_number    [4];
+  logic        new_same       [2];
+  logic        new_later      [2];
+  logic        new_earlier    [2];
+  logic        new_active     [2];
+
   // Newcomers, the local record or else a waiting copy of that side
   logic        new_local      [2];
   logic        new_copy       [2];
   logic        new_valid      [2];
   logic [1:0]  new_tag        [2];
+  logic [7:0]  new_number     [2];
   logic [10:0] new_first      [2];
   logic [10:0] new_last       [2];
   logic [10:0] new_q          [2];
@@ -137,6 +157,7 @@ module scp_pair_window #(
     assign new_copy[s]  = copy_valid & (copy_side == 1'(s)) & !local_valid[s];
     assign new_valid[s] = new_local[s] | new_copy[s];
     assign new_tag[s]   = new_local[s] ? local_tag[s] : copy_tag;
+    assign new_number[s] = new_local[s] ? next_number[s] : copy_number;
     assign new_first[s] = new_local[s] ? {1'b0, local_first[s]} : copy_first;
     assign new_last[s]  = new_local[s] ? last_local : copy_last;
     assign new_q[s]     = new_local[s] ? local_q[s] : copy_q;
@@ -148,6 +169,23 @@ module scp_pair_window #(
     // Overlap reach first - D and last + D, with the sign in bit 11 of the low reach
     assign new_low_reach[s]  = {1'b0, new_first[s]} - {6'b0, overlap_d};
     assign new_high_reach[s] = {1'b0, new_last[s]} + {6'b0, overlap_d};
+  end
+
+  // Newcomer against the event holding its tag
+  for (genvar s = 0; s < 2; s++) begin : g_held
+    logic [3:0] equal;
+    logic [7:0] difference;
+
+    // Equality with every held number at once keeps the tag mux late
+    for (genvar t = 0; t < 4; t++) begin : g_equal
+      assign equal[t] = held_known[t] & (new_number[s] == held_number[t]);
+    end
+
+    assign difference = new_number[s] - held_number[new_tag[s]];
+    assign new_same[s] = equal[new_tag[s]];
+    assign new_later[s] = !held_known[new_tag[s]] | (!difference[7] & !equal[new_tag[s]]);
+    assign new_earlier[s] = held_known[new_tag[s]] & difference[7];
+    assign new_active[s] = new_valid[s] & !new_earlier[s];
   end
 
   // Slot views, each slot holding a local or a foreign entry
@@ -184,7 +222,7 @@ module scp_pair_window #(
     localparam int OTHER = 1 - s;
 
     for (genvar i = 0; i < CANDIDATES; i++) begin : g_candidate
-      logic tag_match;
+      logic event_match;
       logic charge_match;
       logic overlap_match;
       logic edge_match;
@@ -199,8 +237,9 @@ module scp_pair_window #(
         assign cand_hi[s][i]      = slot_hi[OTHER][i];
         assign cand_foreign[s][i] = slot_foreign[OTHER][i];
         assign cand_high[s][i]    = slot_high[OTHER][i];
+        assign event_match        = new_same[s] & (new_tag[s] == cand_tag[s][i]);
       end else begin : g_newcomer
-        assign cand_valid[s][i]   = (s == 0) & new_valid[OTHER];
+        assign cand_valid[s][i]   = (s == 0) & new_active[OTHER];
         assign cand_tag[s][i]     = new_tag[OTHER];
         assign cand_first[s][i]   = new_first[OTHER];
         assign cand_last[s][i]    = new_last[OTHER];
@@ -209,16 +248,16 @@ module scp_pair_window #(
         assign cand_hi[s][i]      = new_hi[OTHER];
         assign cand_foreign[s][i] = new_copy[OTHER];
         assign cand_high[s][i]    = new_high[OTHER];
+        assign event_match        = (new_number[s] == new_number[OTHER]);
       end
 
       // Pairing rules
-      assign tag_match    = (new_tag[s] == cand_tag[s][i]);
       assign charge_match = (new_lo[s] <= cand_hi[s][i]) & (cand_lo[s][i] <= new_hi[s]);
       assign overlap_match = (new_low_reach[s][11] | (new_low_reach[s][10:0] <= cand_last[s][i]))
                            & ({1'b0, cand_first[s][i]} <= new_high_reach[s]);
       assign edge_match = new_copy[s] ? cand_high[s][i] : (!cand_foreign[s][i] | new_high[s]);
 
-      assign eligible[s][i] = new_valid[s] & cand_valid[s][i] & tag_match & charge_match
+      assign eligible[s][i] = new_active[s] & cand_valid[s][i] & event_match & charge_match
                             & overlap_match & edge_match;
 
       assign distance[s][i] = (new_q[s] >= cand_q[s][i]) ? new_q[s] - cand_q[s][i]
@@ -274,8 +313,19 @@ module scp_pair_window #(
   assign found[1] = |eligible[1];
   assign take_newcomer = win[0][SLOTS];
 
-  assign unmatched[0] = new_valid[0] & !found[0];
-  assign unmatched[1] = new_valid[1] & !found[1] & !take_newcomer;
+  assign unmatched[0] = new_active[0] & !found[0];
+  assign unmatched[1] = new_active[1] & !found[1] & !take_newcomer;
+
+  // A newcomer of the held event whose tag the other side's newcomer takes in
+  // the same cycle is not stored, so that every entry of a tag stays in the
+  // event holding it.
+  logic conflict [2];
+  logic dropped  [2];
+
+  for (genvar s = 0; s < 2; s++) begin : g_conflict
+    assign conflict[s] = new_same[s] & new_valid[1 - s] & new_later[1 - s] & (new_tag[1 - s] == new_tag[s]);
+    assign dropped[s] = (new_valid[s] & new_earlier[s]) | (unmatched[s] & conflict[s]);
+  end
 
   // The winners are registered as one-hot selects. The state changes they
   // cause, claimed and evicted entries and kept newcomers, are applied to the
@@ -348,26 +398,91 @@ module scp_pair_window #(
     end
   end
 
-  // Tag t is finished when every stream's done tag is t or t + 1, or when both
-  // local sides have ended event t + 1 and not both have ended t + 2. The second
-  // form ignores the neighbor's done tags, which trail the link, because its
-  // streams keep within one event of ours.
+  // Reference stream, the first local side to end an event
+  logic [1:0] first_tag;
+  logic [1:0] local_shift [2];
+  logic [7:0] count_next  [2];
+  logic [7:0] number_next [2];
+
+  assign first_tag = reference_known ? reference_tag : (a_end ? a_tag : b_tag);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reference_known <= 1'b0;
+      reference_tag <= 2'd0;
+    end else if (!reference_known & (a_end | b_end)) begin
+      reference_known <= 1'b1;
+      reference_tag <= first_tag;
+    end
+  end
+
+  // Done numbers, n = c + s with s signed
+  for (genvar k = 0; k < 2; k++) begin : g_local_number
+    assign count_next[k] = local_count[k] + 8'd1;
+    assign local_shift[k] = update_tag[k] - count_next[k][1:0] + 2'd1 - first_tag;
+    assign number_next[k] = count_next[k] + {{6{local_shift[k][1]}}, local_shift[k]};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        local_count[k] <= 8'd0;
+        done_number[k] <= 8'd0;
+        next_number[k] <= 8'd0;
+      end else if (done_update[k]) begin
+        local_count[k] <= count_next[k];
+        done_number[k] <= number_next[k];
+        next_number[k] <= number_next[k] + 8'd1;
+      end
+    end
+  end
+
+  for (genvar k = 2; k < 4; k++) begin : g_neighbor_number
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        done_number[k] <= 8'd0;
+      end else if (done_update[k]) begin
+        done_number[k] <= nbr_end_number;
+      end
+    end
+  end
+
+  // An event is finished once no done number is below it. A newcomer of a
+  // later event takes its tag and flushes the event holding it.
+  logic [3:0] flushing;
+
   for (genvar t = 0; t < 4; t++) begin : g_finished
-    logic [3:0] passed;
-    logic [1:0] local_next;
-    logic [1:0] local_after;
+    logic [3:0] reached;
+    logic       take_a;
+    logic       take_b;
+    logic       carried;
 
-    for (genvar k = 0; k < 4; k++) begin : g_stream_passed
-      assign passed[k] = done_known[k]
-                       & ((done_tag[k] == 2'(t)) | (done_tag[k] == 2'(t + 1)));
+    for (genvar k = 0; k < 4; k++) begin : g_stream_reached
+      logic [7:0] ahead;
+
+      assign ahead = done_number[k] - held_number[t];
+      assign reached[k] = done_known[k] & !ahead[7];
     end
 
-    for (genvar k = 0; k < 2; k++) begin : g_local_ahead
-      assign local_next[k] = done_known[k] & (done_tag[k] == 2'(t + 1));
-      assign local_after[k] = done_known[k] & (done_tag[k] == 2'(t + 2));
-    end
+    assign finished[t] = held_known[t] & (&reached);
 
-    assign finished[t] = (&passed) | ((|local_next) & (&(local_next | local_after)));
+    assign take_a = new_valid[0] & (new_tag[0] == 2'(t)) & new_later[0];
+    assign take_b = new_valid[1] & (new_tag[1] == 2'(t)) & new_later[1];
+    assign carried = (new_valid[0] & (new_tag[0] == 2'(t))) | (new_valid[1] & (new_tag[1] == 2'(t)));
+    assign flushing[t] = finished[t] | (held_known[t] & (take_a | take_b));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held_known[t] <= 1'b0;
+        held_number[t] <= 8'd0;
+      end else if (take_a) begin
+        held_known[t] <= 1'b1;
+        held_number[t] <= new_number[0];
+      end else if (take_b) begin
+        held_known[t] <= 1'b1;
+        held_number[t] <= new_number[1];
+      end else if (finished[t] & !carried) begin
+        held_known[t] <= 1'b0;
+      end
+    end
   end
 
   // Slot pools, writes and flush
@@ -444,7 +559,7 @@ module scp_pair_window #(
 
     // Flush of finished events
     for (genvar i = 0; i < SLOTS; i++) begin : g_flush
-      assign flush[s][i] = slot_valid[s][i] & finished[slot_tag[s][i]];
+      assign flush[s][i] = slot_valid[s][i] & flushing[slot_tag[s][i]];
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -460,7 +575,7 @@ module scp_pair_window #(
       end else begin
         valid_reg <= slot_valid[s] & ~flush[s];
         target_reg <= slot_target & {SLOTS{new_valid[s]}};
-        unmatched_reg <= unmatched[s];
+        unmatched_reg <= unmatched[s] & !conflict[s];
         copy_reg <= new_copy[s];
         local_full_reg <= local_full;
         foreign_full_reg <= foreign_full;
@@ -585,10 +700,12 @@ module scp_pair_window #(
 
   // Event counts, formed after the flops from the registered outcome. An
   // entry claimed in the flush cycle carries its claimer's tag, so whether it
-  // was flushing is known from that tag alone.
+  // was flushing is known from that tag alone. Newcomers that are dropped
+  // rather than stored are counted here too.
   logic [5:0] flush_total;
   logic [5:0] flush_total_reg;
   logic [1:0] claimed_flush_reg;
+  logic [1:0] dropped_reg;
 
   always_comb begin
     flush_total = '0;
@@ -599,7 +716,8 @@ module scp_pair_window #(
     end
   end
 
-  assign unpaired_count = flush_total_reg - {5'b0, claimed_flush_reg[0]} - {5'b0, claimed_flush_reg[1]}
+  assign unpaired_count = flush_total_reg + {5'b0, dropped_reg[0]} + {5'b0, dropped_reg[1]}
+                        - {5'b0, claimed_flush_reg[0]} - {5'b0, claimed_flush_reg[1]}
                         - {5'b0, evict[0] & oldest_flush_reg[0]} - {5'b0, evict[1] & oldest_flush_reg[1]};
   assign evicted_count = {evict[0] & evict[1], evict[0] ^ evict[1]};
   // Only one copy arrives in a cycle
@@ -611,13 +729,16 @@ module scp_pair_window #(
       pair1_valid <= 1'b0;
       flush_total_reg <= 6'd0;
       claimed_flush_reg <= 2'd0;
+      dropped_reg <= 2'd0;
       gap_error_count <= 3'd0;
     end else begin
       pair0_valid <= found[0];
       pair1_valid <= found[1] & !take_newcomer;
       flush_total_reg <= flush_total;
-      claimed_flush_reg[1] <= found[0] & !take_newcomer & finished[new_tag[0]];
-      claimed_flush_reg[0] <= found[1] & !take_newcomer & finished[new_tag[1]];
+      claimed_flush_reg[1] <= found[0] & !take_newcomer & flushing[new_tag[0]];
+      claimed_flush_reg[0] <= found[1] & !take_newcomer & flushing[new_tag[1]];
+      dropped_reg[0] <= dropped[0];
+      dropped_reg[1] <= dropped[1];
       gap_error_count <= {2'b0, gap[0]} + {2'b0, gap[1]} + {2'b0, gap[2]} + {2'b0, gap[3]};
     end
   end

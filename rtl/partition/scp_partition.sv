@@ -195,6 +195,7 @@ module scp_partition #(
   logic        copy_valid;
   logic        copy_side;
   logic [1:0]  copy_tag;
+  logic [7:0]  copy_number;
   logic [10:0] copy_first;
   logic [10:0] copy_last;
   logic [10:0] copy_q;
@@ -204,6 +205,9 @@ module scp_partition #(
   logic        nbr_end_valid;
   logic        nbr_end_side;
   logic [1:0]  nbr_end_tag;
+  logic [7:0]  nbr_end_number;
+  logic        reference_known;
+  logic [1:0]  reference_tag;
 
   scp_link_tx u_link_tx (
     .clk           (clk_core),
@@ -242,10 +246,13 @@ module scp_partition #(
     .charge_k      (charge_k),
     .local_busy_a  (a_valid),
     .local_busy_b  (b_valid),
+    .reference_known (reference_known),
+    .reference_tag (reference_tag),
     .lnk_in_ready  (lnk_in_ready),
     .copy_valid    (copy_valid),
     .copy_side     (copy_side),
     .copy_tag      (copy_tag),
+    .copy_number   (copy_number),
     .copy_first    (copy_first),
     .copy_last     (copy_last),
     .copy_q        (copy_q),
@@ -254,7 +261,8 @@ module scp_partition #(
     .copy_hi       (copy_hi),
     .nbr_end_valid (nbr_end_valid),
     .nbr_end_side  (nbr_end_side),
-    .nbr_end_tag   (nbr_end_tag)
+    .nbr_end_tag   (nbr_end_tag),
+    .nbr_end_number (nbr_end_number)
   );
 
   // Pairing window
@@ -306,6 +314,7 @@ module scp_partition #(
     .copy_valid         (copy_valid),
     .copy_side          (copy_side),
     .copy_tag           (copy_tag),
+    .copy_number        (copy_number),
     .copy_first         (copy_first),
     .copy_last          (copy_last),
     .copy_q             (copy_q),
@@ -315,7 +324,10 @@ module scp_partition #(
     .nbr_end_valid      (nbr_end_valid),
     .nbr_end_side       (nbr_end_side),
     .nbr_end_tag        (nbr_end_tag),
+    .nbr_end_number     (nbr_end_number),
     .overlap_d          (overlap_d),
+    .reference_known    (reference_known),
+    .reference_tag      (reference_tag),
     .pair0_valid        (pair0_valid),
     .pair0_a_first      (pair0_a_first),
     .pair0_a_q          (pair0_a_q),
