@@ -80,3 +80,8 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 # core period to the registers they clear.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
+
+# rst_fabric_n also holds ahb_hreadyout high through one gate while it is low,
+# as AHB-Lite asks of a slave in reset. The master samples that at its next
+# fabric edge, so the path is bounded by one fabric period.
+set_max_delay $fabric_period -from [get_ports rst_fabric_n] -to [get_ports ahb_hreadyout]

@@ -327,6 +327,7 @@ module brockville_scp (
   scp_ahb_slave u_ahb (
     .clk            (clk_fabric),
     .rst_n          (fabric_reset_n),
+    .pin_rst_n      (rst_fabric_n),
     .scan_en        (scan_en),
     .ahb_hsel       (ahb_hsel),
     .ahb_haddr      (ahb_haddr),

@@ -1,5 +1,5 @@
-// AHB-Lite slave on the fabric clock. ID and STATUS answer with no wait
-// state and COUNT with one. An access to 0x1000-0x3FFF goes over the
+// AHB-Lite slave on the fabric clock. Reads of 0x0100-0x01FF answer with one
+// wait state, other fabric-side accesses with none. An access to 0x1000-0x3FFF goes over the
 // configuration bridge with HREADYOUT low until the core answers, or ends with
 // a two-cycle ERROR response when the core is seen in reset first. An address
 // phase sampled while the slave is still in reset is held and served when the
@@ -7,6 +7,7 @@
 module scp_ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        pin_rst_n,
   input  logic        scan_en,
 
   input  logic        ahb_hsel,
@@ -64,8 +65,7 @@ module scp_ahb_slave (
   // while rst_n still holds the rest of the slave. A master drives IDLE in
   // reset, so nothing is held when rst_n releases. A held transfer is kept for
   // at most two edges with HREADY low, one more than the reset synchronizer
-  // needs, so that a start state holding one clears within three edges where
-  // HREADY is this slave's own HREADYOUT.
+  // needs.
   always_ff @(posedge clk) begin
     ready_history <= {ready_history[0], ahb_hready};
     if (rst_n) begin
@@ -79,8 +79,9 @@ module scp_ahb_slave (
     end
   end
 
-  // a held transfer extends its data phase until it is served
-  assign ahb_hreadyout = ready && !held_valid;
+  // A held transfer extends its data phase until it is served. The pin keeps
+  // HREADYOUT high while it is low, whatever state the flops start in.
+  assign ahb_hreadyout = !pin_rst_n || (ready && !held_valid);
 
   // transfer decode, from the held address phase on the first edge out of reset
   assign address = held_valid ? held_address : ahb_haddr[15:2];
