@@ -456,7 +456,8 @@ covers it. Bench runs are named by their plusargs (``test=...``).
        over the slave's reset, which had no reset, so from a random power-up
        state it could be low until the third fabric edge of the first reset.
      - serious
-     - The ``rst_fabric_n`` pin clears that flag asynchronously.
+     - The ``rst_fabric_n`` pin holds ``ahb_hreadyout`` high through one
+       gate while it is low.
      - every bench run checks ``ahb_hreadyout`` from the start of the
        power-up reset; ``gatesim`` repeats each run from random and all-ones
        starts
