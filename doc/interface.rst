@@ -272,13 +272,13 @@ records, head first. Nothing is sent between the two records of a copy.
      - remaining bits
    * - ``01``
      - copy head
-     - [29] side (0 = a), [28:27] event tag, [26:24] ``first[2:0]``, [23:19] width, [18:8] ``Q``, [7:0] zero
+     - [29] side (0 = a), [28:27] event tag, [26:24] ``first[2:0]``, [23:19] width, [18:8] ``Q``, [7:0] event count
    * - ``10``
      - copy tail
      - [29:14] zero, [13:0] ``S``
    * - ``11``
      - end of edge
-     - [29] side, [28:27] event tag, [26:0] zero
+     - [29] side, [28:27] event tag, [26:19] event count, [18:0] zero
    * - ``00``
      - not used
      - never sent; on receipt it takes the assembly stage for one edge and
@@ -371,7 +371,7 @@ if one arrives, else the oldest waiting copy of that side from the link.
 
 Two sub-clusters x (side a) and y (side b) can pair when all of these hold:
 
-* equal event tags;
+* the same event (see Events and flushing);
 * ``x.lo <= y.hi`` and ``y.lo <= x.hi`` (the charge fraction);
 * ``x.first <= y.last + D`` and ``y.first <= x.last + D`` (the overlap);
 * at most one is a copy, and if one is, the other is a high-edge
@@ -405,43 +405,61 @@ When two pairs form in one cycle, A's pair is ahead of B's in the pair queue.
 Events and flushing
 ~~~~~~~~~~~~~~~~~~~
 
-The window keeps a done tag for four streams: the local sides a and b and the
-neighbor's sides a and b. A local side's done tag is set to the event number
-of each ``last`` once every sub-cluster of that event has reached the window.
-A neighbor side's done tag is set by its end-of-edge record. Before the first
-such update a done tag is unknown.
+The window keeps a done tag and a done count for four streams: the local
+sides a and b and the neighbor's sides a and b. A local side's are set by each
+of its ``last`` pulses once every sub-cluster of that event has reached the
+window. The tag is that event's number, modulo 4, and the count is the number
+of ``last`` pulses that the side has seen since the core reset, modulo 256. A
+neighbor side's are set by its end-of-edge record, which carries the sender's
+tag and count. Before the first such update both are unknown.
 
-Event tag t is finished when either of these holds, counting modulo 4:
+Counts tell apart the events that share a tag. Each stream starts counting at
+its own first ``last`` after the core reset, so two streams can count one
+event differently. The window therefore numbers events by the count of one
+reference stream, the first local side to end an event after the core reset
+(side a when both do so at the same edge). With ``t0`` the tag of the
+reference's first event, a count ``c`` that comes with tag ``g`` belongs to
+event number
 
-* every done tag is known and equals t or t + 1;
-* both local done tags are known, each equals t + 1 or t + 2, and at least
-  one equals t + 1.
+``n = c + s``, with ``s = (g - c + 1 - t0) mod 4`` read as a signed two-bit
+value (-2 to 1),
 
-While tag t is finished its event is flushed: every entry with its tag, local
-or foreign, is freed and counted as unpaired.
+taken modulo 256. For example, if side a's first ``last`` after the reset
+ends an event with tag 3, side a is the reference and that event is number 1.
+A neighbor side whose first ``last`` ended the next event, tag 0, sends count
+1 for it, and ``s = (0 - 1 + 1 - 3) mod 4 = 1`` gives number 2. A stream's done
+number is the number of its done count and tag. A local sub-cluster belongs
+to the event after its side's done number, and a copy to the event whose
+count its head carries. The window compares event numbers as signed
+differences modulo 256. The receiver takes no record from its skid before the
+reference exists.
 
-The second form does not wait for the neighbor. The two sides of a module and
-its counter-clockwise neighbor are never more than one event apart, so once
-both local sides have ended event t + 1, every stream has ended event t,
-whatever the neighbor's done tags still say. Those trail its hit streams by
-the link's delay (see below), and with events shorter than that delay the
-four done tags may never all stand at t or t + 1 at once. A side whose done tag
-is d is sending event d + 1, so neither form holds for a tag that a local side
-may still be using. The second form holds for tag t from the edge at which
-both local sides have ended event t + 1 until both have ended t + 2, and no
-sub-cluster of event t + 4, the next to use the tag, can reach the window
-before then.
+Event n is finished when all four done numbers are known and none of them is
+less than n. For each tag the window holds the number of one event, the event
+of every entry that carries that tag. While that event is finished its
+entries are flushed: each one, local or foreign, is freed and counted as
+unpaired. The held number is dropped at an edge at which its event is finished
+and no newcomer carries its tag.
 
-The cost falls on copies. The first form waits for the neighbor's end-of-edge
-records, which follow every copy of their event, but the second does not. A
-copy of event t that becomes its side's newcomer after the cycle in which tag
-t was first finished finds no local entry of its event, so a cross-boundary
-pair is lost when the receiving sides' next event is shorter than the link's
-delay. The copy is stored, and flushed as unpaired in the next cycle if tag t
-is still finished then. Otherwise it is kept until tag t is finished again,
-and until then it can pair with a high-edge sub-cluster of event t + 4,
-because the two-bit tag cannot tell the two events apart. That takes a copy
-held on the link until both receiving sides have ended event t + 2.
+Each newcomer is compared with the number held for its tag:
+
+* The same number: the newcomer pairs and is stored as under Pairing.
+* No number held, or a smaller one: the newcomer's event takes the tag. The
+  entries of the older event are flushed in this cycle and counted as
+  unpaired, and the newcomer can pair only with the other side's newcomer.
+* A larger number: the newcomer is from an older event than the one holding
+  its tag. It takes no part in pairing, is not stored and is counted as
+  unpaired.
+
+Two newcomers of one cycle belong to the same event when their numbers are
+equal.
+
+A copy is sent ahead of its side's end-of-edge record for its event (see Link
+transmit), so an event is finished only after each of its copies that the
+link delivers has reached the window. A copy that arrives after its event was
+finished finds no entry of that event and is flushed as unpaired at the next
+edge. Only a copy that waited on the link while four newer events reached the
+window finds its tag held by a later event.
 
 Gap errors are counted on the done tags, not on the hit streams. At each edge
 that updates a done tag, the new value is compared with the other three done
@@ -482,8 +500,13 @@ a copy drop. When a local side's ``last`` reaches the window, an end-of-edge
 record for that side and tag is made pending. It is sent only when no copy is
 queued or half sent, so it follows every copy of its event. It is never
 dropped. If a second end-of-edge record of the same side becomes pending
-before the first is sent, the newer tag replaces the older one, which it
-implies.
+before the first is sent, the newer tag and count replace the older ones,
+which they imply.
+
+The event count of a record is its side's count of ``last`` pulses, modulo
+256, as under Events and flushing. An end-of-edge record carries the count of
+its own ``last``, and a copy the count that its side reaches at the ``last``
+of the copy's event.
 
 Order of sending: the tail of a copy whose head has gone, then the oldest
 queued copy, then a pending end-of-edge record of side a, then one of side b.
@@ -658,9 +681,7 @@ pin is low. A transfer sampled at either of the two edges is held with
 though its address phase had been sampled then. No transfer is carried out
 while the slave is in reset. For example, an ``ID`` read sampled at the first
 edge after the pin rises ends after two wait states with the ID value, and a
-``TABLE`` write sampled there is written and ends OKAY. After power-up,
-``ahb_hreadyout`` is high after the third fabric edge of the first reset,
-because the flops that hold the address phase have no reset.
+``TABLE`` write sampled there is written and ends OKAY.
 
 Where requests meet
 -------------------
@@ -683,6 +704,10 @@ Where requests meet
      - the oldest local entry is evicted and counted
    * - full foreign entries
      - an unmatched copy is dropped and counted
+   * - a newcomer of a later event than the one holding its tag
+     - the older event's entries are flushed and counted as unpaired
+   * - a copy of an earlier event than the one holding its tag
+     - the copy is counted as unpaired and not stored
    * - a full pair queue, output queue or transmit queue
      - the newcomer is dropped and counted; an end-of-edge record is never
        dropped
