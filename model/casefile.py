@@ -124,6 +124,7 @@ class Schedule:
         """Checks the rules of the hit streams in the interface document."""
         done = [[0, 0] for _ in range(MODULES)]
         previous = [[None, None] for _ in range(MODULES)]
+        expected = [[None, None] for _ in range(MODULES)]
         for cycle in range(self.length):
             row = self.samples.get(cycle)
             if row is None:
@@ -134,6 +135,11 @@ class Schedule:
                     if sample is None:
                         continue
                     valid, last, event, strip, _ = sample
+                    due = expected[module][side]
+                    if due not in (None, event):
+                        check(False, "module %d side %d: a sample of event tag %d at %d, where %d "
+                              "is due" % (module, side, event, cycle, due))
+                    expected[module][side] = (event + 1) & 3 if last else event
                     prev = previous[module][side]
                     if prev is not None and valid:
                         p_cycle, p_strip, p_event, p_ended = prev

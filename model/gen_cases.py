@@ -543,6 +543,8 @@ def tie_storm(case, rng):
                     heavy = mode == 1
                     run = 1
                 for _ in range(run):
+                    if cycle >= 90:
+                        break
                     side = 1 if heavy else 0
                     if rng.random() < (0.25 if mode == "storm" else 0.15):
                         side = 1 - side
