@@ -67,7 +67,9 @@ def count_address(module, kind):
 
 class Schedule:
     """Hit streams of the eight sides, cycle by cycle. A sample is
-    (valid, last, event, strip, charge); cycle c is sampled at the c-th edge of a play."""
+    (valid, last, event, strip, charge, stream event); cycle c is sampled at the c-th edge
+    of a play. The stream event counts the side's events from the first schedule on, so
+    equal values on two streams are one event; only the model's checks read it."""
 
     def __init__(self, events=None):
         self.samples = {}
@@ -84,7 +86,8 @@ class Schedule:
 
     def hit(self, cycle, module, side, strip, charge, last=False):
         check(0 <= strip < 1024 and 0 <= charge < 64, "hit out of range")
-        self._put(cycle, module, side, (1, int(last), self.event[module][side] & 3, strip, charge))
+        event = self.event[module][side]
+        self._put(cycle, module, side, (1, int(last), event & 3, strip, charge, event))
         if last:
             self.event[module][side] += 1
 
@@ -100,10 +103,11 @@ class Schedule:
         current = row[module][side] if row else None
         if current is not None:
             check(current[1] == 0, "event already ended here")
-            row[module][side] = (current[0], 1, current[2], current[3], current[4])
+            row[module][side] = (current[0], 1) + current[2:]
             self.event[module][side] += 1
         else:
-            self._put(cycle, module, side, (0, 1, self.event[module][side] & 3, 0, 0))
+            event = self.event[module][side]
+            self._put(cycle, module, side, (0, 1, event & 3, 0, 0, event))
             self.event[module][side] += 1
 
     def end_all(self, cycle, skip=()):
@@ -134,7 +138,7 @@ class Schedule:
                     sample = row[module][side]
                     if sample is None:
                         continue
-                    valid, last, event, strip, _ = sample
+                    valid, last, event, strip = sample[:4]
                     due = expected[module][side]
                     if due not in (None, event):
                         check(False, "module %d side %d: a sample of event tag %d at %d, where %d "
@@ -303,7 +307,7 @@ class Case:
                     sample = row[module][side]
                     if sample is None:
                         continue
-                    valid, last, event, strip, charge = sample
+                    valid, last, event, strip, charge = sample[:5]
                     bits = (valid << 19) | (last << 18) | (event << 16) | (strip << 6) | charge
                     payload |= bits << (20 * (2 * module + side))
             if slot is not None:

@@ -99,11 +99,14 @@ def transform(space_point, tables):
 
 class SubCluster:
     __slots__ = ("side", "tag", "first", "width", "q_sum", "s_sum", "low", "high",
-                 "region", "copy")
+                 "region", "copy", "count", "number", "truth")
 
-    def __init__(self, side, tag, first, width, q_sum, s_sum, k, copy=False):
+    def __init__(self, side, tag, first, width, q_sum, s_sum, k, copy=False, count=0, truth=None):
         self.side = side
         self.tag = tag
+        self.count = count
+        self.number = None
+        self.truth = truth
         self.first = first
         self.width = width
         self.q_sum = q_sum
@@ -125,21 +128,27 @@ class SubCluster:
         return not self.copy and self.last >= 1016
 
     def __repr__(self):
-        return "Sub(%s t%d f%d w%d Q%d S%d%s)" % (
-            "ab"[self.side], self.tag, self.first, self.width, self.q_sum, self.s_sum,
-            " copy" if self.copy else "")
+        return "Sub(%s t%d n%s f%d w%d Q%d S%d%s)" % (
+            "ab"[self.side], self.tag, self.number, self.first, self.width, self.q_sum,
+            self.s_sum, " copy" if self.copy else "")
 
 
-def from_hits(side, tag, hits, k):
+def from_hits(side, tag, hits, k, count=0, truth=None):
     """Sub-cluster from a list of (strip, charge)."""
     q_sum = sum(q for _, q in hits)
     s_sum = sum(i * q for i, (_, q) in enumerate(hits))
     check(q_sum < 2048 and s_sum < 16384, "sub-cluster sums overflow")
-    return SubCluster(side, tag, hits[0][0], len(hits), q_sum, s_sum, k)
+    return SubCluster(side, tag, hits[0][0], len(hits), q_sum, s_sum, k, count=count, truth=truth)
+
+
+def same_event(x, y):
+    if x.number is not None and y.number is not None:
+        return x.number == y.number
+    return x.tag == y.tag
 
 
 def can_pair(x, y, overlap):
-    if x.tag != y.tag:
+    if not same_event(x, y):
         return False
     if not (x.low <= y.high and y.low <= x.high):
         return False
@@ -154,37 +163,45 @@ def can_pair(x, y, overlap):
     return True
 
 
+class LinkWord(int):
+    """A link record. The hit stream's own event of a copy rides along for the model's
+    cross-event check and is never sent."""
+
+
 def copy_words(sub):
-    head = (1 << 30) | (sub.side << 29) | (sub.tag << 27) | ((sub.first & 7) << 24) \
-        | (sub.width << 19) | (sub.q_sum << 8)
+    head = LinkWord((1 << 30) | (sub.side << 29) | (sub.tag << 27) | ((sub.first & 7) << 24)
+                    | (sub.width << 19) | (sub.q_sum << 8) | (sub.count & 255))
+    head.truth = sub.truth
     tail = (2 << 30) | sub.s_sum
     return head, tail
 
 
-def end_of_edge_word(side, tag):
-    return (3 << 30) | (side << 29) | (tag << 27)
+def end_of_edge_word(side, tag, count):
+    return (3 << 30) | (side << 29) | (tag << 27) | ((count & 255) << 19)
 
 
 class Record:
-    __slots__ = ("sub", "eoe", "tag", "ready")
+    __slots__ = ("sub", "eoe", "tag", "ready", "count")
 
-    def __init__(self, sub, eoe, tag, ready):
+    def __init__(self, sub, eoe, tag, ready, count):
         self.sub = sub
         self.eoe = eoe
         self.tag = tag
         self.ready = ready
+        self.count = count
 
 
-def finished(tag, done):
-    """Event tag `tag` is finished on all four streams when every done tag (local a,
-    local b, neighbor a, neighbor b, None while unknown) is the tag or the next one, or
-    when both local sides have ended the next event and not both the one after. The
-    neighbor's done tags trail the link, but its streams keep within one event of ours."""
-    if all(value is not None and (value - tag) % 4 in (0, 1) for value in done):
-        return True
-    local = done[:2]
-    return (all(value is not None and (value - tag) % 4 in (1, 2) for value in local)
-            and any((value - tag) % 4 == 1 for value in local))
+def event_number(count, tag, t0):
+    """Number of the event that count `count` with tag `tag` ends, in the frame of the
+    reference stream whose first event had tag `t0`."""
+    shift = signed(tag - count + 1 - t0, 2)
+    return (count + shift) & 255
+
+
+def finished(number, done):
+    """Event `number` is finished when every done number (local a, local b, neighbor a,
+    neighbor b, None while unknown) is known and none is less than it, modulo 256."""
+    return all(value is not None and signed(value - number, 8) >= 0 for value in done)
 
 
 # Configuration
@@ -213,9 +230,11 @@ class PartitionConfig:
 # Side front end: input register, cluster assembler, splitter
 
 class Cluster:
-    def __init__(self, t0, event, width, tolerance):
+    def __init__(self, t0, event, width, tolerance, count, truth):
         self.t0 = t0
         self.event = event
+        self.count = count
+        self.truth = truth
         self.width = width
         self.tolerance = tolerance
         self.hits = []
@@ -236,6 +255,8 @@ class FrontEnd:
     def reset(self):
         self.discard = True
         self.sample = None
+        self.sample_count = 0
+        self.lasts = 0
         self.cluster = None
         self.queue = []
         self.out = None
@@ -245,8 +266,8 @@ class FrontEnd:
 
     def _make(self, cluster, j, size, ready, config, eoe):
         hits = cluster.hits[j * cluster.width:j * cluster.width + size]
-        sub = from_hits(self.side, cluster.event, hits, config.k)
-        self.queue.append(Record(sub, eoe, cluster.event, ready))
+        sub = from_hits(self.side, cluster.event, hits, config.k, cluster.count, cluster.truth)
+        self.queue.append(Record(sub, eoe, cluster.event, ready, cluster.count))
 
     def _emit_full(self, cluster, edge, config):
         w, t = cluster.width, cluster.tolerance
@@ -279,7 +300,7 @@ class FrontEnd:
 
     def step(self, edge, sample, config):
         """Edge `edge`: load the output register, handle the sample taken at edge-1,
-        then take `sample` (valid, last, event, strip, charge) or None."""
+        then take `sample` (valid, last, event, strip, charge, stream event) or None."""
         self.out = None
         if self.queue and self.queue[0].ready <= edge - 1:
             self.out = self.queue.pop(0)
@@ -296,7 +317,8 @@ class FrontEnd:
             cluster.hits.append((s[3], s[4]))
         elif valid:
             region = (s[3] >> 4) & 63
-            cluster = Cluster(edge - 1, s[2], config.width[region], config.tolerance[region])
+            cluster = Cluster(edge - 1, s[2], config.width[region], config.tolerance[region],
+                              self.sample_count, s[5])
             cluster.hits.append((s[3], s[4]))
             self.cluster = cluster
         if valid:
@@ -304,20 +326,25 @@ class FrontEnd:
                 cluster.ended = True
             self._emit_full(cluster, edge, config)
         if last and not valid:
-            self.queue.append(Record(None, True, s[2], edge + 1))
+            self.queue.append(Record(None, True, s[2], edge + 1, self.sample_count))
 
         ready = sum(1 for r in self.queue if r.ready <= edge)
         check(ready <= SPLIT_DEPTH, "splitter queue over %d records" % SPLIT_DEPTH)
 
+        # Samples are (valid, last, event, strip, charge, the stream's own event)
         self.sample = None
         if sample is not None and (sample[0] or sample[1]):
             if self.discard:
                 # The first last after a reset still ends its event, with no hit.
                 if sample[1]:
                     self.discard = False
-                    self.sample = (0, 1, sample[2], 0, 0)
+                    self.sample = (0, 1, sample[2], 0, 0, sample[5])
             else:
                 self.sample = sample
+        if self.sample is not None:
+            self.sample_count = (self.lasts + 1) & 255
+            if self.sample[1]:
+                self.lasts += 1
 
 
 # Partition
@@ -346,6 +373,10 @@ class Partition:
         self.local = [[None] * self.depth, [None] * self.depth]
         self.foreign = [[None] * FOREIGN_DEPTH, [None] * FOREIGN_DEPTH]
         self.done = [None] * 4
+        self.done_count = [None] * 4
+        self.t0 = None
+        self.reference = None
+        self.held = [None] * 4
         self.pair_queue = []
         self.refit_pipe = {}
         self.output = []
@@ -359,6 +390,8 @@ class Partition:
         self.refit_log = []
         self.multi_log = []
         self.tx_log = []
+        self.stale_log = []
+        self.takeover_log = []
 
     # visible outputs after the last edge
     @property
@@ -382,8 +415,12 @@ class Partition:
     def note(self, edge, kind, text=""):
         self.notes.append((edge, self.module, kind, text))
 
-    def _finished(self, tag):
-        return finished(tag, self.done)
+    def number(self, count, tag):
+        return event_number(count, tag, self.t0)
+
+    def done_numbers(self):
+        return [None if self.done[i] is None else self.number(self.done_count[i], self.done[i])
+                for i in range(4)]
 
     def _best(self, newcomer, candidates):
         best = None
@@ -422,11 +459,52 @@ class Partition:
                 newcomer_copy[sub.side] = True
                 stage_used = True
 
-        # Pairing, side a first
+        # Event numbers and the tags they claim
+        numbers = self.done_numbers()
+        role = [None, None]
+        for side in (0, 1):
+            sub = newcomer[side]
+            if sub is None:
+                continue
+            if newcomer_copy[side]:
+                sub.number = self.number(sub.count, sub.tag)
+            else:
+                check(numbers[side] is not None, "local sub-cluster before its side's first last")
+                sub.number = (numbers[side] + 1) & 255
+            held = self.held[sub.tag]
+            if held is None or signed(sub.number - held, 8) > 0:
+                role[side] = "take"
+            elif sub.number == held:
+                role[side] = "same"
+            else:
+                role[side] = "stale"
+        # A newcomer of the held event while the other side's newcomer takes the same tag
+        # may pair in this cycle. If it does not, it is flushed with the rest of its event
+        # rather than stored, so that every entry of a tag stays in one event. Cases keep
+        # clear of this, which the design may resolve otherwise.
+        conflict = [False, False]
+        if (newcomer[0] is not None and newcomer[1] is not None and role[0] != "stale"
+                and role[1] != "stale" and newcomer[0].tag == newcomer[1].tag
+                and newcomer[0].number != newcomer[1].number):
+            self.note(edge, "tag_conflict", "%s %s" % (newcomer[0], newcomer[1]))
+            conflict = [role[0] == "same", role[1] == "same"]
+        taking = {}
+        for side in (0, 1):
+            if role[side] == "take":
+                taking[newcomer[side].tag] = newcomer[side].number
+                if self.held[newcomer[side].tag] is not None:
+                    self.takeover_log.append((edge, side, newcomer_copy[side]))
+            elif role[side] == "stale":
+                self.stale_log.append((edge, side, newcomer_copy[side]))
+                self.counts[1] += 1
+        active = [newcomer[side] if role[side] in ("same", "take") else None for side in (0, 1)]
+
+        # Pairing, side a first. Entries all belong to the event held for their tag, so
+        # a newcomer that takes its tag finds no entry of its own event.
         pairs = []
         freed = set()
         matched = [False, False]
-        a_new, b_new = newcomer
+        a_new, b_new = active
         if a_new is not None:
             cands = [(e.sub, e.age, ("l", 1, i)) for i, e in enumerate(self.local[1]) if e]
             cands += [(e.sub, e.age, ("f", 1, i)) for i, e in enumerate(self.foreign[1]) if e]
@@ -448,13 +526,20 @@ class Partition:
                 pairs.append((best[2], b_new))
                 matched[1] = True
                 freed.add(best[3])
+        for a, b in pairs:
+            check(a.truth is None or b.truth is None or a.truth == b.truth,
+                  "pair of sub-clusters of events %s and %s: %s %s" % (a.truth, b.truth, a, b))
 
-        # Flush of finished events
+        # Flush of finished events, and of the older event of a tag that a newcomer takes
+        flushing = set(taking)
+        for tag in range(4):
+            if self.held[tag] is not None and finished(self.held[tag], numbers):
+                flushing.add(tag)
         flushed = set()
         for kind, array in (("l", self.local), ("f", self.foreign)):
             for side in (0, 1):
                 for i, e in enumerate(array[side]):
-                    if e is not None and self._finished(e.sub.tag) and (kind, side, i) not in freed:
+                    if e is not None and e.sub.tag in flushing and (kind, side, i) not in freed:
                         flushed.add((kind, side, i))
         self.counts[1] += len(flushed)
 
@@ -465,8 +550,11 @@ class Partition:
         # entry is replaced rather than freed by the flush, so it counts as evicted only.
         writes = []
         for side in (0, 1):
-            sub = newcomer[side]
+            sub = active[side]
             if sub is None or matched[side]:
+                continue
+            if conflict[side]:
+                self.counts[1] += 1
                 continue
             if newcomer_copy[side]:
                 array, kind, depth = self.foreign[side], "f", FOREIGN_DEPTH
@@ -491,18 +579,40 @@ class Partition:
         for kind, side, i, sub in writes:
             (self.local if kind == "l" else self.foreign)[side][i] = Entry(sub, edge)
 
+        # Held numbers
+        carried = {sub.tag for sub in newcomer if sub is not None}
+        for tag in range(4):
+            if tag in taking:
+                self.held[tag] = taking[tag]
+            elif (self.held[tag] is not None and tag not in carried
+                  and finished(self.held[tag], numbers)):
+                self.held[tag] = None
+
         # Done tags and gap errors
         updates = {}
+        update_counts = {}
         eoe_new = [None, None]
         for side in (0, 1):
             rec = self.front[side].out
             if rec is not None and rec.eoe:
                 updates[side] = rec.tag
-                eoe_new[side] = rec.tag
+                update_counts[side] = rec.count
+                eoe_new[side] = (rec.tag, rec.count)
         stage_eoe = False
         if self.stage is not None and self.stage[0] == "eoe":
             updates[2 + self.stage[1]] = self.stage[2]
+            update_counts[2 + self.stage[1]] = self.stage[3]
             stage_eoe = True
+        # The reference is the first local side to end an event, side a on a tie
+        reference_before = self.t0 is not None
+        if self.t0 is None:
+            for side in (0, 1):
+                if side in updates:
+                    self.t0 = updates[side]
+                    self.reference = side
+                    break
+        for stream, count in update_counts.items():
+            self.done_count[stream] = count
         # An update counts one gap error when any other done tag, as it stands after
         # this edge, is two events away. A neighbor's record still on the link has not
         # updated its done tag yet, so the neighbor's tags trail by the link's delay.
@@ -586,10 +696,10 @@ class Partition:
                     self.note(edge, "eoe_vs_new_copy")
                 loaded, self.tail = new_copies.pop(0)
             elif self.eoe_pending[0] is not None:
-                loaded = end_of_edge_word(0, self.eoe_pending[0])
+                loaded = end_of_edge_word(0, *self.eoe_pending[0])
                 self.eoe_pending[0] = None
             elif self.eoe_pending[1] is not None:
-                loaded = end_of_edge_word(1, self.eoe_pending[1])
+                loaded = end_of_edge_word(1, *self.eoe_pending[1])
                 self.eoe_pending[1] = None
             self.link_reg = loaded
         for words in new_copies:
@@ -607,7 +717,8 @@ class Partition:
         stage = self.stage
         if stage is not None and (stage_used or stage_eoe):
             stage = None
-        if self.skid:
+        # No record leaves the skid before the reference exists
+        if self.skid and reference_before:
             word = self.skid[0]
             kind = word >> 30
             if stage is None:
@@ -615,7 +726,7 @@ class Partition:
                     stage = ("head", word)
                     self.skid.pop(0)
                 elif kind == 3:
-                    stage = ("eoe", (word >> 29) & 1, (word >> 27) & 3)
+                    stage = ("eoe", (word >> 29) & 1, (word >> 27) & 3, (word >> 19) & 255)
                     self.skid.pop(0)
                 else:
                     check(kind == 0, "link tail without head")
@@ -625,7 +736,8 @@ class Partition:
                 head = stage[1]
                 sub = SubCluster((head >> 29) & 1, (head >> 27) & 3, ((head >> 24) & 7) + 1024,
                                  (head >> 19) & 31, (head >> 8) & 2047, word & 0x3FFF,
-                                 config.k, copy=True)
+                                 config.k, copy=True, count=head & 255,
+                                 truth=getattr(head, "truth", None))
                 stage = ("copy", sub)
                 self.skid.pop(0)
         self.stage = stage
@@ -708,7 +820,7 @@ class Chip:
         return all(p.quiet() for p in self.parts) and self.top.quiet()
 
     def step(self, samples, rd_ready, reset=False):
-        """samples[m] = (sample_a, sample_b), each None or (valid, last, event, strip, charge)."""
+        """samples[m] = (sample_a, sample_b), each None or a sample as in FrontEnd.step."""
         self.edge += 1
         edge = self.edge
         if reset:

@@ -8,8 +8,10 @@ import pytest
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 
-from scp_model import (PAIR_DEPTH, PartitionConfig, SubCluster, can_pair, centroid, copy_words,  # noqa: E402
-                       finished, pack_space_point, refit, signed, transform, unpack_space_point)
+import scp_model  # noqa: E402
+from scp_model import (PAIR_DEPTH, ModelError, PartitionConfig, SubCluster, can_pair, centroid,  # noqa: E402
+                       copy_words, end_of_edge_word, event_number, finished, pack_space_point, refit,
+                       signed, transform, unpack_space_point)
 from casefile import Case  # noqa: E402
 from gen_cases import boundary_words  # noqa: E402
 
@@ -118,10 +120,34 @@ def test_configuration_clamps():
 
 
 def test_copy_records():
-    head, tail = copy_words(sub(1, 5, 17, 1071, 8568, tag=2))
+    head, tail = copy_words(SubCluster(1, 2, 5, 17, 1071, 8568, 4, count=0xA5))
     assert head >> 30 == 1 and (head >> 29) & 1 == 1 and (head >> 27) & 3 == 2
     assert (head >> 24) & 7 == 5 and (head >> 19) & 31 == 17 and (head >> 8) & 2047 == 1071
+    assert head & 0xFF == 0xA5
     assert tail == (2 << 30) | 8568
+
+
+def test_end_of_edge_record():
+    word = end_of_edge_word(1, 3, 0x81)
+    assert word >> 30 == 3 and (word >> 29) & 1 == 1 and (word >> 27) & 3 == 3
+    assert (word >> 19) & 0xFF == 0x81 and word & 0x7FFFF == 0
+
+
+# Event numbers in the reference stream's frame
+
+def test_event_numbers_of_the_interface_example():
+    assert event_number(1, 3, 3) == 1
+    assert event_number(1, 0, 3) == 2
+    assert event_number(1, 2, 3) == 0
+    assert event_number(2, 0, 3) == 2
+    assert event_number(5, 3, 3) == 5
+
+
+def test_event_numbers_wrap_with_the_count():
+    assert event_number(255, 1, 3) == 255
+    assert event_number(0, 2, 3) == 0
+    assert event_number(255, 2, 3) == 0
+    assert event_number(0, 1, 3) == 255
 
 
 # Window cases
@@ -287,30 +313,34 @@ def test_d1_gap_counted_before_the_neighbor_records_land():
     assert seen[-1] == ([2, 1, 1, 1], 1)
 
 
-# Flush rule. Done tags are local a, local b, neighbor a, neighbor b.
+# Finished rule. Done numbers are local a, local b, neighbor a, neighbor b.
 
-@pytest.mark.parametrize("done, tags", [
+@pytest.mark.parametrize("done, numbers", [
     ([1, 2, 1, 2], {0, 1}),
-    ([0, 0, 0, 0], {0, 3}),
-    ([1, 1, None, None], {0}),
-    ([2, 3, None, 0], {1}),
-    ([0, 1, 3, 0], {3}),
+    ([0, 0, 0, 0], {0}),
+    ([1, 1, None, None], set()),
+    ([2, 3, None, 0], set()),
+    ([0, 1, 3, 0], {0}),
     ([1, 2, 0, 0], {0}),
-    ([3, 3, 1, 1], {2}),
+    ([3, 3, 1, 1], {0, 1}),
     ([None, 2, 2, 2], set()),
 ])
-def test_finished_tags(done, tags):
-    assert {tag for tag in range(4) if finished(tag, done)} == tags
+def test_finished_events(done, numbers):
+    assert {n for n in range(4) if finished(n, done)} == numbers
 
 
-def test_tag_finished_while_the_neighbor_records_trail():
-    # Done tags of a module whose sides end four events in five cycles while its
-    # neighbor's end-of-edge records land later; every stream at tag 1 or 2 never
-    # happens, so only the local sides finish tag 1
-    steps = [[1, 0, 0, 0], [1, 1, 0, 0], [2, 2, 0, 0], [3, 3, 0, 0], [0, 0, 0, 0],
-             [0, 0, 1, 0], [0, 0, 2, 0], [0, 0, 3, 0], [0, 0, 0, 0]]
-    assert [[tag for tag in range(4) if finished(tag, done)] for done in steps] == [
-        [0, 3], [0], [1], [2, 3], [0, 3], [0, 3], [3], [3], [0, 3]]
+def test_finished_compares_modulo_256():
+    done = [255, 0, 1, 255]
+    assert [n for n in (252, 253, 254, 255, 0, 1) if finished(n, done)] == [252, 253, 254, 255]
+    assert finished(250, [2, 2, 2, 2]) and not finished(3, [2, 2, 2, 2])
+
+
+def test_event_finished_once_the_neighbor_records_land():
+    # Module 0's sides end four events in five cycles while its neighbor's end-of-edge
+    # records land later. The lone strip's entry leaves in the first cycle in which
+    # all four done numbers have reached its event, and its twin four events on, with
+    # the same tag, does not pair with it.
+    seen = []
 
     def build(sched):
         sched.hit(10, 0, 0, 500, 30, last=True)
@@ -319,7 +349,68 @@ def test_tag_finished_while_the_neighbor_records_trail():
             sched.end_all(cycle)
         sched.hit(45, 0, 1, 500, 30, last=True)
         sched.end_all(46, skip=[(0, 1)])
+        for cycle in range(10, 45):
+            sched.action(cycle, lambda case: seen.append(
+                (case.chip.parts[0].done_numbers(), case.chip.parts[0].counts[1])))
     case = run(build)
     part = case.chip.parts[0]
     assert part.pairs_log == []
     assert part.counts[:2] == [0, 2]
+    flush = next(i for i, (_, count) in enumerate(seen) if count)
+    assert seen[flush - 1][0] == [5, 5, 5, 5]
+    assert seen[flush - 2][0] == [5, 5, 5, 1] and not finished(2, seen[flush - 2][0])
+
+
+def test_receiver_waits_for_the_reference():
+    # After a core reset module 0 ends an event at once, while module 1's sides end
+    # theirs only later; module 1's skid holds module 0's records until then.
+    case = Case("test")
+    case.segment_tables()
+    case.reset(core=True)
+    case.idle(40)
+    stage = []
+
+    def build(sched):
+        sched.end(4, 0, 0)
+        sched.end(4, 0, 1)
+        sched.end(4, 3, 0)
+        sched.end(4, 3, 1)
+        sched.end(30, 1, 0)
+        sched.end(30, 1, 1)
+        sched.end(30, 2, 0)
+        sched.end(30, 2, 1)
+        for cycle in range(4, 40):
+            sched.action(cycle, lambda c: stage.append(
+                (c.chip.parts[1].t0 is not None, c.chip.parts[1].stage, len(c.chip.parts[1].skid))))
+    sched = case.schedule()
+    build(sched)
+    case.play(sched, tail=40)
+    waiting = [entry for entry in stage if not entry[0]]
+    assert all(entry[1] is None for entry in waiting)
+    assert max(entry[2] for entry in waiting) == 2
+    assert case.chip.parts[1].done[2:] == [case.chip.parts[0].done[0], case.chip.parts[0].done[1]]
+
+
+def one_event_apart(sched):
+    """Side a of module 0 stores a strip and ends its event, and side b's next event
+    brings a strip that would pair with it, while the neighbor's records are still on
+    the link."""
+    sched.hit(10, 0, 0, 300, 30, last=True)
+    sched.end(10, 0, 1)
+    sched.hit(11, 0, 1, 301, 30)
+    sched.end_all(10, skip=[(0, 0), (0, 1)])
+    sched.end_all(20)
+
+
+def test_sub_clusters_of_two_events_do_not_pair():
+    case = run(one_event_apart)
+    assert case.chip.parts[0].pairs_log == []
+    assert case.chip.parts[0].counts[:2] == [0, 2]
+
+
+def test_cross_event_pair_is_caught(monkeypatch):
+    # A window that ignores event numbers pairs the two strips, and the model's check
+    # on the streams' own events stops it
+    monkeypatch.setattr(scp_model, "same_event", lambda x, y: True)
+    with pytest.raises(ModelError, match="pair of sub-clusters of events"):
+        run(one_event_apart)
