@@ -9,7 +9,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from scp_model import (PAIR_DEPTH, MODULES, ID_VALUE, ModelError, SubCluster, check,  # noqa: E402
-                       from_hits, refit, signed, unpack_space_point)
+                       finished, from_hits, pack_space_point, refit, signed, unpack_space_point)
 from casefile import (Case, CMP_EXACT, RESP_ANY, RESP_ERROR, SEG_EXACT,  # noqa: E402
                       SEG_PREFIX, SEG_SUBSEQUENCE, COUNT_BASE, QUEUE_LEVEL, count_address,
                       part_cfg_address, table_address)
@@ -945,18 +945,22 @@ def late_neighbor_records(case, module):
     """Both sides of `module` end four events in five cycles, the first with a lone
     strip on side a, while the other modules end the same four with no hits. The
     neighbor's end-of-edge records land four edges and more after each event ended,
-    so its done tags trail and never meet the local ones at the first event's tag or
-    the next. A strip on side b at the same place and charge comes four events on,
-    with the same tag, and must not pair."""
+    so the strip's event is finished only once they are in. A strip on side b at the
+    same place and charge comes four events on, with the same tag, and must not pair."""
     case.note("module %d: lone side-a strip, then four events in five cycles, its neighbor's "
               "records behind" % module)
-    case.note("flushed by the local sides alone, no pair with the same strip four events on")
+    case.note("flushed once its event has ended on all four streams, no pair four events on")
     part = case.chip.parts[module]
     others = [m for m in range(MODULES) if m != module]
     before = len(part.pairs_log)
+    points = part.counts[0]
     unpaired = part.counts[1]
-    tag = case.events[module][0] & 3
     seen = []
+
+    def watch(c):
+        entries = [e.sub.number for e in part.local[0] if e is not None and e.sub.first == 500]
+        seen.append((part.done_numbers(), part.counts[1], entries))
+
     sched = case.schedule()
     t = 4
     sched.hit(t, module, 0, 500, 30, last=True)
@@ -972,13 +976,17 @@ def late_neighbor_records(case, module):
         sched.end(t + 36, other, 0)
         sched.end(t + 36, other, 1)
     for cycle in range(t, t + 36):
-        sched.action(cycle, lambda c: seen.append(list(c.chip.parts[module].done)))
+        sched.action(cycle, watch)
     case.play(sched, tail=40)
 
-    # The four done tags alone never finish the first event
-    check(not any(all(d is not None and (d - tag) % 4 in (0, 1) for d in done) for done in seen),
-          "late records: module %d finishes the tag on all four done tags" % module)
-    check(len(part.pairs_log) == before, "late records: module %d pairs across events" % module)
+    # The entry leaves in the first cycle in which its event is finished
+    number = next(entries[0] for _, _, entries in seen if entries)
+    flush = next(i for i, (_, count, _) in enumerate(seen) if count > unpaired)
+    check(finished(number, seen[flush - 1][0]) and not any(finished(number, done) for done, _, _ in
+                                                           seen[:flush - 1]),
+          "late records: module %d flushes event %d off its finish" % (module, number))
+    check(len(part.pairs_log) == before and part.counts[0] == points,
+          "late records: module %d pairs across events" % module)
     check(part.counts[1] - unpaired == 2,
           "late records: module %d unpaired %d" % (module, part.counts[1] - unpaired))
 
@@ -1085,6 +1093,163 @@ def copy_after_reset(case, module):
     check(pairs[-1:] == [(1022, 1026, 3)], "copy after reset: module %d pairs %s" % (module, pairs[-1:]))
 
 
+def aligned_event(case):
+    """The event that every stream is in, after checking that they all agree."""
+    event = case.events[0][0]
+    check(all(pair == [event, event] for pair in case.events), "streams at different events")
+    return event
+
+
+def new_points(case, before):
+    return [[p for _, p in part.refit_log[before[m]:]] for m, part in enumerate(case.chip.parts)]
+
+
+def copy_behind_the_link(case, spacing):
+    """Module 0 sends eight copies, and the one that pairs in module 1 (side b, strip 6,
+    charge 20) is the last. Every stream ends the next event `spacing` cycles after
+    the last of them has ended this one, which for a short spacing is before that copy
+    is in. The pair must still form."""
+    case.note("copy behind seven others on the link, next event %d cycles on, still pairs" % spacing)
+    aligned_event(case)
+    parts = case.chip.parts
+    before = [len(part.refit_log) for part in parts]
+    unpaired = [part.counts[1] for part in parts]
+    sched = case.schedule()
+    t = 4
+    sched.hit(t, 0, 0, 0, 63)
+    sched.hit(t, 0, 1, 0, 63)
+    sched.hit(t, 1, 0, 1022, 10)
+    sched.hit(t + 1, 1, 0, 1023, 10, last=True)
+    for strip in (2, 4):
+        sched.hit(t + strip, 0, 0, strip, 63)
+        sched.hit(t + strip, 0, 1, strip, 63)
+    sched.hit(t + 6, 0, 0, 6, 63, last=True)
+    sched.hit(t + 6, 0, 1, 6, 20, last=True)
+    sched.end_all(t + 8, skip=[(0, 0), (0, 1), (1, 0)])
+    sched.end_all(t + 8 + spacing)
+    case.play(sched, tail=60)
+    points = new_points(case, before)
+    check(points[1] == [pack_space_point(1, 63, 0x8048, -3000, 5)],
+          "copy behind the link, %d cycles: module 1 points %s" % (spacing, points[1]))
+    check([len(p) for p in points] == [3, 1, 0, 0], "copy behind the link: points %s" % points)
+    check([part.counts[1] - unpaired[m] for m, part in enumerate(parts)] == [2, 7, 0, 0],
+          "copy behind the link: unpaired")
+
+
+def copy_of_an_older_event(case, early):
+    """Module 0, region 0 at W 1 and T 0, sends eight side-a copies and then a side-b
+    copy of strip 0, which pairs with module 1's sub-cluster at 1020 of the same event.
+    Module 1 has a sub-cluster of equal place four events on, with the same tag. When
+    that one reaches the window after the copy, the copy pairs in its own event and the
+    later sub-cluster is left unpaired. With `early`, the later sub-cluster comes first
+    and takes the tag, so the older event is flushed and the copy is not stored."""
+    if early:
+        case.note("copy of an older event than the one holding its tag: unpaired, no point")
+    else:
+        case.note("copy pairs in its own event, not with the same strip four events on")
+    aligned_event(case)
+    case.cfg(0, 0, angle(1, 0))
+    parts = case.chip.parts
+    before = [len(part.refit_log) for part in parts]
+    counts = [list(part.counts) for part in parts]
+    stale = len(parts[1].stale_log)
+    sched = case.schedule()
+    t = 4
+    sched.cluster(t, 0, 0, 0, [20] * 8, last=True)
+    sched.hit(t + 9, 0, 1, 0, 40, last=True)
+    sched.cluster(t, 1, 0, 1020, [20, 20], last=True)
+    sched.end_all(t + 10, skip=[(0, 0), (0, 1), (1, 0)])
+    ends = (11, 12, 13, 14) if early else (13, 16, 19, 22)
+    for cycle in ends[:3]:
+        sched.end_all(t + cycle)
+    sched.cluster(t + ends[3], 1, 0, 1020, [30, 30], last=True)
+    sched.end_all(t + ends[3] + 2, skip=[(1, 0)])
+    case.play(sched, tail=60)
+    points = new_points(case, before)
+    delta = [[part.counts[k] - counts[m][k] for k in range(7)] for m, part in enumerate(parts)]
+    copies = [(edge, side) for edge, side, copy in parts[1].stale_log[stale:] if copy]
+    # Module 1's side-a copies fill its four foreign entries and the rest are dropped,
+    # or with `early` come after the tag has moved on. Module 0 evicts two of its eight
+    # side-a entries.
+    if early:
+        check(points == [[], [], [], []], "older copy: points %s" % points)
+        check([side for _, side in copies] == [0, 0, 1], "older copy: late copies %s" % copies)
+        check(delta[1][1] == 9 and delta[1][5] == 2, "older copy: counts %s" % delta)
+    else:
+        check(points == [[], [pack_space_point(1, 63, 0x7FC8, -1400, 10)], [], []],
+              "copy in its own event: points %s" % points)
+        check(not copies and delta[1][1] == 5 and delta[1][5] == 4,
+              "copy in its own event: counts %s" % delta)
+    check(delta[0][1:3] == [7, 2], "older copy: module 0 counts %s" % delta[0])
+    case.cfg(0, 0, angle(3, 1))
+
+
+def reference_on_side_b(case, module):
+    """After a core reset, side b of `module` ends its first event three cycles before
+    side a, so side b is the reference. The counter-clockwise neighbor ended that event
+    before the reset, so its first last ends the next one and its counts run one behind
+    the reference's. A copy of the event after that must pair with the local high-edge
+    strip of the same event."""
+    case.note("module %d: side b is the reference, the neighbor's first last ends the next event"
+              % module)
+    sender = (module - 1) % MODULES
+    ahead = [sender, (module - 2) % MODULES]
+    behind = [module, (module + 1) % MODULES]
+    aligned_event(case)
+    sched = case.schedule()
+    for m in ahead:
+        sched.end(2, m, 0)
+        sched.end(2, m, 1)
+    case.play(sched, tail=20)
+    case.settle()
+    case.reset(core=True)
+    case.idle(40)
+
+    part = case.chip.parts[module]
+    sched = case.schedule()
+    t = 4
+    sched.end(t, module, 1)
+    sched.end(t, behind[1], 0)
+    sched.end(t, behind[1], 1)
+    sched.end(t + 3, module, 0)
+    for m in ahead:
+        sched.end(t + 5, m, 0)
+        sched.end(t + 5, m, 1)
+    sched.hit(t + 7, sender, 1, 2, 30)
+    for m in behind:
+        sched.end(t + 30, m, 0)
+        sched.end(t + 30, m, 1)
+    sched.hit(t + 36, module, 0, 1022, 30)
+    for m in ahead:
+        sched.end(t + 38, m, 0)
+        sched.end(t + 38, m, 1)
+    sched.end_all(t + 46, skip=[(m, side) for m in ahead for side in (0, 1)])
+    sched.end_all(t + 54)
+    case.play(sched, tail=40)
+    check(part.reference == 1, "reference: module %d takes side %s" % (module, part.reference))
+    points = [p for _, p in part.refit_log]
+    check(points == [pack_space_point(module, 63, 0x8000, -1600, 7)],
+          "reference: module %d points %s" % (module, points))
+    pairs = [(a.first, b.first, a.number) for _, (a, b) in part.pairs_log]
+    check(pairs == [(1022, 1026, 3)], "reference: module %d pairs %s" % (module, pairs))
+
+
+def backlog_event(sched, rng, start, length, heavy):
+    """One event of `length` cycles on all eight streams. In a heavy event every side
+    sends edge strips, one a cycle, more than the links carry, so copies reach the
+    window events late. Any side may have a high-edge strip for the copies coming in,
+    and the charges are close enough for every copy to pass the charge fraction."""
+    end = start + length - 1
+    for module in range(MODULES):
+        for side in (0, 1):
+            strips = sorted(rng.sample((0, 2, 4, 6), rng.randint(1, min(4, length)))) if heavy else []
+            if rng.random() < 0.6:
+                strips.append(rng.randint(1020, 1023))
+            for cycle, strip in zip(range(start, end + 1), strips):
+                sched.hit(cycle, module, side, strip, rng.choice((20, 24, 28)))
+            sched.end(end, module, side)
+
+
 def short_event(sched, rng, start, length):
     """One short event on all eight streams, ending inside [start, start + length).
     Each stream may have an edge and a high-edge strip, so that copies cross every
@@ -1181,6 +1346,14 @@ def case_events(case):
     case.settle()
     copy_after_reset(case, 3)
     case.settle()
+    for spacing in range(1, 9):
+        copy_behind_the_link(case, spacing)
+        case.settle()
+    for early in (False, True):
+        copy_of_an_older_event(case, early)
+        case.settle()
+    reference_on_side_b(case, 1)
+    case.settle()
 
     case.note("short events a few idle cycles apart, copies on every link")
     rng = random.Random(3103 + case.seed_offset)
@@ -1195,6 +1368,27 @@ def case_events(case):
     copies = [sum(a.copy or b.copy for _, (a, b) in part.pairs_log[before[module]:])
               for module, part in enumerate(case.chip.parts)]
     check(min(copies) > 0, "short events: copy pairs %s" % copies)
+    case.settle()
+
+    case.note("link backlog: eight edge copies a module in events of 2 to 6 cycles")
+    rng = random.Random(3203 + case.seed_offset)
+    sched = case.schedule()
+    t = 4
+    for _ in range(40):
+        length = rng.randint(2, 6)
+        backlog_event(sched, rng, t, length, rng.random() < 0.35)
+        t += length
+    parts = case.chip.parts
+    before = [len(part.pairs_log) for part in parts]
+    stale = [len(part.stale_log) for part in parts]
+    drops = [part.counts[5] for part in parts]
+    case.play(sched, tail=200)
+    copies = [sum(a.copy or b.copy for _, (a, b) in part.pairs_log[before[m]:])
+              for m, part in enumerate(parts)]
+    late = [sum(copy for _, _, copy in part.stale_log[stale[m]:]) for m, part in enumerate(parts)]
+    check(min(copies) > 0 and min(late) > 0 and all(part.counts[5] > drops[m] for m, part in enumerate(parts)),
+          "link backlog: copy pairs %s, late copies %s" % (copies, late))
+    case.tolerated |= {"evict_flushing_entry", "tx_full_pop", "output_full_pop"}
     case.finish()
 
 
