@@ -1136,17 +1136,21 @@ def copy_behind_the_link(case, spacing):
           "copy behind the link: unpaired")
 
 
-def copy_of_an_older_event(case, early):
+def copy_of_an_older_event(case, early, later=(30, 30)):
     """Module 0, region 0 at W 1 and T 0, sends eight side-a copies and then a side-b
     copy of strip 0, which pairs with module 1's sub-cluster at 1020 of the same event.
-    Module 1 has a sub-cluster of equal place four events on, with the same tag. When
-    that one reaches the window after the copy, the copy pairs in its own event and the
-    later sub-cluster is left unpaired. With `early`, the later sub-cluster comes first
-    and takes the tag, so the older event is flushed and the copy is not stored."""
+    Module 1 has a sub-cluster of equal place and charges `later` four events on, with
+    the same tag. When that one reaches the window after the copy, the copy pairs in
+    its own event and the later sub-cluster is left unpaired. Charges 30 and 30 give
+    the later sub-cluster the centroid of the first, so a pair with it would change
+    only the charge field; 20 and 40 move the centroid and so the global point. With
+    `early`, the later sub-cluster comes first and takes the tag, so the older event
+    is flushed and the copy is not stored."""
     if early:
         case.note("copy of an older event than the one holding its tag: unpaired, no point")
     else:
-        case.note("copy pairs in its own event, not with the same strip four events on")
+        case.note("copy pairs in its own event, not with the strip four events on, charges %d %d"
+                  % later)
     aligned_event(case)
     case.cfg(0, 0, angle(1, 0))
     parts = case.chip.parts
@@ -1162,7 +1166,7 @@ def copy_of_an_older_event(case, early):
     ends = (11, 12, 13, 14) if early else (13, 16, 19, 22)
     for cycle in ends[:3]:
         sched.end_all(t + cycle)
-    sched.cluster(t + ends[3], 1, 0, 1020, [30, 30], last=True)
+    sched.cluster(t + ends[3], 1, 0, 1020, list(later), last=True)
     sched.end_all(t + ends[3] + 2, skip=[(1, 0)])
     case.play(sched, tail=60)
     points = new_points(case, before)
@@ -1346,14 +1350,17 @@ def case_events(case):
     case.settle()
     copy_after_reset(case, 3)
     case.settle()
+
+    # Each of these in a segment of its own, so that a lost point shows where it is
     for spacing in range(1, 9):
+        case.segment(SEG_EXACT)
         copy_behind_the_link(case, spacing)
-        case.settle()
-    for early in (False, True):
-        copy_of_an_older_event(case, early)
-        case.settle()
+    for early, later in ((False, (30, 30)), (False, (20, 40)), (True, (30, 30))):
+        case.segment(SEG_EXACT)
+        copy_of_an_older_event(case, early, later)
+    case.segment(SEG_EXACT)
     reference_on_side_b(case, 1)
-    case.settle()
+    case.segment(SEG_EXACT)
 
     case.note("short events a few idle cycles apart, copies on every link")
     rng = random.Random(3103 + case.seed_offset)
