@@ -834,6 +834,40 @@ module brockville_scp_tb;
     ahb_hsize = 3'b010;
   endtask
 
+  // ahb_hreadyout in the power-up reset, from half a nanosecond after the pin
+  // falls and then one nanosecond after every fabric edge until it rises. The
+  // held address phase must not reach it, whatever state its flops start in.
+  task automatic power_up_ready();
+    int edges;
+    int low_edges;
+    bit low_at_start;
+    #0.5;
+    low_at_start = ahb_hreadyout !== 1'b1;
+    if (low_at_start) begin
+      fail($sformatf("power-up reset: ahb_hreadyout is %b before the first fabric edge", ahb_hreadyout));
+    end
+    edges = 0;
+    low_edges = 0;
+    forever begin
+      @(posedge clk_fabric or posedge rst_fabric_n);
+      if (rst_fabric_n !== 1'b0) begin
+        break;
+      end
+      #1;
+      edges++;
+      if (ahb_hreadyout !== 1'b1) begin
+        low_edges++;
+      end
+    end
+    if (low_edges > 0) begin
+      fail($sformatf("power-up reset: ahb_hreadyout not high at %0d of the %0d fabric edges in reset",
+                     low_edges, edges));
+    end else if (!low_at_start) begin
+      $display("check: ahb_hreadyout high in the power-up reset, before and at its %0d fabric edges",
+               edges);
+    end
+  endtask
+
   // A fabric reset of 200 ns that starts a third of a cycle after a fabric
   // edge. It returns at the release, with the edges in reset counted where
   // ahb_hreadyout was low.
@@ -1310,6 +1344,9 @@ module brockville_scp_tb;
     core_in_reset = 1'b1;
     fabric_in_reset = 1'b1;
     reset_seen = 1'b1;
+    fork
+      power_up_ready();
+    join_none
     #200.0;
     rst_core_n = 1'b1;
     rst_fabric_n = 1'b1;
