@@ -1375,7 +1375,7 @@ def case_events(case):
     copies = [sum(a.copy or b.copy for _, (a, b) in part.pairs_log[before[module]:])
               for module, part in enumerate(case.chip.parts)]
     check(min(copies) > 0, "short events: copy pairs %s" % copies)
-    case.settle()
+    case.segment(SEG_EXACT)
 
     case.note("link backlog: eight edge copies a module in events of 2 to 6 cycles")
     rng = random.Random(3203 + case.seed_offset)
