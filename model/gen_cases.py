@@ -1377,7 +1377,7 @@ def case_events(case):
     check(min(copies) > 0, "short events: copy pairs %s" % copies)
     case.segment(SEG_EXACT)
 
-    case.note("link backlog: eight edge copies a module in events of 2 to 6 cycles")
+    case.note("link backlog: up to eight edge copies a module in events of 2 to 6 cycles")
     rng = random.Random(3203 + case.seed_offset)
     sched = case.schedule()
     t = 4
@@ -1388,13 +1388,20 @@ def case_events(case):
     parts = case.chip.parts
     before = [len(part.pairs_log) for part in parts]
     stale = [len(part.stale_log) for part in parts]
+    taken = [len(part.takeover_log) for part in parts]
     drops = [part.counts[5] for part in parts]
     case.play(sched, tail=200)
+
+    # Every module pairs copies, takes tags from older events, and meets copies older
+    # than the event holding their tag
     copies = [sum(a.copy or b.copy for _, (a, b) in part.pairs_log[before[m]:])
               for m, part in enumerate(parts)]
+    takeovers = [len(part.takeover_log) - taken[m] for m, part in enumerate(parts)]
     late = [sum(copy for _, _, copy in part.stale_log[stale[m]:]) for m, part in enumerate(parts)]
-    check(min(copies) > 0 and min(late) > 0 and all(part.counts[5] > drops[m] for m, part in enumerate(parts)),
-          "link backlog: copy pairs %s, late copies %s" % (copies, late))
+    dropped = [part.counts[5] - drops[m] for m, part in enumerate(parts)]
+    check(min(copies) > 0 and min(takeovers) > 0 and min(late) > 0 and min(dropped) > 0,
+          "link backlog: copy pairs %s, tags taken %s, late copies %s, copy drops %s"
+          % (copies, takeovers, late, dropped))
     case.tolerated |= {"evict_flushing_entry", "tx_full_pop", "output_full_pop"}
     case.finish()
 
