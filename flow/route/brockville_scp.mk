@@ -18,9 +18,9 @@ export TOP_FAR_LOAD_GATE_AREA = 0.25
 export TOP_FAR_LOAD_CELL = sky130_fd_sc_hd__buf_8
 export TOP_FAR_LOAD_MIN_SLACK = 1.0
 
-# A repeater halfway along each run over 350 um into a macro pin that the
-# macro pin buffers leave alone on a critical path (met3 gave about 22 of
-# antenna ratio per um into a table SRAM pin, against 7,990)
+# Repeaters along each run over 350 um into a macro pin that the macro pin
+# buffers leave alone on a critical path, at most 350 um apart (met3 gave
+# about 22 of antenna ratio per um into a table SRAM pin, against 7,990)
 export TOP_FAR_MACRO_PIN_DISTANCE = 350
 
 # Setup margin of the timing repair at global route. Sign-off's extraction

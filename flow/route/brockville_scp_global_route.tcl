@@ -60,6 +60,8 @@ estimate_parasitics -global_routing
 report_wns
 report_tns
 report_wns -min
+far_macro_pin_report $::env(TOP_FAR_MACRO_PIN_DISTANCE)
+
 # Antenna repair must add diodes to the H-tree's nets too (ODB-0373 on a
 # dont_touch net otherwise), so their mark is lifted first
 set ::scp_global_route 1

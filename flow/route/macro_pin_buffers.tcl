@@ -135,11 +135,17 @@ proc macro_pin_buffers {distance cell min_slack} {
 # clean with the repeater halfway. Clock nets are left alone.
 #
 # Macro pins that macro_pin_buffers left on their long wire, because their
-# path was critical, get the halfway repeater too, from `macro_distance` um:
-# an 836 um run into a table SRAM's address pin broke the ratio on met5
-# (20,147 against 13,589) with 55 diodes beside the pin, and a 634 um run into
-# the next address pin broke it on met3 (13,792 against 7,990), about 22 per
-# um of met3, so that runs over some 350 um are at risk.
+# path was critical, get repeaters too, from `macro_distance` um: an 836 um
+# run into a table SRAM's address pin broke the ratio on met5 (20,147 against
+# 13,589) with 55 diodes beside the pin, and a 634 um run into the next
+# address pin broke it on met3 (13,792 against 7,990), about 22 per um of
+# met3, so that runs over some 350 um are at risk. The last repeater stands
+# within that distance of the pin, on a path that keeps off the macros and
+# ends outside the pin's own edge. A single repeater
+# aimed halfway left 47 macro pins 350 to 495 um from it: its point fell on
+# the pin's macro and was legalized beside the far edge, so the whole macro
+# lay between it and the pin. Over a table SRAM that was 494 um of met5
+# into addr0[2], with 62 diodes and 0.796 ns of slew at sign-off.
 
 proc kit_gate_areas {lef} {
   set areas [dict create]
@@ -157,6 +163,118 @@ proc kit_gate_areas {lef} {
   return $areas
 }
 
+# Macro outlines, widened by `margin` dbu
+proc far_load_macro_boxes {margin} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  return $boxes
+}
+
+proc far_load_blocked {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return $box }
+  }
+  return ""
+}
+
+# Just outside the outline's edge nearest to x y
+proc far_load_outside {x y box} {
+  lassign $box x0 y0 x1 y1
+  set sides [list [expr {$x - $x0}] [expr {$x1 - $x}] [expr {$y - $y0}] [expr {$y1 - $y}]]
+  switch [lsearch $sides [tcl::mathfunc::min {*}$sides]] {
+    0 { return [list $x0 $y] }
+    1 { return [list $x1 $y] }
+    2 { return [list $x $y0] }
+    3 { return [list $x $y1] }
+  }
+}
+
+# Point at `along` dbu on a path of x y corners
+proc far_load_at {path along} {
+  foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+    if {$x1 eq ""} break
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$along <= $length} {
+      set fraction [expr {$length > 0 ? double($along) / $length : 0.0}]
+      return [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+    }
+    set along [expr {$along - $length}]
+  }
+  return [lrange $path end-1 end]
+}
+
+proc far_load_length {path} {
+  set total 0
+  foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+    if {$x1 eq ""} break
+    set total [expr {$total + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $total
+}
+
+# Path from the driver to the load's end point in straight legs: either L,
+# or an L to a corner of the load's own macro and on along its edge. The
+# path with the least length over macros wins, then the shortest. Table
+# SRAM address pins face away from the logic, and a repeater aimed at a
+# point on the SRAM was legalized beside its far edge, 480 um from the pin.
+proc far_load_path {dx dy ex ey own boxes} {
+  set paths [list [list $dx $dy $ex $dy $ex $ey] [list $dx $dy $dx $ey $ex $ey]]
+  if {$own ne ""} {
+    lassign $own x0 y0 x1 y1
+    foreach {cx cy} [list $x0 $y0 $x0 $y1 $x1 $y0 $x1 $y1] {
+      lappend paths [list $dx $dy $cx $dy $cx $cy $ex $ey] [list $dx $dy $dx $cy $cx $cy $ex $ey]
+    }
+  }
+  set sample [ord::microns_to_dbu 10.0]
+  set best {}
+  foreach path $paths {
+    set total [far_load_length $path]
+    set blocked 0
+    for {set along $sample} {$along < $total} {incr along $sample} {
+      if {[far_load_blocked {*}[far_load_at $path $along] $boxes] ne ""} { incr blocked }
+    }
+    if {$best eq {} || $blocked < [lindex $best 0] || ($blocked == [lindex $best 0] && $total < [lindex $best 1])} {
+      set best [list $blocked $total $path]
+    }
+  }
+  return [lindex $best 2]
+}
+
+# Repeater points from the load end back to the driver, in um, along the
+# path: halfway if that leaves both parts within `step` dbu, else the first
+# at `step` from the load and the rest at equal steps of at most `long_step`.
+# Equal parts of at most 350 um put a second repeater on the hit inputs' runs
+# of 800 um, which cost them 0.19 ns (-0.039 ns at global route). A point
+# that still falls on a macro moves just outside it.
+proc far_load_points {path step long_step widened} {
+  set total [far_load_length $path]
+  set alongs {}
+  if {$total <= 2 * $step} {
+    lappend alongs [expr {$total / 2.0}]
+  } else {
+    set rest [expr {$total - $step}]
+    lappend alongs $rest
+    set parts [expr {int(ceil(double($rest) / $long_step))}]
+    for {set part [expr {$parts - 1}]} {$part > 0} {incr part -1} {
+      lappend alongs [expr {double($rest) * $part / $parts}]
+    }
+  }
+  set points {}
+  foreach along $alongs {
+    lassign [far_load_at $path $along] x y
+    set box [far_load_blocked $x $y $widened]
+    if {$box ne ""} { lassign [far_load_outside $x $y $box] x y }
+    lappend points [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
+  }
+  return $points
+}
+
 proc far_load_buffers {distance max_gate_area cell lef min_slack macro_distance} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
@@ -165,6 +283,8 @@ proc far_load_buffers {distance max_gate_area cell lef min_slack macro_distance}
   if {[dict size $areas] == 0} { utl::error FLW 982 "no ANTENNAGATEAREA in $lef" }
   set limit [ord::microns_to_dbu $distance]
   set macro_limit [ord::microns_to_dbu $macro_distance]
+  set boxes [far_load_macro_boxes 0]
+  set widened [far_load_macro_boxes [ord::microns_to_dbu 15.0]]
   set count 0
   set critical 0
   set macro_pins 0
@@ -195,27 +315,72 @@ proc far_load_buffers {distance max_gate_area cell lef min_slack macro_distance}
       if {$length <= ($macro_pin ? $macro_limit : $limit)} continue
       set pin [iterm_sta_pin $iterm]
       set slack [get_property $pin slack_max]
-      # A gate on a critical path gets its buffer halfway along the wire
-      # instead, which halves the wire into the gate without adding the whole
-      # wire's delay behind a small buffer
+      # A gate on a critical path gets its repeaters along the wire instead,
+      # which shortens the wire into the gate without adding the whole wire's
+      # delay behind a small buffer
       if {$macro_pin || $slack eq "" || $slack < $min_slack} {
         incr critical
         incr macro_pins $macro_pin
-        set x [expr {([$box xCenter] + [$driver_box xCenter]) / 2}]
-        set y [expr {([$box yCenter] + [$driver_box yCenter]) / 2}]
+        # The wire reaches a macro pin from outside the macro's nearest edge
+        set ex [$box xCenter]
+        set ey [$box yCenter]
+        set own ""
+        if {$macro_pin} {
+          set own [far_load_blocked $ex $ey $widened]
+          lassign [far_load_outside $ex $ey $own] ex ey
+        }
+        # 25 um are kept for legalization, which moved one such repeater 6 um
+        # past the distance
+        set stub [expr {abs([$box xCenter] - $ex) + abs([$box yCenter] - $ey)}]
+        if {$macro_pin} { incr stub [ord::microns_to_dbu 25.0] }
+        set step [expr {max(($macro_pin ? $macro_limit : $limit) - $stub, $macro_limit / 4)}]
+        set path [far_load_path [$driver_box xCenter] [$driver_box yCenter] $ex $ey $own $boxes]
+        set points [far_load_points $path $step $limit $widened]
       } else {
-        set x [$box xCenter]
-        set y [$box yCenter]
+        set points [list [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]]
       }
-      lappend targets [list $net $pin [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      lappend targets [list $net $pin $points]
     }
   }
-  # insert_buffer, so that the timer's parasitics follow the edit
+
+  # insert_buffer, so that the timer's parasitics follow the edit. Repeaters
+  # go in from the load back to the driver, each one driving the last.
   foreach target $targets {
-    lassign $target net pin x y
-    insert_buffer -net [get_nets [$net getName]] -load_pins $pin \
-      -buffer_cell $cell -location [list $x $y] -buffer_name far_load_buffer_[incr count] -net_name far_load_net_$count
+    lassign $target net pin points
+    foreach point $points {
+      set buffer [insert_buffer -net [get_nets [$net getName]] -load_pins $pin \
+        -buffer_cell $cell -location $point -buffer_name far_load_buffer_[incr count] -net_name far_load_net_$count]
+      set pin [get_pins [get_full_name $buffer]/A]
+    }
   }
-  utl::info FLW 983 "far load buffers ($cell): $count gates under $max_gate_area um2 over $distance um or macro pins over $macro_distance um from their driver, $critical of them halfway ($macro_pins macro pins, the rest with under $min_slack ns of setup slack)"
+  utl::info FLW 983 "far load buffers ($cell): $count buffers for gates under $max_gate_area um2 over $distance um or macro pins over $macro_distance um from their driver, $critical of them along the wire ($macro_pins macro pins, the rest with under $min_slack ns of setup slack)"
+  return $count
+}
+
+# Macro input pins whose driver still stands over `distance` um away
+proc far_macro_pin_report {distance} {
+  set limit [ord::microns_to_dbu $distance]
+  set count 0
+  set worst 0
+  set worst_pin ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
+      set box [$iterm getBBox]
+      foreach other [$net getITerms] {
+        if {![$other isOutputSignal]} continue
+        set driver_box [$other getBBox]
+        set length [expr {abs([$box xCenter] - [$driver_box xCenter]) + abs([$box yCenter] - [$driver_box yCenter])}]
+        if {$length > $limit} { incr count }
+        if {$length > $worst} {
+          set worst $length
+          set worst_pin [$inst getName]/[[$iterm getMTerm] getName]
+        }
+      }
+    }
+  }
+  utl::info FLW 984 "macro input pins over $distance um from their driver: $count; farthest [format %.1f [ord::dbu_to_microns $worst]] um at $worst_pin"
   return $count
 }
