@@ -30,6 +30,23 @@ if {[info exists ::env(SCP_PARTITION_LATENCY_FILE)] && [file exists $::env(SCP_P
   close $channel
 }
 
+# These figures hold the clock driver that the partition's SDC puts on its
+# port, where the top's own row buffer, already in the tap's arrival, drives
+# the pin. The latency from the pin (without that driver, 2.890 against
+# 3.112 ns) gives the share to take off, or the match puts the partitions'
+# registers that much before the top's.
+if {[info exists ::env(SCP_PARTITION_SLOW_LATENCY_FILE)] && [file exists $::env(SCP_PARTITION_SLOW_LATENCY_FILE)]} {
+  set channel [open $::env(SCP_PARTITION_SLOW_LATENCY_FILE)]
+  set from_pin [lindex [string trim [read $channel]] 0]
+  close $channel
+  set driver [expr {[lindex $latency_text 0] - $from_pin}]
+  set ::htree_partition_latency [lreplace $latency_text 0 0 $from_pin]
+  if {[info exists ::htree_partition_range]} {
+    set ::htree_partition_range [lmap value $::htree_partition_range { format %.3f [expr {$value - $driver}] }]
+  }
+  utl::info FLW 963 "partition latency [format %.3f $from_pin] ns from its pin, [format %.3f $driver] ns of port driver taken off"
+}
+
 proc htree_um {value} { return [ord::dbu_to_microns $value] }
 
 # Partition taps, rows and the array's centre

@@ -53,23 +53,30 @@ proc htree_partition_latency {scene taps} {
 # tap arrival when clock wires are estimated with the RC of the layers that
 # the trunk and H-tree are routed on (TOP_CLOCK_ROUTING_LAYERS, met5 along
 # and met4 across) in place of the platform's clock layer, met3. The top's
-# own sinks keep the met3 estimate: the upper levels of the tool's tree route
-# on met3 and met4 for the most part (14.3 and 15.5 mm of 38 mm), and an
-# estimate of them with met5's resistance put the top's latest register
-# 0.84 ns early. Returns {tap estimate_layers}; the met3 estimate is left in
-# place.
+# branch runs on the same layers, so the top's sinks get the change at the
+# top root's input as well. Below the root they keep the met3 estimate: the
+# upper levels of the tool's tree route on met3 and met4 for the most part
+# (14.3 and 15.5 mm of 38 mm), and an estimate of them with met5's
+# resistance put the top's latest register 0.84 ns early. Without the
+# root's share the top's routed sinks came 0.33 ns before their estimate on
+# average, 0.42 ns of it at the root's input (1.925 ns routed, 2.348 ns
+# estimated), and the branch match had delayed the taps to suit. Returns
+# {tap estimate_layers root}; the met3 estimate is left in place.
 proc htree_wire_correction {scene taps} {
   set layers [split $::env(TOP_CLOCK_ROUTING_LAYERS) -]
   set means {}
+  set roots {}
   foreach setting [list [list -layers $layers] [list -layer met3]] {
     set_wire_rc -clock {*}$setting
     estimate_parasitics -placement
     set sum 0.0
     foreach pin $taps { set sum [expr {$sum + [htree_arrival $pin $scene]}] }
     lappend means [expr {$sum / [llength $taps]}]
+    lappend roots [htree_arrival top_branch_root/A $scene]
   }
   lassign $means tap_h tap_p
-  return [list [expr {$tap_h - $tap_p}] [join $layers /]]
+  lassign $roots root_h root_p
+  return [list [expr {$tap_h - $tap_p}] [join $layers /] [expr {$root_h - $root_p}]]
 }
 
 # Tap plus partition latency, less the centre of the top's arrivals, at ss
@@ -77,13 +84,13 @@ proc htree_wire_correction {scene taps} {
 proc htree_branch_gap {} {
   if {![info exists ::htree_sink_lists]} { set ::htree_sink_lists [htree_sinks] }
   lassign $::htree_sink_lists taps top
-  lassign [htree_wire_correction slow $taps] tap_correction
+  lassign [htree_wire_correction slow $taps] tap_correction layers root_correction
   set tap_sum 0.0
   foreach pin $taps { set tap_sum [expr {$tap_sum + [get_property [get_pins $pin] arrival_max_rise]}] }
   set low 1e9
   set high -1e9
   foreach pin $top {
-    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    set arrival [expr {[get_property [get_pins $pin] arrival_max_rise] + $root_correction}]
     set low [expr {min($low, $arrival)}]
     set high [expr {max($high, $arrival)}]
   }
@@ -116,8 +123,9 @@ proc htree_write_report {path} {
   foreach scene {slow fast} {
     set partition [htree_partition_latency $scene $taps]
     puts $out "== $scene"
-    lassign [htree_wire_correction $scene $taps] tap_correction wire_layer
+    lassign [htree_wire_correction $scene $taps] tap_correction wire_layer root_correction
     puts $out [format "tap wire correction (clock wires at %s RC): %.3f, in the tap arrivals below" $wire_layer $tap_correction]
+    puts $out [format "top branch wire correction (same RC, at the top root): %.3f, in the top sinks below" $root_correction]
     puts $out [format "%-20s %8s %8s" tap arrival "+ part."]
     set tap_low 1e9
     set tap_high -1e9
@@ -130,7 +138,7 @@ proc htree_write_report {path} {
     set top_low 1e9
     set top_high -1e9
     foreach pin $top {
-      set arrival [htree_arrival $pin $scene]
+      set arrival [expr {[htree_arrival $pin $scene] + $root_correction}]
       if {$arrival < $top_low} {
         set top_low $arrival
         set early_pin $pin
@@ -165,7 +173,7 @@ proc htree_write_report {path} {
     puts $out [format "skew across both levels     %8.3f   target 0.7, %s" $skew [htree_verdict $skew 0.7]]
     if {$scene eq "slow"} {
       # insertion budget of the specification, by stage
-      set root [htree_arrival top_branch_root/X $scene]
+      set root [expr {[htree_arrival top_branch_root/X $scene] + $root_correction}]
       puts $out [format "budget: corner pin to taps          %8.3f   budget 2.4, %s" $tap_high [htree_verdict $tap_high 2.4]]
       puts $out [format "budget: tap to partition's latest   %8.3f   budget 3.6, %s" $partition_high [htree_verdict $partition_high 3.6]]
       puts $out [format "budget: corner pin to top root      %8.3f   budget 2.6, %s" $root [htree_verdict $root 2.6]]
