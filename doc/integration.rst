@@ -11,14 +11,16 @@ edge. ``clk_core`` (80 MHz) enters at the southwest corner and ``clk_fabric``
 (40 MHz, AHB-Lite) on the west edge. The two are asynchronous. The block has
 two modes, ``func`` and scan ``shift``.
 
-On the current RTL the partition (commit 375f517) passes its sign-off, and
-the partition's port budgets hold in all four placements with the top of
-commit 71a0dda. That top fails its sign-off on one slew (0.796 ns at ss on
-a table SRAM's address pin, against 0.75 ns), and flat timing of the pair
-misses skew and insertion, so the block is not signed off
+On the current RTL the partition (RTL of commit 6c1b532) passes its
+sign-off. The top built on it (flow of commit b044717) fails its sign-off on
+setup (-0.284 ns at ss from ``rd_ready`` into the point queue's spare
+registers) and on one antenna net, and flat timing of the pair misses setup
+on that path, skew (0.7345 ns) and insertion (7.2665 ns), so the block is
+not signed off (``runs/event_numbers_round.rst``). The figures below that
+name commits 375f517 and 71a0dda are of the previous layout round
 (``runs/flush_reset_round.rst``). The outline, straps, feed points and pin
 positions below were printed by ``scripts/integration_figures.py`` from the
-routed top of commit 8998978; the top of 71a0dda has the same floorplan and
+routed top of commit 8998978; the tops of 71a0dda and of this round have the same floorplan and
 wrote the same feed points. Timing, IR and clock figures name their commit.
 Every open item is listed at the end with its figure.
 

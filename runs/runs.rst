@@ -1456,3 +1456,58 @@ Runs
      -
      - 8 passed, 0 failed
      -
+   * - bench, coverage, mutants on event numbers and the HREADYOUT gate
+     - d61c169
+     - both
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - event_numbers_round.rst
+   * - partition, event numbers round, ECO round and sign-off
+     - 6c1b532 (RTL)
+     - partition
+     - signed off
+     - +0.102
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 430,354 um2
+     - event_numbers_round.rst
+   * - top, event numbers round
+     - b044717 (flow)
+     - top
+     - routed, sign-off fails slack and antenna
+     - -0.284
+     - -19.77
+     - +0.044
+     - 0
+     - 0
+     - 291,120 um2
+     - event_numbers_round.rst
+   * - top ECO round on that top
+     - b044717
+     - top
+     - stopped (setup -0.883 ns after the round)
+     - -0.883
+     - -107.06
+     - +0.052
+     -
+     - 0
+     -
+     - event_numbers_round.rst
+   * - flat timing of that pair
+     - b044717
+     - both
+     - flat
+     - -0.0875
+     -
+     - +0.044
+     -
+     -
+     - insertion 7.2665 ns, skew 0.7345 ns
+     - event_numbers_round.rst

@@ -20,21 +20,24 @@ tables in row N3 with 300 um gaps, and the point queue in rows N2 and N1,
 `runs/top_congestion.png`.*
 
 The RTL, the partition's link budgets and the top's clock routing changed
-after commit 1ab3879 (the window's flush, the AHB-Lite slave in and after
-reset, the counters' reads, link budgets that compose, and the trunk and
-H-tree held to met4 and met5). In the layout round on those changes
-(`runs/flush_reset_round.rst`) the partition of commit 375f517 ends
-**SIGNOFF PASS** with 27 checks, recorded in `runs/signoff.csv` (setup
-+0.118 ns, hold +0.078 ns, port registers within 0.191 ns of the mean), and the port budgets hold in all four
-placements (`make check-budgets` passes). The top of commit 71a0dda passes
-27 checks of its sign-off but fails `electrical` on one pin: 0.796 ns of slew
-at ss on a table SRAM's address pin against 0.75 ns. Flat timing of that
-pair meets setup (+0.164 ns) and hold (+0.075 ns) on every link and port
-group and misses skew (0.778 ns against 0.7) and insertion (6.722 ns
-against 6.0). So the current RTL is **not signed off** at the top or as a
-whole. Each miss stands in `signoff/pending` with its figure and cause. Rows
-of the table below that name no commit are those of commit 1ab3879 and
-describe the earlier RTL.
+after commit 1ab3879 (event numbers carried on the link, the AHB-Lite slave
+in and after reset, the counters' reads, link budgets that compose, and the
+trunk and H-tree held to met4 and met5). In the latest layout round
+(`runs/event_numbers_round.rst`, RTL of commits 6c1b532 and 01215e3, flow
+of b044717) the partition ends **SIGNOFF PASS** with 28 checks, recorded in
+`runs/signoff.csv` (setup +0.102 ns, hold +0.077 ns, port registers within
+0.152 ns of the mean). The top passes 27 checks of its sign-off, the table
+SRAM pins' slew among them (worst 0.357 ns at ss, against 0.796 ns on the
+top of 71a0dda),
+but fails `slack` (setup -0.284 ns at ss from `rd_ready` into the point
+queue's spare registers) and `antenna` (one SRAM output net). Flat timing
+of that pair misses setup on the same path (-0.0875 ns), skew (0.7345 ns
+against 0.7) and insertion (7.2665 ns against 6.0), because the top's own
+tree came out later than on the top of 71a0dda and the taps were padded to
+meet it. So the current RTL is **not signed off** at the top or as a whole.
+Each miss stands in `signoff/pending` with its figure and cause. Rows of the
+table below that name no commit are those of commit 1ab3879 and describe the
+earlier RTL.
 
 On that earlier RTL both levels ended **SIGNOFF PASS** (commit 1ab3879; the
 top's figures in `runs/signoff.csv` are still those of that run), and flat timing missed
@@ -105,23 +108,24 @@ output, space-point output and event output to its budget
 
 Open, each with its figure in `signoff/pending`:
 
-- The top of the current RTL (commit 71a0dda) misses slew on one table SRAM
-  address pin, 0.796 ns at ss against 0.75 ns: a 500 um run from a far-load
-  buffer with 62 antenna diodes on it. The top's ECO round was tried for
-  it, but its detailed route stayed at 203 violations and was stopped. A
-  buffer beside that pin in the flow's macro-pin step is the next step.
-- Skew across both levels, 0.778 ns at ss against 0.7 ns in flat timing of
-  that pair. The top's tree came out earlier than its tree-stage estimate
-  (its sinks 5.94 to 6.56 ns against 6.46 to 6.73 ns), while the partitions'
-  latest register is at 6.72 ns. A trial ECO round that gave 635 early top
-  registers a clock buffer of their own did not converge in detailed routing
-  (519 violations) and was stopped; it is not in the tree.
-- Insertion, 6.722 ns at ss against 6.0 ns (6.629 ns at 1ab3879). The
-  partition's own tree takes 2.93 to 3.43 ns; the taps come at 3.47 ns,
-  because they are matched to the top's own registers, whose tool tree ends
-  about 6.5 ns after the corner pin. Longer buffer steps in that tree did not
-  help (`runs/top_tree_buffer_distance.rst`). A shorter partition tree, or a
-  top tree whose latest register comes near 5.7 ns, is the next step.
+- The top of the current RTL (flow of b044717) misses setup by 0.284 ns at
+  ss from `rd_ready` into the point queue's spare registers (117
+  endpoints): the port's input delay is referred to the top tree's late
+  sinks, the spare registers' own clock comes 0.78 ns earlier, and their
+  enable pin takes 0.86 ns of setup. One SRAM output net,
+  `u_queue.g_bank[1].g_half[1].u_sram.p1_rdata[3]`, breaks the met3 antenna
+  ratio (595 against 400). The top's ECO round on this top is the next step.
+- Insertion, 7.2665 ns at ss against 6.0 ns (6.722 ns at 71a0dda, 6.629 ns
+  at 1ab3879), and skew, 0.7345 ns against 0.7 ns. The latest sink is now
+  one of the top's own queue registers: the top's tree came out later and
+  wider than on 71a0dda (tree stage 6.75 to 6.97 ns after the met4/met5
+  correction of the top branch, routed later still), and the H-tree was
+  padded with two delay cells to meet it, which put the taps at 3.99 ns.
+  The branch match now estimates the top branch with met4/met5 RC and takes
+  the partition's latency from its pin (commit c05d6fe); on the earlier top
+  those changes predicted insertion 6.56 ns, but the new top's own tree
+  dominates. A shorter top tree for the queue's banks, whose nets detour
+  around the queue SRAMs, is the next step.
 - Not run on the current RTL: the hand-off package, `signoff run
   --release`, and `make signoff` from a clean clone. `make check-targets`
   fails on the skew and insertion above and passes the rest.
