@@ -10,9 +10,9 @@ four space-point streams, applies each sensor segment's transform from three
 for a 64-bit readout port. Control and status use an AHB-Lite slave on a
 40 MHz fabric clock.
 
-![Routed top brockville_scp of commit 71a0dda, 2,191 x 3,607 um](runs/top_final.png)
+![Routed top brockville_scp of the flow of commit b044717, 2,191 x 3,607 um](runs/top_final.png)
 
-*The routed top `brockville_scp` (`runs/flush_reset_round.rst`): the four
+*The routed top `brockville_scp` (`runs/event_numbers_round.rst`): the four
 partitions in a 2x2 array at the south, the band above them, the three
 tables in row N3 with 300 um gaps, and the point queue in rows N2 and N1,
 180 um in from the west edge. The partition's picture is
@@ -63,28 +63,28 @@ estimates.
 | coverage, lines and branches | 90% | pass at both levels (top 99.3% of lines, 98.5% of branches) | sign-off, `coverage` |
 | partition size | 16,000 cells planned, 32,000 ceiling | 47,174 cells in the flow's synthesis (area script, needed by the window's timing), 4,923 flops; sign-off's own count passes its ceiling | partition sign-off, `size`; `runs/synthesis_settings.rst` |
 | top's own size | 13,000 cells planned, 26,000 ceiling | 11,991 in synthesis, 11,445 by sign-off's count | top sign-off, `size` |
-| partition setup at ss, routed, 5% OCV, 0.4 ns | 0 or better | +0.118 ns (375f517) | partition sign-off, `slack` |
-| partition hold, routed | 0 or better | +0.078 ns (375f517) | partition sign-off, `slack` |
-| top setup at ss, routed | 0 or better | +0.185 ns (71a0dda) | top sign-off, `slack` |
-| top hold, routed | 0 or better | +0.075 ns (71a0dda) | top sign-off, `slack` |
-| top antenna | none | 0 nets (71a0dda) | top sign-off, `antenna` |
-| top DRC, LVS, IR (2.0% share), routing, slew, clocks | clean, within limits | **slew 0.796 ns at ss on `u_tables.g_table[0]`'s `addr0[2]` against 0.75 ns**; the rest pass, IR 0.294% (VDD), 0.305% (VSS) (71a0dda) | top sign-off |
-| power | none | 11.28 mW per partition (375f517), 151.9 mW for the top with its partitions (71a0dda) (tt, workload) | sign-off, `power` |
+| partition setup at ss, routed, 5% OCV, 0.4 ns | 0 or better | +0.102 ns (6c1b532) | partition sign-off, `slack` |
+| partition hold, routed | 0 or better | +0.077 ns (6c1b532) | partition sign-off, `slack` |
+| top setup at ss, routed | 0 or better | **-0.284 ns** from `rd_ready` (b044717); +0.185 ns at 71a0dda | top sign-off, `slack` |
+| top hold, routed | 0 or better | +0.044 ns (b044717) | top sign-off, `slack` |
+| top antenna | none | **1 net**, an SRAM output at ratio 595 against 400 on met3 (b044717); 0 nets at 71a0dda | top sign-off, `antenna` |
+| top DRC, LVS, IR (2.0% share), routing, slew, clocks | clean, within limits | pass; worst slew 0.357 ns at ss (0.796 ns at 71a0dda), IR 0.289% (VDD), 0.298% (VSS) (b044717) | top sign-off |
+| power | none | 13.43 mW per partition (6c1b532), 160.05 mW for the top with its partitions (b044717) (tt, workload) | sign-off, `power` |
 | partition utilization | 50% | 51.7% of the core after routing (die 905.28 x 905.76 um) (375f517) | `scripts/check_floorplan.py --final`; partition sign-off, `goals` |
 | top die | goal 7,950,000 um2 | 2,191.44 x 3,606.72 um, 7,903,910 um2 | top sign-off, `goals` |
-| partition DRC, LVS, antenna, IR (1.0% share), port clock spread | clean, within limits | pass; port registers within 0.191 ns of the mean at ss (375f517) | partition sign-off |
+| partition DRC, LVS, antenna, IR (1.0% share), port clock spread | clean, within limits | pass; port registers within 0.152 ns of the mean at ss, IR 0.006% and 0.008% (6c1b532) | partition sign-off |
 | IR drop of both levels added, per rail | 3% or less | VDD 0.302%, VSS 0.313% (partition 0.008%, top 0.294% and 0.305%; 375f517 and 71a0dda) | `make check-targets` |
-| insertion delay from the corner pin | 6.0 ns or less | **6.722 ns** (flat, extracted, 71a0dda); taps at 3.47 ns, the partition's own tree 2.93 to 3.43 ns; 6.629 ns at 1ab3879 | flat timing |
-| skew across both levels | 0.7 ns or less | **0.778 ns** at ss, 0.252 ns at ff (flat, extracted, 71a0dda); 0.652 ns at 1ab3879 | flat timing |
-| spread of the four taps | 0.1 ns or less | 0.005 ns at ss (71a0dda) | flat timing |
+| insertion delay from the corner pin | 6.0 ns or less | **7.2665 ns** (flat, extracted, b044717), at a top queue register; taps at 3.99 ns; 6.722 ns at 71a0dda, 6.629 ns at 1ab3879 | flat timing |
+| skew across both levels | 0.7 ns or less | **0.7345 ns** at ss, 0.286 ns at ff (flat, extracted, b044717); 0.778 ns at 71a0dda, 0.652 ns at 1ab3879 | flat timing |
+| spread of the four taps | 0.1 ns or less | 0.005 ns at ss (b044717) | flat timing |
 | hold buffers, top | under 8% of cell area | 0.40% (122 hold cells; 563 other delay cells, 440 of them the tree's) (71a0dda) | `make check-targets` |
 | hold buffers, partition | under 8% of cell area | 0.89% (357 hold cells) (375f517) | `make check-targets` |
 | channels between partitions | 100 um at most | 79.6 um centre, 81.6 um between the rows (71a0dda) | `scripts/check_floorplan.py --final` |
 | trunk, H-tree and top branch on met4 and met5 | met4 and met5 | 4,090 of 4,194 um, the rest within the check's allowance for pin access (71a0dda) | `scripts/check_floorplan.py --final` |
 | H-tree rebuild on a clean copy | equal to the flow's tree | 133 figures compared, 0 differ (71a0dda) | `make htree-rebuild`, `scripts/compare_htree.py` |
-| scan shift, gate level, final netlists | every chain | partition 2 of 2; top 11 of 11 (71a0dda) | `make scan-shift-partition`, `scan-shift-top` |
-| four-state reset simulation | no unknown control output | 0 of 48 samples (71a0dda) | `make four-state` |
-| flat setup and hold, both levels, every link and port group | 0 or better | setup +0.164 ns at ss, hold +0.075 ns at ff (71a0dda) | flat timing |
+| scan shift, gate level, final netlists | every chain | partition 2 of 2; top 11 of 11 (6c1b532 and b044717) | `make scan-shift-partition`, `scan-shift-top` |
+| four-state reset simulation | no unknown control output | 0 of 48 samples (d32a1ca's RTL) | `make four-state` |
+| flat setup and hold, both levels, every link and port group | 0 or better | **setup -0.0875 ns** at ss (`rd_ready` into the top's spare registers), hold +0.044 ns at ff; every link and port group met (b044717) | flat timing |
 | partition budgets in all four placements | every share within its budget | pass (71a0dda); tightest scan in 7.904 ns and hits 6.886 ns against 8.0 and 7.1 (setup, ss), space points' hold +0.063 ns against 0 (ff); the link budgets compose with 0.738 and 0.507 ns to spare | `make check-budgets` |
 
 ## What is closed and what is open
