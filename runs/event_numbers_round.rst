@@ -185,3 +185,16 @@ as on the top of 71a0dda, so the top tree itself is what must get shorter.
 
 ``make four-state`` passed (48 samples, 0 unknown), ``make
 scan-shift-partition`` 2 of 2 chains and ``make scan-shift-top`` 11 of 11.
+
+``make check-budgets`` passed: every share within its budget, and the link
+budgets compose with 0.907 ns (data and valid) and 0.019 ns (ready) to
+spare. ``make check-targets`` passed the IR sums (0.295% and 0.306%) and the
+hold buffers (0.70% in the partition, 0.55% in the top) and failed insertion
+and skew. Its floorplan check, run on its own after that failure
+(``scripts/check_floorplan.py --final``), passed the channels (79.6 and 81.6
+um) and the trunk, H-tree and top branch on met4 and met5 (4,064 of 4,195
+um), and failed the partition's utilization: 49.7% placed (45 +/- 3%) and
+55.4% after routing (50 +/- 3%), from the window's larger repaired netlist.
+
+Not run in this round: ``make htree-rebuild``, ``make handoff``, ``signoff
+run --release`` and ``make signoff`` from a clean clone.

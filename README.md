@@ -70,22 +70,22 @@ estimates.
 | top antenna | none | **1 net**, an SRAM output at ratio 595 against 400 on met3 (b044717); 0 nets at 71a0dda | top sign-off, `antenna` |
 | top DRC, LVS, IR (2.0% share), routing, slew, clocks | clean, within limits | pass; worst slew 0.357 ns at ss (0.796 ns at 71a0dda), IR 0.289% (VDD), 0.298% (VSS) (b044717) | top sign-off |
 | power | none | 13.43 mW per partition (6c1b532), 160.05 mW for the top with its partitions (b044717) (tt, workload) | sign-off, `power` |
-| partition utilization | 50% | 51.7% of the core after routing (die 905.28 x 905.76 um) (375f517) | `scripts/check_floorplan.py --final`; partition sign-off, `goals` |
+| partition utilization | 50% | **55.4%** of the core after routing, 49.7% placed (die 905.28 x 905.76 um) (6c1b532); 51.7% at 375f517 | `scripts/check_floorplan.py --final`; partition sign-off, `goals` |
 | top die | goal 7,950,000 um2 | 2,191.44 x 3,606.72 um, 7,903,910 um2 | top sign-off, `goals` |
 | partition DRC, LVS, antenna, IR (1.0% share), port clock spread | clean, within limits | pass; port registers within 0.152 ns of the mean at ss, IR 0.006% and 0.008% (6c1b532) | partition sign-off |
-| IR drop of both levels added, per rail | 3% or less | VDD 0.302%, VSS 0.313% (partition 0.008%, top 0.294% and 0.305%; 375f517 and 71a0dda) | `make check-targets` |
+| IR drop of both levels added, per rail | 3% or less | VDD 0.295%, VSS 0.306% (partition 0.006% and 0.008%, top 0.289% and 0.298%; 6c1b532 and b044717) | `make check-targets` |
 | insertion delay from the corner pin | 6.0 ns or less | **7.2665 ns** (flat, extracted, b044717), at a top queue register; taps at 3.99 ns; 6.722 ns at 71a0dda, 6.629 ns at 1ab3879 | flat timing |
 | skew across both levels | 0.7 ns or less | **0.7345 ns** at ss, 0.286 ns at ff (flat, extracted, b044717); 0.778 ns at 71a0dda, 0.652 ns at 1ab3879 | flat timing |
 | spread of the four taps | 0.1 ns or less | 0.005 ns at ss (b044717) | flat timing |
-| hold buffers, top | under 8% of cell area | 0.40% (122 hold cells; 563 other delay cells, 440 of them the tree's) (71a0dda) | `make check-targets` |
-| hold buffers, partition | under 8% of cell area | 0.89% (357 hold cells) (375f517) | `make check-targets` |
-| channels between partitions | 100 um at most | 79.6 um centre, 81.6 um between the rows (71a0dda) | `scripts/check_floorplan.py --final` |
-| trunk, H-tree and top branch on met4 and met5 | met4 and met5 | 4,090 of 4,194 um, the rest within the check's allowance for pin access (71a0dda) | `scripts/check_floorplan.py --final` |
+| hold buffers, top | under 8% of cell area | 0.55% (159 hold cells; 549 other delay cells, 432 of them the tree's) (b044717) | `make check-targets` |
+| hold buffers, partition | under 8% of cell area | 0.70% (300 hold cells) (6c1b532) | `make check-targets` |
+| channels between partitions | 100 um at most | 79.6 um centre, 81.6 um between the rows (b044717) | `scripts/check_floorplan.py --final` |
+| trunk, H-tree and top branch on met4 and met5 | met4 and met5 | 4,064 of 4,195 um, the rest within the check's allowance for pin access (b044717) | `scripts/check_floorplan.py --final` |
 | H-tree rebuild on a clean copy | equal to the flow's tree | 133 figures compared, 0 differ (71a0dda) | `make htree-rebuild`, `scripts/compare_htree.py` |
 | scan shift, gate level, final netlists | every chain | partition 2 of 2; top 11 of 11 (6c1b532 and b044717) | `make scan-shift-partition`, `scan-shift-top` |
 | four-state reset simulation | no unknown control output | 0 of 48 samples (d32a1ca's RTL) | `make four-state` |
 | flat setup and hold, both levels, every link and port group | 0 or better | **setup -0.0875 ns** at ss (`rd_ready` into the top's spare registers), hold +0.044 ns at ff; every link and port group met (b044717) | flat timing |
-| partition budgets in all four placements | every share within its budget | pass (71a0dda); tightest scan in 7.904 ns and hits 6.886 ns against 8.0 and 7.1 (setup, ss), space points' hold +0.063 ns against 0 (ff); the link budgets compose with 0.738 and 0.507 ns to spare | `make check-budgets` |
+| partition budgets in all four placements | every share within its budget | pass (b044717); the link budgets compose with 0.907 and 0.019 ns to spare; 0.738 and 0.507 ns at 71a0dda | `make check-budgets` |
 
 ## What is closed and what is open
 
@@ -126,9 +126,14 @@ Open, each with its figure in `signoff/pending`:
   those changes predicted insertion 6.56 ns, but the new top's own tree
   dominates. A shorter top tree for the queue's banks, whose nets detour
   around the queue SRAMs, is the next step.
+- The partition's utilization after routing is 55.4% against 50% (the
+  floorplan check allows 3 points either way); the ECO-routed cell area grew
+  to 430,354 um2 from 400,205, mostly the window's timing repair. The
+  outline was not changed in this round.
 - Not run on the current RTL: the hand-off package, `signoff run
-  --release`, and `make signoff` from a clean clone. `make check-targets`
-  fails on the skew and insertion above and passes the rest.
+  --release`, `make htree-rebuild`, and `make signoff` from a clean clone.
+  `make check-targets` fails on the skew and insertion above, and its
+  floorplan check on the partition's utilization; the rest passes.
 - The top's ECO round is not part of the top's chain. Its incremental route
   stopped with DRT-1231 on earlier tops, and on the top of 71a0dda it stayed
   at 203 violations.
