@@ -1,5 +1,5 @@
 Layout round: event numbers on the link, HREADYOUT in the power-up reset, macro-pin repeaters, H-tree match
-==========================================================================================================
+===========================================================================================================
 
 This round takes both levels through the flow again after four changes:
 
