@@ -198,3 +198,9 @@ um), and failed the partition's utilization: 49.7% placed (45 +/- 3%) and
 
 Not run in this round: ``make htree-rebuild``, ``make handoff``, ``signoff
 run --release`` and ``make signoff`` from a clean clone.
+
+CI (``.ci/run`` on a fresh clone of 0ffbdb7 with an empty HOME) gave 7
+passed and 1 failed. The failure is the partition's placed utilization in
+the floorplan check (49.7% against 45 +/- 3%), the same miss as above; the
+model tests, the cases, the partition's flow through global placement, the
+early sign-off of both levels and the function checks of both levels passed.

@@ -1511,3 +1511,14 @@ Runs
      -
      - insertion 7.2665 ns, skew 0.7345 ns
      - event_numbers_round.rst
+   * - CI on a fresh clone, empty HOME
+     - 0ffbdb7
+     - both
+     - CI
+     -
+     -
+     -
+     -
+     -
+     - 7 passed, 1 failed: the partition's placed utilization, 49.7% against 45 +/- 3%
+     - event_numbers_round.rst

@@ -133,7 +133,9 @@ Open, each with its figure in `signoff/pending`:
 - Not run on the current RTL: the hand-off package, `signoff run
   --release`, `make htree-rebuild`, and `make signoff` from a clean clone.
   `make check-targets` fails on the skew and insertion above, and its
-  floorplan check on the partition's utilization; the rest passes.
+  floorplan check on the partition's utilization; the rest passes. For the
+  same utilization, CI's floorplan step fails (7 passed, 1 failed on a fresh
+  clone of 0ffbdb7).
 - The top's ECO round is not part of the top's chain. Its incremental route
   stopped with DRT-1231 on earlier tops, and on the top of 71a0dda it stayed
   at 203 violations.
