@@ -78,9 +78,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # The top's own global route repairs slew, capacitance, setup and hold on its
 # parasitics, then repairs antennas with a margin
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route/brockville_scp_post_global_route.tcl
-# Three rounds: after one, 7 nets without a diode stayed up to 3.6 times
-# over the ratio on met1 and met2 (runs/top_clock_antenna.rst)
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# Five rounds: after one, 7 nets without a diode stayed up to 3.6 times
+# over the ratio on met1 and met2 (runs/top_clock_antenna.rst), and after
+# three, one queue SRAM output net kept 115 um of met3 to its repeater at a
+# side-area ratio of 595 against 400 (runs/event_numbers_round.rst)
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Detailed route
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route/brockville_scp_pre_detail_route.tcl
