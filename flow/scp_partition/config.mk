@@ -35,6 +35,10 @@ export GPL_KEEP_OVERFLOW = 0
 # was 1.204 ns against a limit of 1.482 ns
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+# Buffer trees for scan_en and the core reset ahead of the flow's repair
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/place/fanout_trees.tcl
+export SCP_FANOUT_TREE_MIN_LOADS = 400
+export SCP_FANOUT_TREE_GROUP = 16
 export SCAN_CHAINS = clk_core {0 1}
 
 # Clock tree. Only the configuration gate is split by location, into groups
