@@ -10,5 +10,8 @@ export SCP_PARTITION_FAST_LATENCY_FILE = $(VIEWS_DIR)/scp_partition_fast.clock_l
 export SCP_GATE_GROUP_SIZE = 6
 export SCP_GATE_GROUP_EXTENT = 80
 export SCP_GATE_DIRECT_SINKS = 6
+# The top's tree in three regions: the band and table row, the queue rows,
+# and the strip east of them (flow/cts/brockville_scp_htree.tcl)
+export TOP_CLOCK_REGION_TREES = 1
 # Longest clock wire of the tool's tree, in um, after the leaf split
 export TOP_CLOCK_MAX_WIRE_LENGTH = 850

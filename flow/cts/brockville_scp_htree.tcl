@@ -89,6 +89,21 @@ set root_x $centre_x
 set root_y [expr {($array_top + $sram_bottom) / 2.0}]
 set channel_x [expr {([htree_um [[$block getCoreArea] xMin]] + $array_west) / 2.0}]
 
+# The north region of the top's tree: above the table row, west of the
+# queue rows' east end
+set table_top 0
+set queue_east 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "scp_partition"} continue
+  set box [$inst getBBox]
+  if {[htree_um [$box yMin]] < $sram_bottom + 1.0} {
+    set table_top [expr {max($table_top, [htree_um [$box yMax]])}]
+  } else {
+    set queue_east [expr {max($queue_east, [htree_um [$box xMax]])}]
+  }
+}
+
 # The script runs twice. As the PRE_CTS_TCL hook it takes the partitions off
 # clk_core and moves the clock port's pin to the top's root at the centre of
 # the band, so that the stock call builds the tool's trees for the top's own
@@ -126,6 +141,38 @@ if {![info exists ::clock_tree_built]} {
   # from their registers.
   source [file join [file dirname [info script]] scp_partition_gate_split.tcl]
 
+  # Region trees. The tool puts the root of its tree at the centre of its
+  # sinks' box, up among the queue rows, while more than half of the sinks
+  # lie in the band: every band sink went 700 um north and back again. The
+  # sinks above the table row move to nets of their own, one for the queue
+  # rows and one for the strip east of them, each behind a clock buffer, so
+  # the tool builds a tree for each region.
+  if {[info exists ::env(TOP_CLOCK_REGION_TREES)] && $::env(TOP_CLOCK_REGION_TREES)} {
+    foreach region {north east} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tree_cell] top_region_$region]
+      $buffer setLocation [ord::microns_to_dbu [expr {$root_x + 10.0}]] [ord::microns_to_dbu $root_y]
+      $buffer setPlacementStatus PLACED
+      set region_net($region) [odb::dbNet_create $block clk_core_top_region_$region]
+      $region_net($region) setSigType CLOCK
+      set moved($region) 0
+    }
+    foreach iterm [[$port getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set box [$iterm getBBox]
+      if {[htree_um [$box yCenter]] < $table_top} continue
+      set region [expr {[htree_um [$box xCenter]] > $queue_east ? "east" : "north"}]
+      $iterm disconnect
+      $iterm connect $region_net($region)
+      incr moved($region)
+    }
+    foreach region {north east} {
+      set buffer [$block findInst top_region_$region]
+      [$buffer findITerm A] connect [$port getNet]
+      [$buffer findITerm X] connect $region_net($region)
+    }
+    utl::info FLW 964 "clock sinks above [format %.0f $table_top] um on trees of their own: $moved(north) west and $moved(east) east of [format %.0f $queue_east] um"
+  }
+
   # Leaf clusters of the stock size spread the queue's bank registers over
   # 300 um, with 0.36 ns of clock slew at tt against 0.15. Without a buffer
   # distance, one net of the tool's second level reached 20 leaves across
@@ -134,8 +181,11 @@ if {![info exists ::clock_tree_built]} {
   # up to 1,811 um, and that net had 1.29 ns of slew at ss after routing.
   # Obstruction-aware placement moved buffers whose place fell on an SRAM to
   # the channel between the queue's halves, up to 1,400 um from their loads.
+  # With the region trees, clusters of eight within 100 um take a level off
+  # the gates' paths. Sixteen within 200 um left one buffer of the band's
+  # tree driving 23 leaves across 1,400 um.
   set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 250 -macro_clustering_size 4 -macro_clustering_max_diameter 50 \
+    -distance_between_buffers 250 -macro_clustering_size 8 -macro_clustering_max_diameter 100 \
     -no_obstruction_aware]
   return
 }
@@ -280,6 +330,42 @@ set net [htree_wire top_branch $tree_cell $net [list $centre_x $centre_y $root_x
 set top_net [htree_buffer top_branch_root $tree_cell $root_x $root_y $net]
 set ::htree_nets [lrange $::htree_nets 0 end-1]
 foreach iterm $top_roots { $iterm connect $top_net }
+
+# The tool takes each region's buffer for one of its own sinks and hangs it
+# on a leaf of the band's tree. It moves to the root net, in the channel
+# above the table row, halfway to its sinks along x, and the buffers left
+# without loads go.
+foreach region {north east} {
+  set buffer [$block findInst top_region_$region]
+  if {$buffer eq "NULL"} continue
+  set output_net [[$buffer findITerm X] getNet]
+  set sum_x 0.0
+  set count 0
+  foreach iterm [$output_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set sum_x [expr {$sum_x + [htree_um [[$iterm getBBox] xCenter]]}]
+    incr count
+  }
+  set buffer_input [$buffer findITerm A]
+  set old_net [$buffer_input getNet]
+  $buffer_input disconnect
+  $buffer_input connect $top_net
+  htree_place $buffer [expr {$count > 0 ? ($root_x + $sum_x / $count) / 2.0 : $root_x}] [expr {$table_top + 30.0}]
+  set emptied 0
+  while {$old_net ne "NULL" && $old_net ne $top_net} {
+    set loads [lmap iterm [$old_net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    if {[llength $loads] > 0} break
+    set driver ""
+    foreach iterm [$old_net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || ![string match *clkbuf* [[$driver getMaster] getName]]} break
+    set next_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    set old_net $next_net
+    incr emptied
+  }
+  utl::info FLW 965 "$region region tree hung on the root, $emptied clock buffers without loads removed"
+}
 
 # The tool's latency chains go. It delays the gated and ungated branches to
 # its latest sink with clkbuf_16 chains, which made the top's tree 4 ns
