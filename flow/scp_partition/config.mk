@@ -25,20 +25,6 @@ export MIN_ROUTING_LAYER = met1
 
 # Placement
 export PLACE_DENSITY = 0.58
-# The timing-driven placer's repair_design stays virtual. Kept, it inserted
-# 5,669 buffers at 62% overflow, before the cells had found their places,
-# and took the placed utilization to 49.7%. The repair after placement
-# inserts 1,239 buffers instead.
-export GPL_KEEP_OVERFLOW = 0
-# Repair margins: sign-off's extraction read up to 12% more slew than the
-# flow's estimate, and with the shared 40% the partition's worst slew at ss
-# was 1.204 ns against a limit of 1.482 ns
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
-# Buffer trees for scan_en and the core reset ahead of the flow's repair
-export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/place/fanout_trees.tcl
-export SCP_FANOUT_TREE_MIN_LOADS = 400
-export SCP_FANOUT_TREE_GROUP = 16
 export SCAN_CHAINS = clk_core {0 1}
 
 # Clock tree. Only the configuration gate is split by location, into groups
