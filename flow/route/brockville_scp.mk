@@ -28,3 +28,10 @@ export TOP_FAR_MACRO_PIN_DISTANCE = 350
 # global route did (-0.058 ns against +0.15 ns or more), where the
 # partition's margin of 0.15 ns covered the difference.
 export TOP_SETUP_SLACK_MARGIN = 0.3
+
+# Useful skew at global route, ahead of the timing repair: a register that
+# misses the margin while the paths it launches have room gets a later clock
+# edge, by 0.3 ns at most (flow/route/useful_skew.tcl). The spare registers of
+# the point queue take rd_ready at their enable pins (0.88 ns of setup)
+# 0.15 ns before the registers' mean arrival, to which the port budget refers.
+export TOP_USEFUL_SKEW_LIMIT = 0.3

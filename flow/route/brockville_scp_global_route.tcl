@@ -51,6 +51,10 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 
 estimate_parasitics -global_routing
 global_route -start_incremental
+if {[env_var_exists_and_non_empty TOP_USEFUL_SKEW_LIMIT]} {
+  source [file join [file dirname [info script]] useful_skew.tcl]
+  useful_skew $::env(TOP_SETUP_SLACK_MARGIN) $::env(TOP_USEFUL_SKEW_LIMIT)
+}
 set ::env(SETUP_SLACK_MARGIN) $::env(TOP_SETUP_SLACK_MARGIN)
 repair_timing_helper
 detailed_placement
