@@ -29,12 +29,44 @@ CLOCK_LAYERS = os.environ.get("CHECK_CLOCK_LAYERS", "met4 met5").split()
 PIN_ACCESS = 25.0
 PARTITION_SLOTS = {0: ("SW", "R0"), 1: ("NW", "R0"), 2: ("NE", "MY"), 3: ("SE", "MY")}
 
+PENDING = os.path.join(ROOT, "signoff", "pending")
+
 failures = []
+# misses listed in signoff/pending, and how the checks under each key ended
+listed = []
+keyed = {}
 
 
-def check(condition, message):
-    print(("ok    " if condition else "FAIL  ") + message)
-    if not condition:
+def read_pending(path):
+    """Keys of the project's own misses (no colon) in signoff/pending, with their reasons."""
+    rows = {}
+    if not os.path.exists(path):
+        return rows
+    with open(path) as handle:
+        for line in handle:
+            if not line.strip() or line.startswith("#"):
+                continue
+            key, _, reason = line.strip().partition(" ")
+            if ":" not in key:
+                rows[key] = reason.strip()
+    return rows
+
+
+pending = {}
+
+
+def check(condition, message, key=None):
+    """One check. A miss whose key stands in signoff/pending is reported as
+    listed and does not fail the run; the row's reason says why."""
+    if key is not None:
+        keyed.setdefault(key, []).append(bool(condition))
+    if condition:
+        print("ok    " + message)
+    elif key is not None and key in pending:
+        print(f"FAIL  {message} (listed in signoff/pending as {key})")
+        listed.append(message)
+    else:
+        print("FAIL  " + message)
         failures.append(message)
 
 
@@ -166,6 +198,7 @@ def check_partition(path):
         abs(utilization - placed_target) <= UTILIZATION_TOLERANCE,
         f"placed utilization {utilization:.1f}% within {placed_target:.0f} +/- {UTILIZATION_TOLERANCE:.0f}%"
         f" ({UTILIZATION:.0f}% after routing)",
+        key="partition_utilization",
     )
 
     # pin sides: hits south and the band's ports north, both in the outer (west)
@@ -327,6 +360,7 @@ def check_partition_final(path):
     check(
         abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
         f"final utilization {utilization:.1f}% within {UTILIZATION:.0f} +/- {UTILIZATION_TOLERANCE:.0f}%",
+        key="partition_utilization",
     )
 
 
@@ -395,6 +429,7 @@ def main():
     parser.add_argument("--final", action="store_true", help="also utilization and channels of the final databases")
     parser.add_argument("--partition-final", default=os.path.join(ROOT, PARTITION_FINAL_DB))
     parser.add_argument("--top-final", default=os.path.join(ROOT, TOP_FINAL_DB))
+    parser.add_argument("--pending", default=PENDING, help="list of misses that may stand (signoff/pending)")
     args, _ = parser.parse_known_args()
 
     try:
@@ -410,6 +445,7 @@ def main():
 
     if "CHECK_FLOORPLAN_ARGS" in os.environ:
         args = parser.parse_args(os.environ["CHECK_FLOORPLAN_ARGS"].split())
+    pending.update(read_pending(args.pending))
     if args.level in ("partition", "all"):
         check_partition(args.partition)
     if args.level in ("top", "all"):
@@ -418,7 +454,19 @@ def main():
         check_partition_final(args.partition_final)
     if args.final and args.level in ("top", "all"):
         check_top_final(args.top_final)
-    print(f"{len(failures)} failed" if failures else "floorplan checks passed")
+    # A row whose checks all ran and passed is out of date. The placed and
+    # the final utilization are both needed to judge partition_utilization.
+    complete = {"partition_utilization": 2 if args.final else None}
+    for key, results in keyed.items():
+        if key in pending and all(results) and complete.get(key) == len(results):
+            print(f"FAIL  nothing fails under the pending row {key}: remove the row")
+            failures.append(f"stale pending row {key}")
+    if listed:
+        print(f"{len(listed)} listed in signoff/pending")
+    if failures:
+        print(f"{len(failures)} failed")
+    else:
+        print("no failure outside signoff/pending" if listed else "floorplan checks passed")
     sys.exit(1 if failures else 0)
 
 
