@@ -12,16 +12,17 @@ edge. ``clk_core`` (80 MHz) enters at the southwest corner and ``clk_fabric``
 two modes, ``func`` and scan ``shift``.
 
 On the current RTL the partition (RTL of commit 6c1b532) passes its
-sign-off. The top built on it (flow of commit b044717) fails its sign-off on
-setup (-0.284 ns at ss from ``rd_ready`` into the point queue's spare
-registers) and on one antenna net, and flat timing of the pair misses setup
-on that path, skew (0.7345 ns) and insertion (7.2665 ns), so the block is
-not signed off (``runs/event_numbers_round.rst``). The figures below that
-name commits 375f517 and 71a0dda are of the previous layout round
-(``runs/flush_reset_round.rst``). The outline, straps, feed points and pin
-positions below were printed by ``scripts/integration_figures.py`` from the
-routed top of commit 8998978; the tops of 71a0dda and of this round have the same floorplan and
-wrote the same feed points. Timing, IR and clock figures name their commit.
+sign-off. The top built on it (flow of commit 492d538) fails its sign-off on
+setup alone (-0.0967 ns at ss from ``rd_ready`` into the point queue's
+spare registers), and flat timing of the pair misses setup on that path
+(-0.0481 ns) and insertion (6.3453 ns against 6.0 ns) and meets skew
+(0.5889 ns), so the block is not signed off (``runs/region_tree_round.rst``).
+The figures below that name commits 375f517 and 71a0dda are of an earlier
+layout round (``runs/flush_reset_round.rst``). The outline, straps, feed
+points and pin positions below were printed by
+``scripts/integration_figures.py`` from the routed top of commit 8998978;
+the later tops have the same floorplan and wrote the same feed points.
+Timing, IR and clock figures name their commit.
 Every open item is listed at the end with its figure.
 
 Hand-off package
@@ -460,9 +461,9 @@ Open items
 ----------
 
 The figures are those of ``signoff/pending`` as it stands: the partition's
-sign-off of commit 375f517, the top's of 71a0dda, and flat timing and
-``make check-budgets`` on them (``runs/flush_reset_round.rst``). Each limit
-is the specification's.
+sign-off of commit 6c1b532, the top's of the flow of 492d538, and flat
+timing on them (``runs/region_tree_round.rst``). Each limit is the
+specification's.
 
 .. list-table::
    :header-rows: 1
@@ -471,21 +472,29 @@ is the specification's.
      - figure
      - limit
      - effect on integration
-   * - ``brockville_scp:electrical:slew``
-     - 0.796 ns at ss on ``u_tables.g_table[0]``'s ``addr0[2]``, in func and
-       shift
-     - 0.75 ns
-     - none at the block's pins; the SRAM's read address bit sees a slow edge
+   * - ``brockville_scp:slack:setup/func/ss_100C_1v60``
+     - -0.0967 ns at ss from ``rd_ready`` into the point queue's spare
+       registers' enable pins, 34 endpoints
+     - 0 or better
+     - ``rd_ready`` must arrive about 0.1 ns earlier than its 6.25 ns input
+       delay at ss, or the readout runs below 80 MHz at ss
+   * - ``brockville_scp:record``
+     - the top's figures in ``runs/signoff.csv`` are those of 1ab3879
+     - the current figures recorded
+     - none
    * - ``clock_insertion``
-     - 6.72 ns at ss from the corner pin to the latest register (taps at
-       3.47 ns, the partition's own tree 2.93 to 3.43 ns)
+     - 6.3453 ns at ss from the corner pin to the latest register (taps at
+       3.25 ns, the partition's own tree up to 3.02 ns from its pin)
      - 6.0 ns
-     - the chip must allow 6.72 ns of insertion at ss, not the planned
+     - the chip must allow 6.35 ns of insertion at ss, not the planned
        6.0 ns; the tap spread (0.005 ns) is met
    * - ``flat_timing``
-     - fails on skew, 0.778 ns at ss, and on the insertion above; setup
-       +0.164 ns at ss and hold +0.075 ns at ff over both levels, every
+     - fails on setup, -0.0481 ns at ss on the ``rd_ready`` path above, and
+       on the insertion above; skew 0.5889 ns, hold +0.028 ns at ff, every
        link and port group met
      - skew 0.7 ns, slack 0 or better
-     - none at the block's pins, because hold and setup are met with the
-       skew as it is
+     - as for the setup miss above
+   * - ``partition_utilization``
+     - 55.4% of the partition's core after routing (49.7% placed)
+     - 50%, the floorplan check allowing 3 points
+     - none at the block's pins; the outline is the locked one

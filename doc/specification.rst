@@ -351,7 +351,15 @@ gates are also split: each gate whose registers spread wider than 80 um or
 number more than six gets a copy for each compact group of at most six, and
 drives them directly (``flow/cts/scp_partition_gate_split.tcl``; 49 gates
 and 422 copies), and the tool clusters the gates' and SRAMs' clock pins at
-most four within 50 um without moving its buffers off the SRAMs. After the
+most eight within 100 um without moving its buffers off the SRAMs. The sinks
+above the table row hang on two clock buffers of their own, one for the
+queue rows and one for the strip east of them (spare and read-ahead
+registers), so the tool builds a tree for each of the three regions. With
+one tree, the tool put its root at the centre of the sinks' box, among the
+queue rows, while more than half of the sinks lie in the band, and every
+band register's clock went about 700 um north and back through nine buffers.
+After the call the script moves the two region buffers onto the root's net,
+in the channel above the table row. After the
 call the script puts the pin back at the corner, places the trunk buffers at
 most 800 um apart and the split and row buffers in the centre channel, and
 hangs the tool's tree on the top's branch. It then removes the tool's own
@@ -371,6 +379,18 @@ upper levels of the tool's tree route mostly on met3 and met4. Estimating
 the whole tree with met4 and met5 put the top's latest register 0.84 ns
 early against extraction (``runs/flush_reset_round.rst``).
 
+The top's global route adds useful skew ahead of its timing repair
+(``flow/route/useful_skew.tcl``). A register that misses the repair's margin
+at its D or enable pin, while every path that it launches has room, gets a
+delay cell of its own on its clock pin: the smallest that meets the margin,
+or the largest that keeps the launched paths at the margin, at most 0.3 ns,
+and never later than the top's latest register, so insertion does not grow.
+Registers whose D or Q lies next to a port are left alone, because the port
+budgets count from the mean arrival. The point queue's spare registers take
+``rd_ready`` at their enable pins, whose setup is 0.88 ns at ss, and sit
+below the mean arrival to which the port budget refers, so they are the main
+users.
+
 .. list-table::
    :header-rows: 1
 
@@ -380,31 +400,31 @@ early against extraction (``runs/flush_reset_round.rst``).
      - target
    * - corner pin to the taps
      - 2.95 ns
-     - 3.47 ns (flat, extracted), padded to meet the top's tree
+     - 3.25 ns (flat, extracted), with one delay cell and one buffer to meet the top's tree
      - taps within 0.1 ns (0.005 ns)
    * - partition's own tree
      - 1.3 ns
-     - 2.93 to 3.43 ns, mean 3.11 ns (routed partition)
+     - 2.54 to 3.02 ns from its pin, 2.72 ns used for the match (routed partition)
      -
-   * - top's root in the band to its sinks, before balancing
+   * - top's own sinks before balancing, from the corner pin
      -
-     - 2.09 to 3.76 ns (tree stage)
+     - 4.56 to 6.39 ns (tree stage)
      -
    * - insertion at any flop or SRAM pin
      - about 4.3 ns
-     - 6.72 ns (flat, extracted)
+     - 6.35 ns (flat, extracted)
      - 6.0 ns or less
    * - skew across both levels
      -
-     - 0.778 ns (flat, extracted)
+     - 0.589 ns (flat, extracted)
      - 0.7 ns or less
 
 The partition's figures are from its routed database with extracted
 parasitics (``flow/report/clock_report.tcl`` on the ECO round's
-``6_final``) of commit 375f517, the rest from flat timing of that partition
-with the routed top of commit 71a0dda (``runs/flush_reset_round.rst``) and
-from the top's H-tree report after the
-clock-tree stage (``htree_repaired.rpt``, placement parasitics). The
+``6_final``) of commit 6c1b532, the rest from flat timing of that partition
+with the routed top of the flow of commit 492d538
+(``runs/region_tree_round.rst``) and from the top's H-tree report after the
+clock-tree stage (``htree.rpt``, placement parasitics). The
 partition's own tree is more than twice the plan's estimate, because 4,089
 of its 4,923 registers sit behind clock gates whose subtrees each spread
 over much of the block, and its balance delays the early subtrees to match
@@ -418,15 +438,17 @@ ended up to 0.44 ns after the port registers' mean. The port registers must
 lie within 0.3 ns of the mean at sign-off.
 
 Most of the top's registers sit behind clock gates. With each gate split
-into copies that drive at most six registers within 80 um, the top's latest
-sink comes 3.76 ns after the root before balancing (4.3 ns with one gate per
-enable), and the taps are padded to meet it. Insertion then misses 6.0 ns by
-0.72 ns: the taps come 3.47 ns after the corner pin, and the partition's own
-tree adds up to 3.43 ns. Skew across both levels is 0.778 ns, with the
-top's earliest register at 5.94 ns and the partitions' latest at 6.72 ns,
-because the top's tree came out about 0.5 ns earlier than its estimate at
-the tree stage. Both misses are listed in ``signoff/pending``. On the
-earlier RTL (commit 1ab3879) skew was 0.652 ns and insertion 6.63 ns.
+into copies that drive at most six registers within 80 um, and the tool's
+tree built in three regions, the top's own sinks span 4.56 to 6.39 ns from
+the corner pin before balancing (5.21 to 6.77 ns with one tree), and the
+split takes one delay cell and one buffer on the H-tree to meet them.
+Insertion then misses 6.0 ns by 0.35 ns: the taps come 3.25 ns after the
+corner pin, the partition's own tree adds up to 3.02 ns from its pin, and
+the top's latest register (``u_transform.result_data[23]``) comes at about
+the same time. Skew across both levels is 0.589 ns, with a queue bank
+register as the earliest sink at 5.76 ns. Insertion is listed in
+``signoff/pending``. On the earlier RTL (commit 1ab3879) skew was 0.652 ns
+and insertion 6.63 ns.
 
 The insertion limit is shared out by stage, and the H-tree report holds
 each stage to its share after the clock-tree stage, before routing:
@@ -436,22 +458,23 @@ each stage to its share after the clock-tree stage, before routing:
 
    * - stage
      - budget at ss
-     - top of commit 71a0dda, tree stage
+     - top of the flow of 492d538, tree stage
    * - corner pin to the taps
      - 2.4 ns
-     - 3.54 ns (padded to meet the top's sinks)
+     - 3.34 ns (one delay cell and one buffer to meet the top's sinks)
    * - tap to the partition's latest register
      - 3.6 ns
-     - 3.43 ns
+     - 3.02 ns
    * - corner pin to the top's root in the band
      - 2.6 ns
-     - 2.84 ns
+     - 2.46 ns
    * - top's root to its latest sink
      - 3.4 ns
-     - 3.89 ns
+     - 3.71 ns
 
-The top's own tree is the stage that misses by most (``runs/top_rebuild.rst``
-and ``runs/top_clock_antenna.rst`` list the trials on it).
+The corner pin to the taps and the top's own tree miss their shares
+(``runs/top_rebuild.rst``, ``runs/top_clock_antenna.rst`` and
+``runs/region_tree_round.rst`` list the trials on the top's tree).
 
 The links and the partition-to-top ports launch and capture on different
 branches below the split. About 2.3 ns of each branch is not shared in the

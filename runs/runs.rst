@@ -1522,3 +1522,124 @@ Runs
      -
      - 7 passed, 1 failed: the partition's placed utilization, 49.7% against 45 +/- 3%
      - event_numbers_round.rst
+   * - partition placement, placer's repair virtual (GPL_KEEP_OVERFLOW = 0)
+     - 5c2fa79
+     - partition
+     - placement
+     - -5.14
+     - -2614.86
+     - -0.58
+     -
+     -
+     - 47.8% placed
+     - region_tree_round.rst
+   * - the same with 20% slew and capacitance margins
+     - 5c2fa79
+     - partition
+     - placement
+     - -5.95
+     - -1653.37
+     - -0.50
+     -
+     -
+     - 47.3% placed (scan_en on a chain of 34 buffers)
+     - region_tree_round.rst
+   * - the same with buffer trees for nets over 400 loads
+     - 7b27ab3
+     - partition
+     - placement
+     - -5.97
+     - -248.27
+     - 0.00
+     -
+     -
+     - 47.6% placed
+     - region_tree_round.rst
+   * - the same with buffer trees for nets over 64 loads
+     - 7b27ab3
+     - partition
+     - placement
+     - -5.74
+     - -235.48
+     - 0.00
+     -
+     -
+     - 48.1% placed
+     - region_tree_round.rst
+   * - partition of 7b27ab3's placement, routed
+     - 7b27ab3
+     - partition
+     - routed
+     - -0.755 (sign-off's extraction)
+     - -15.16
+     - +0.065
+     - 0
+     - 0
+     - 55.6% after routing; global route ended at -0.773 ns
+     - region_tree_round.rst
+   * - its ECO round with useful skew (not kept)
+     - 7b27ab3 and a first useful-skew step
+     - partition
+     - ECO
+     - -1.289
+     - -19.81
+     - +0.058
+     -
+     - 0
+     - 8 slew and 3 capacitance misses after the reroute
+     - region_tree_round.rst
+   * - CI on a fresh clone, empty HOME
+     - 7b27ab3
+     - both
+     - CI
+     -
+     -
+     -
+     -
+     -
+     - 8 passed, 0 failed (47.6% placed)
+     - region_tree_round.rst
+   * - top with region trees, routed, on the partition of 6c1b532
+     - a56f00f (five antenna rounds)
+     - top
+     - routed, sign-off timing, antenna, electrical, clocks
+     - -0.153
+     - -9.72
+     - +0.062
+     -
+     -
+     - antenna 0 nets; setup from rd_ready into the spare registers' enable pins
+     - region_tree_round.rst
+   * - CI on a fresh clone, empty HOME
+     - 58c3198
+     - both
+     - CI
+     -
+     -
+     -
+     -
+     -
+     - 8 passed, 0 failed (49.7% placed, listed in signoff/pending)
+     - region_tree_round.rst
+   * - top, region trees and useful skew at global route, on the partition of 6c1b532
+     - 492d538
+     - top
+     - routed, sign-off (29 pass; slack and record open)
+     - -0.0967
+     - -1.695
+     - +0.028
+     -
+     - 0
+     - 281,699 um2 of cells; antenna 0 nets
+     - region_tree_round.rst
+   * - flat timing of that pair
+     - 492d538
+     - both
+     - flat
+     - -0.0481
+     -
+     - +0.028
+     -
+     -
+     - insertion 6.3453 ns, skew 0.5889 ns, taps 0.005 ns apart
+     - region_tree_round.rst

@@ -10,9 +10,9 @@ four space-point streams, applies each sensor segment's transform from three
 for a 64-bit readout port. Control and status use an AHB-Lite slave on a
 40 MHz fabric clock.
 
-![Routed top brockville_scp of the flow of commit b044717, 2,191 x 3,607 um](runs/top_final.png)
+![Routed top brockville_scp of the flow of commit 492d538, 2,191 x 3,607 um](runs/top_final.png)
 
-*The routed top `brockville_scp` (`runs/event_numbers_round.rst`): the four
+*The routed top `brockville_scp` (`runs/region_tree_round.rst`): the four
 partitions in a 2x2 array at the south, the band above them, the three
 tables in row N3 with 300 um gaps, and the point queue in rows N2 and N1,
 180 um in from the west edge. The partition's picture is
@@ -22,24 +22,25 @@ tables in row N3 with 300 um gaps, and the point queue in rows N2 and N1,
 The RTL, the partition's link budgets and the top's clock routing changed
 after commit 1ab3879 (event numbers carried on the link, the AHB-Lite slave
 in and after reset, the counters' reads, link budgets that compose, and the
-trunk and H-tree held to met4 and met5). In the latest layout round
-(`runs/event_numbers_round.rst`, RTL of commits 6c1b532 and 01215e3, flow
-of b044717) the partition ends **SIGNOFF PASS** with 28 checks, recorded in
+trunk and H-tree held to met4 and met5). On that RTL (commits 6c1b532 and
+01215e3) the partition ends **SIGNOFF PASS** with 28 checks, recorded in
 `runs/signoff.csv` (setup +0.102 ns, hold +0.077 ns, port registers within
-0.152 ns of the mean). The top passes 27 checks of its sign-off, the table
-SRAM pins' slew among them (worst 0.357 ns at ss, against 0.796 ns on the
-top of 71a0dda),
-but fails `slack` (setup -0.284 ns at ss from `rd_ready` into the point
-queue's spare registers) and `antenna` (one SRAM output net). Flat timing
-of that pair misses setup on the same path (-0.0875 ns), skew (0.7345 ns
-against 0.7) and insertion (7.2665 ns against 6.0), because the top's own
-tree came out later than on the top of 71a0dda and the taps were padded to
-meet it. So the current RTL is **not signed off** at the top or as a whole.
-Each miss stands in `signoff/pending` with its figure and cause. Rows of the
-table below that name no commit are those of commit 1ab3879 and describe the
-earlier RTL.
+0.152 ns of the mean; `runs/event_numbers_round.rst`). In the latest round
+(`runs/region_tree_round.rst`, flow of 492d538) the top builds its own
+clock tree in three regions and adds useful skew at its global route.
+On the partition of 6c1b532 this top passes every
+sign-off check but `slack` and `record`: setup misses by 0.0967 ns at ss from
+`rd_ready` into the point queue's spare registers (34 endpoints; -0.284 ns
+on the top of b044717), with hold +0.028 ns, no antenna net and DRC and LVS
+clean. Flat timing of the pair meets skew (0.5889 ns against 0.7 ns) and
+every link and port group, brings insertion to 6.3453 ns (7.2665 ns before,
+6.629 ns at 1ab3879, against 6.0 ns), and misses setup on the same path
+(-0.0481 ns). So the current RTL is **not signed off** at the top or as a
+whole. Each miss stands in `signoff/pending` with its figure and cause. Rows
+of the table below that name no commit are those of commit 1ab3879 and
+describe the earlier RTL.
 
-On that earlier RTL both levels ended **SIGNOFF PASS** (commit 1ab3879; the
+On the earlier RTL both levels ended **SIGNOFF PASS** (commit 1ab3879; the
 top's figures in `runs/signoff.csv` are still those of that run), and flat timing missed
 insertion alone (6.629 ns). Release 1.0 (tag v1.0, figures of commit
 41a9f33) was built without the budget limits; `make signoff` from a clean
@@ -65,27 +66,27 @@ estimates.
 | top's own size | 13,000 cells planned, 26,000 ceiling | 11,991 in synthesis, 11,445 by sign-off's count | top sign-off, `size` |
 | partition setup at ss, routed, 5% OCV, 0.4 ns | 0 or better | +0.102 ns (6c1b532) | partition sign-off, `slack` |
 | partition hold, routed | 0 or better | +0.077 ns (6c1b532) | partition sign-off, `slack` |
-| top setup at ss, routed | 0 or better | **-0.284 ns** from `rd_ready` (b044717); +0.185 ns at 71a0dda | top sign-off, `slack` |
-| top hold, routed | 0 or better | +0.044 ns (b044717) | top sign-off, `slack` |
-| top antenna | none | **1 net**, an SRAM output at ratio 595 against 400 on met3 (b044717); 0 nets at 71a0dda | top sign-off, `antenna` |
-| top DRC, LVS, IR (2.0% share), routing, slew, clocks | clean, within limits | pass; worst slew 0.357 ns at ss (0.796 ns at 71a0dda), IR 0.289% (VDD), 0.298% (VSS) (b044717) | top sign-off |
-| power | none | 13.43 mW per partition (6c1b532), 160.05 mW for the top with its partitions (b044717) (tt, workload) | sign-off, `power` |
-| partition utilization | 50% | **55.4%** of the core after routing, 49.7% placed (die 905.28 x 905.76 um) (6c1b532); 51.7% at 375f517 | `scripts/check_floorplan.py --final`; partition sign-off, `goals` |
+| top setup at ss, routed | 0 or better | **-0.0967 ns** from `rd_ready` (flow of 492d538); -0.284 ns at b044717, +0.185 ns at 71a0dda | top sign-off, `slack` |
+| top hold, routed | 0 or better | +0.028 ns (492d538) | top sign-off, `slack` |
+| top antenna | none | 0 nets (492d538); 1 net at b044717 | top sign-off, `antenna` |
+| top DRC, LVS, IR (2.0% share), routing, slew, clocks | clean, within limits | pass; worst slew 0.347 ns at ss, IR 0.286% (VDD), 0.285% (VSS) (492d538) | top sign-off |
+| power | none | 13.43 mW per partition (6c1b532), 154.09 mW for the top with its partitions (492d538) (tt, workload) | sign-off, `power` |
+| partition utilization | 50% | **55.4%** of the core after routing, 49.7% placed (die 905.28 x 905.76 um) (6c1b532); 51.7% at 375f517 | `scripts/check_floorplan.py --final`, listed in `signoff/pending`; partition sign-off, `goals` |
 | top die | goal 7,950,000 um2 | 2,191.44 x 3,606.72 um, 7,903,910 um2 | top sign-off, `goals` |
 | partition DRC, LVS, antenna, IR (1.0% share), port clock spread | clean, within limits | pass; port registers within 0.152 ns of the mean at ss, IR 0.006% and 0.008% (6c1b532) | partition sign-off |
-| IR drop of both levels added, per rail | 3% or less | VDD 0.295%, VSS 0.306% (partition 0.006% and 0.008%, top 0.289% and 0.298%; 6c1b532 and b044717) | `make check-targets` |
-| insertion delay from the corner pin | 6.0 ns or less | **7.2665 ns** (flat, extracted, b044717), at a top queue register; taps at 3.99 ns; 6.722 ns at 71a0dda, 6.629 ns at 1ab3879 | flat timing |
-| skew across both levels | 0.7 ns or less | **0.7345 ns** at ss, 0.286 ns at ff (flat, extracted, b044717); 0.778 ns at 71a0dda, 0.652 ns at 1ab3879 | flat timing |
-| spread of the four taps | 0.1 ns or less | 0.005 ns at ss (b044717) | flat timing |
-| hold buffers, top | under 8% of cell area | 0.55% (159 hold cells; 549 other delay cells, 432 of them the tree's) (b044717) | `make check-targets` |
+| IR drop of both levels added, per rail | 3% or less | VDD 0.293%, VSS 0.293% (partition 0.006% and 0.008%, top 0.286% and 0.285%; 6c1b532 and 492d538) | `make check-targets` |
+| insertion delay from the corner pin | 6.0 ns or less | **6.3453 ns** (flat, extracted, 492d538), at the top's `u_transform.result_data[23]`; taps at 3.25 ns; 7.2665 ns at b044717, 6.629 ns at 1ab3879 | flat timing |
+| skew across both levels | 0.7 ns or less | 0.5889 ns at ss, 0.208 ns at ff (flat, extracted, 492d538); 0.7345 ns at b044717, 0.652 ns at 1ab3879 | flat timing |
+| spread of the four taps | 0.1 ns or less | 0.005 ns at ss (492d538) | flat timing |
+| hold buffers, top | under 8% of cell area | 0.51% (142 hold cells; 423 other delay cells, 291 of them the tree's) (492d538) | `make check-targets` |
 | hold buffers, partition | under 8% of cell area | 0.70% (300 hold cells) (6c1b532) | `make check-targets` |
-| channels between partitions | 100 um at most | 79.6 um centre, 81.6 um between the rows (b044717) | `scripts/check_floorplan.py --final` |
-| trunk, H-tree and top branch on met4 and met5 | met4 and met5 | 4,064 of 4,195 um, the rest within the check's allowance for pin access (b044717) | `scripts/check_floorplan.py --final` |
+| channels between partitions | 100 um at most | 79.6 um centre, 81.6 um between the rows (492d538) | `scripts/check_floorplan.py --final` |
+| trunk, H-tree and top branch on met4 and met5 | met4 and met5 | 4,090 of 4,195 um, the rest within the check's allowance for pin access (492d538) | `scripts/check_floorplan.py --final` |
 | H-tree rebuild on a clean copy | equal to the flow's tree | 133 figures compared, 0 differ (71a0dda) | `make htree-rebuild`, `scripts/compare_htree.py` |
-| scan shift, gate level, final netlists | every chain | partition 2 of 2; top 11 of 11 (6c1b532 and b044717) | `make scan-shift-partition`, `scan-shift-top` |
+| scan shift, gate level, final netlists | every chain | partition 2 of 2; top 11 of 11 (6c1b532 and 492d538) | `make scan-shift-partition`, `scan-shift-top` |
 | four-state reset simulation | no unknown control output | 0 of 48 samples (d32a1ca's RTL) | `make four-state` |
-| flat setup and hold, both levels, every link and port group | 0 or better | **setup -0.0875 ns** at ss (`rd_ready` into the top's spare registers), hold +0.044 ns at ff; every link and port group met (b044717) | flat timing |
-| partition budgets in all four placements | every share within its budget | pass (b044717); the link budgets compose with 0.907 and 0.019 ns to spare; 0.738 and 0.507 ns at 71a0dda | `make check-budgets` |
+| flat setup and hold, both levels, every link and port group | 0 or better | **setup -0.0481 ns** at ss (`rd_ready` into the top's spare registers), hold +0.028 ns at ff; every link and port group met (492d538) | flat timing |
+| partition budgets in all four placements | every share within its budget | pass (492d538); the link budgets compose with 0.852 and 0.063 ns to spare; 0.907 and 0.019 ns at b044717 | `make check-budgets` |
 
 ## What is closed and what is open
 
@@ -108,34 +109,31 @@ output, space-point output and event output to its budget
 
 Open, each with its figure in `signoff/pending`:
 
-- The top of the current RTL (flow of b044717) misses setup by 0.284 ns at
-  ss from `rd_ready` into the point queue's spare registers (117
-  endpoints): the port's input delay is referred to the top tree's late
-  sinks, the spare registers' own clock comes 0.78 ns earlier, and their
-  enable pin takes 0.86 ns of setup. One SRAM output net,
-  `u_queue.g_bank[1].g_half[1].u_sram.p1_rdata[3]`, breaks the met3 antenna
-  ratio (595 against 400). The top's ECO round on this top is the next step.
-- Insertion, 7.2665 ns at ss against 6.0 ns (6.722 ns at 71a0dda, 6.629 ns
-  at 1ab3879), and skew, 0.7345 ns against 0.7 ns. The latest sink is now
-  one of the top's own queue registers: the top's tree came out later and
-  wider than on 71a0dda (tree stage 6.75 to 6.97 ns after the met4/met5
-  correction of the top branch, routed later still), and the H-tree was
-  padded with two delay cells to meet it, which put the taps at 3.99 ns.
-  The branch match now estimates the top branch with met4/met5 RC and takes
-  the partition's latency from its pin (commit c05d6fe); on the earlier top
-  those changes predicted insertion 6.56 ns, but the new top's own tree
-  dominates. A shorter top tree for the queue's banks, whose nets detour
-  around the queue SRAMs, is the next step.
-- The partition's utilization after routing is 55.4% against 50% (the
-  floorplan check allows 3 points either way); the ECO-routed cell area grew
-  to 430,354 um2 from 400,205, mostly the window's timing repair. The
-  outline was not changed in this round.
+- The top of the current RTL (flow of 492d538) misses setup by 0.0967 ns at
+  ss from `rd_ready` into the point queue's spare registers (34 endpoints).
+  The port's input delay counts from the registers' mean clock arrival, and
+  the path has nine levels of logic into an enable pin with 0.88 ns of
+  setup. The global route's useful skew moved the spare registers up to the
+  top's latest register and no further, because a later edge would raise
+  insertion. Flat timing reads the same path at -0.0481 ns.
+- Insertion, 6.3453 ns at ss against 6.0 ns (7.2665 ns on the top of
+  b044717, 6.629 ns at 1ab3879). The top's own tree is now built in three
+  regions, and its latest sink is at about the partitions' latest register;
+  the taps come 3.25 ns after the corner pin, with one delay cell, and the
+  partition's own tree adds up to 3.02 ns from its pin.
+- The partition's utilization after routing is 55.4% against 50% (49.7%
+  placed). Its repaired netlist is 430,354 um2 of cells, mostly the window's
+  timing repair: placement reads the window's search path at -4.80 ns, and
+  the repairs that close it resize cells and add buffers for about 88,000
+  um2 on top of the 310,900 um2 of synthesis. The
+  outline is at the locked die area. A placement without the placer's kept
+  repair moved the area after placement without reducing it, and setup then
+  did not close (`runs/region_tree_round.rst`). The floorplan check, in CI
+  too, reports the miss as listed under its row in `signoff/pending`.
 - Not run on the current RTL: the hand-off package, `signoff run
   --release`, `make htree-rebuild`, and `make signoff` from a clean clone.
-  `make check-targets` fails on the skew and insertion above, and its
-  floorplan check on the partition's utilization; the rest passes. For the
-  same utilization, CI's floorplan step fails (7 passed, 1 failed on a fresh
-  clone of 0ffbdb7).
+  `make check-targets` fails on insertion; the rest passes, and the floorplan
+  check lists the partition's utilization.
 - The top's ECO round is not part of the top's chain. Its incremental route
   stopped with DRT-1231 on earlier tops, and on the top of 71a0dda it stayed
   at 203 violations.
