@@ -212,6 +212,12 @@ routed) under its row. ``make check-budgets`` passed: every share within its
 budget, and the link budgets compose with 0.852 ns (data and valid) and
 0.063 ns (ready) to spare (0.907 and 0.019 ns on the top of b044717).
 
+CI on a fresh clone of 84ccc77 with an empty HOME passed, 8 of 8; its
+floorplan step printed the placed utilization as listed::
+
+    FAIL  placed utilization 49.7% within 45 +/- 3% (50% after routing) (listed in signoff/pending as partition_utilization)
+    1 listed in signoff/pending
+
 Not run in this round: ``make htree-rebuild``, ``make handoff``, ``signoff
 run --release`` and ``make signoff`` from a clean clone. The partition's
 sign-off was not run again, because its database and inputs are those of

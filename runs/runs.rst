@@ -1643,3 +1643,14 @@ Runs
      -
      - insertion 6.3453 ns, skew 0.5889 ns, taps 0.005 ns apart
      - region_tree_round.rst
+   * - CI on a fresh clone, empty HOME
+     - 84ccc77
+     - both
+     - CI
+     -
+     -
+     -
+     -
+     -
+     - 8 passed, 0 failed (49.7% placed, listed in signoff/pending)
+     - region_tree_round.rst
