@@ -342,7 +342,7 @@ Registers
 
 The AHB-Lite slave is 32-bit only, and ``ahb_hsize`` and the two low address
 bits are not decoded. ``ahb_hreadyout`` is high during reset, as AHB-Lite
-requires, and low for the one wait state of a ``COUNT`` read, while a
+requires, and low for the one wait state of a read of 0x0100 to 0x01FF, while a
 core-side access crosses the bridge, and while an access sampled before the
 slave's synchronized reset release waits for it. The register map, with the ID
 value, the counters and the core-side windows for partition configuration and
