@@ -1140,14 +1140,12 @@ def copy_of_an_older_event(case, early, later=(30, 30)):
     """Module 0, region 0 at W 1 and T 0, sends eight side-a copies and then a side-b
     copy of strip 0, which pairs with module 1's sub-cluster at 1020 of the same event.
     Module 1 has a sub-cluster of equal place and charges `later` four events on, with
-    the same tag. When that one reaches the window after the copy, the copy pairs in
-    its own event and the later sub-cluster is left unpaired. Charges 30 and 30 give
-    the later sub-cluster the centroid of the first, so a pair with it would change
-    only the charge field; 20 and 40 move the centroid and so the global point. With
-    `early`, the later sub-cluster comes first and takes the tag, so the older event
-    is flushed and the copy is not stored."""
+    the same tag, which is left unpaired. Charges 30 and 30 give it the centroid of the
+    first, so a pair with it would change only the charge field, and 20 and 40 move the
+    centroid and so the global point. With `early` it reaches the window while the
+    copies are still on the link, and both events keep their entries."""
     if early:
-        case.note("copy of an older event than the one holding its tag: unpaired, no point")
+        case.note("copy behind a later event of its tag on the link still pairs in its own event")
     else:
         case.note("copy pairs in its own event, not with the strip four events on, charges %d %d"
                   % later)
@@ -1156,7 +1154,7 @@ def copy_of_an_older_event(case, early, later=(30, 30)):
     parts = case.chip.parts
     before = [len(part.refit_log) for part in parts]
     counts = [list(part.counts) for part in parts]
-    stale = len(parts[1].stale_log)
+    reuse = len(parts[1].tag_reuse_log)
     sched = case.schedule()
     t = 4
     sched.cluster(t, 0, 0, 0, [20] * 8, last=True)
@@ -1170,21 +1168,20 @@ def copy_of_an_older_event(case, early, later=(30, 30)):
     sched.end_all(t + ends[3] + 2, skip=[(1, 0)])
     case.play(sched, tail=60)
     points = new_points(case, before)
-    delta = [[part.counts[k] - counts[m][k] for k in range(7)] for m, part in enumerate(parts)]
-    copies = [(edge, side) for edge, side, copy in parts[1].stale_log[stale:] if copy]
-    # Module 1's side-a copies fill its four foreign entries and the rest are dropped,
-    # or with `early` come after the tag has moved on. Module 0 evicts two of its eight
-    # side-a entries.
+    delta = [[part.counts[k] - counts[m][k] for k in range(6)] for m, part in enumerate(parts)]
+    copies = [side for _, side, copy, _, _ in parts[1].tag_reuse_log[reuse:] if copy]
+
+    # Module 1 pairs the side-b copy and counts as unpaired its four stored side-a
+    # copies and the later sub-cluster, and drops the other four copies at its full
+    # foreign entries. Module 0 evicts two of its eight side-a entries.
+    check(points == [[], [pack_space_point(1, 63, 0x7FC8, -1400, 10)], [], []],
+          "copy of an older event: points %s" % points)
+    check(delta == [[0, 7, 2, 0, 0, 0], [1, 5, 0, 0, 0, 4], [0] * 6, [0] * 6],
+          "copy of an older event: counts %s" % delta)
     if early:
-        check(points == [[], [], [], []], "older copy: points %s" % points)
-        check([side for _, side in copies] == [0, 0, 1], "older copy: late copies %s" % copies)
-        check(delta[1][1] == 9 and delta[1][5] == 2, "older copy: counts %s" % delta)
+        check(copies == [0, 0, 1], "copy behind a later event: copies meeting its tag %s" % copies)
     else:
-        check(points == [[], [pack_space_point(1, 63, 0x7FC8, -1400, 10)], [], []],
-              "copy in its own event: points %s" % points)
-        check(not copies and delta[1][1] == 5 and delta[1][5] == 4,
-              "copy in its own event: counts %s" % delta)
-    check(delta[0][1:3] == [7, 2], "older copy: module 0 counts %s" % delta[0])
+        check(copies == [], "copy in its own event: copies meeting its tag %s" % copies)
     case.cfg(0, 0, angle(3, 1))
 
 
@@ -1387,21 +1384,32 @@ def case_events(case):
         t += length
     parts = case.chip.parts
     before = [len(part.pairs_log) for part in parts]
-    stale = [len(part.stale_log) for part in parts]
-    taken = [len(part.takeover_log) for part in parts]
+    reuse = [len(part.tag_reuse_log) for part in parts]
     drops = [part.counts[5] for part in parts]
     case.play(sched, tail=200)
 
-    # Every module pairs copies, takes tags from older events, and meets copies older
-    # than the event holding their tag
-    copies = [sum(a.copy or b.copy for _, (a, b) in part.pairs_log[before[m]:])
-              for m, part in enumerate(parts)]
-    takeovers = [len(part.takeover_log) - taken[m] for m, part in enumerate(parts)]
-    late = [sum(copy for _, _, copy in part.stale_log[stale[m]:]) for m, part in enumerate(parts)]
-    dropped = [part.counts[5] - drops[m] for m, part in enumerate(parts)]
-    check(min(copies) > 0 and min(takeovers) > 0 and min(late) > 0 and min(dropped) > 0,
-          "link backlog: copy pairs %s, tags taken %s, late copies %s, copy drops %s"
-          % (copies, takeovers, late, dropped))
+    # Every module pairs copies and drops some. Every module also meets newcomers whose
+    # tag an entry of another event holds, copies behind a later event as well as
+    # sub-clusters ahead of an older one, and some of those copies still pair.
+    copies, behind, ahead, saved, dropped = [], [], [], [], []
+    for m, part in enumerate(parts):
+        pairs = part.pairs_log[before[m]:]
+        late = set()
+        newer = 0
+        for edge, side, copy, number, others in part.tag_reuse_log[reuse[m]:]:
+            if copy and any(signed(number - other, 8) < 0 for other in others):
+                late.add((edge, side, number))
+            if any(signed(number - other, 8) > 0 for other in others):
+                newer += 1
+        copies.append(sum(a.copy or b.copy for _, (a, b) in pairs))
+        behind.append(len(late))
+        ahead.append(newer)
+        saved.append(sum((edge, x.side, x.number) in late for edge, pair in pairs for x in pair if x.copy))
+        dropped.append(part.counts[5] - drops[m])
+    check(min(copies) > 0 and min(behind) > 0 and min(ahead) > 0 and sum(saved) > 0 and min(dropped) > 0,
+          "link backlog: copy pairs %s, copies behind a later event %s, newcomers ahead of an "
+          "older event %s, copies behind a later event that pair %s, copy drops %s"
+          % (copies, behind, ahead, saved, dropped))
     case.tolerated |= {"evict_flushing_entry", "tx_full_pop", "output_full_pop"}
     case.finish()
 

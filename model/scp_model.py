@@ -376,7 +376,6 @@ class Partition:
         self.done_count = [None] * 4
         self.t0 = None
         self.reference = None
-        self.held = [None] * 4
         self.pair_queue = []
         self.refit_pipe = {}
         self.output = []
@@ -390,8 +389,7 @@ class Partition:
         self.refit_log = []
         self.multi_log = []
         self.tx_log = []
-        self.stale_log = []
-        self.takeover_log = []
+        self.tag_reuse_log = []
 
     # visible outputs after the last edge
     @property
@@ -459,9 +457,9 @@ class Partition:
                 newcomer_copy[sub.side] = True
                 stage_used = True
 
-        # Event numbers and the tags they claim
+        # Event numbers
         numbers = self.done_numbers()
-        role = [None, None]
+        entries = [e.sub for array in (self.local, self.foreign) for row in array for e in row if e]
         for side in (0, 1):
             sub = newcomer[side]
             if sub is None:
@@ -471,40 +469,15 @@ class Partition:
             else:
                 check(numbers[side] is not None, "local sub-cluster before its side's first last")
                 sub.number = (numbers[side] + 1) & 255
-            held = self.held[sub.tag]
-            if held is None or signed(sub.number - held, 8) > 0:
-                role[side] = "take"
-            elif sub.number == held:
-                role[side] = "same"
-            else:
-                role[side] = "stale"
-        # A newcomer of the held event while the other side's newcomer takes the same tag
-        # may pair in this cycle. If it does not, it is flushed with the rest of its event
-        # rather than stored, so that every entry of a tag stays in one event. Cases keep
-        # clear of this, which the design may resolve otherwise.
-        conflict = [False, False]
-        if (newcomer[0] is not None and newcomer[1] is not None and role[0] != "stale"
-                and role[1] != "stale" and newcomer[0].tag == newcomer[1].tag
-                and newcomer[0].number != newcomer[1].number):
-            self.note(edge, "tag_conflict", "%s %s" % (newcomer[0], newcomer[1]))
-            conflict = [role[0] == "same", role[1] == "same"]
-        taking = {}
-        for side in (0, 1):
-            if role[side] == "take":
-                taking[newcomer[side].tag] = newcomer[side].number
-                if self.held[newcomer[side].tag] is not None:
-                    self.takeover_log.append((edge, side, newcomer_copy[side]))
-            elif role[side] == "stale":
-                self.stale_log.append((edge, side, newcomer_copy[side]))
-                self.counts[1] += 1
-        active = [newcomer[side] if role[side] in ("same", "take") else None for side in (0, 1)]
+            others = sorted({e.number for e in entries if e.tag == sub.tag and e.number != sub.number})
+            if others:
+                self.tag_reuse_log.append((edge, side, newcomer_copy[side], sub.number, others))
 
-        # Pairing, side a first. Entries all belong to the event held for their tag, so
-        # a newcomer that takes its tag finds no entry of its own event.
+        # Pairing, side a first
         pairs = []
         freed = set()
         matched = [False, False]
-        a_new, b_new = active
+        a_new, b_new = newcomer
         if a_new is not None:
             cands = [(e.sub, e.age, ("l", 1, i)) for i, e in enumerate(self.local[1]) if e]
             cands += [(e.sub, e.age, ("f", 1, i)) for i, e in enumerate(self.foreign[1]) if e]
@@ -530,16 +503,12 @@ class Partition:
             check(a.truth is None or b.truth is None or a.truth == b.truth,
                   "pair of sub-clusters of events %s and %s: %s %s" % (a.truth, b.truth, a, b))
 
-        # Flush of finished events, and of the older event of a tag that a newcomer takes
-        flushing = set(taking)
-        for tag in range(4):
-            if self.held[tag] is not None and finished(self.held[tag], numbers):
-                flushing.add(tag)
+        # Flush of finished events
         flushed = set()
         for kind, array in (("l", self.local), ("f", self.foreign)):
             for side in (0, 1):
                 for i, e in enumerate(array[side]):
-                    if e is not None and e.sub.tag in flushing and (kind, side, i) not in freed:
+                    if e is not None and finished(e.sub.number, numbers) and (kind, side, i) not in freed:
                         flushed.add((kind, side, i))
         self.counts[1] += len(flushed)
 
@@ -550,11 +519,8 @@ class Partition:
         # entry is replaced rather than freed by the flush, so it counts as evicted only.
         writes = []
         for side in (0, 1):
-            sub = active[side]
+            sub = newcomer[side]
             if sub is None or matched[side]:
-                continue
-            if conflict[side]:
-                self.counts[1] += 1
                 continue
             if newcomer_copy[side]:
                 array, kind, depth = self.foreign[side], "f", FOREIGN_DEPTH
@@ -578,15 +544,6 @@ class Partition:
             (self.local if kind == "l" else self.foreign)[side][i] = None
         for kind, side, i, sub in writes:
             (self.local if kind == "l" else self.foreign)[side][i] = Entry(sub, edge)
-
-        # Held numbers
-        carried = {sub.tag for sub in newcomer if sub is not None}
-        for tag in range(4):
-            if tag in taking:
-                self.held[tag] = taking[tag]
-            elif (self.held[tag] is not None and tag not in carried
-                  and finished(self.held[tag], numbers)):
-                self.held[tag] = None
 
         # Done tags and gap errors
         updates = {}

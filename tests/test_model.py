@@ -414,3 +414,132 @@ def test_cross_event_pair_is_caught(monkeypatch):
     monkeypatch.setattr(scp_model, "same_event", lambda x, y: True)
     with pytest.raises(ModelError, match="pair of sub-clusters of events"):
         run(one_event_apart)
+
+
+# Every entry keeps its own event number
+
+def test_entry_outlives_four_later_events_of_its_tag():
+    # Module 0's side-b copy of strip 0 waits on the link behind eight side-a copies,
+    # and its end-of-edge records behind it, while module 1 ends four more events and
+    # stores a sub-cluster of the same place and tag in the last of them. Both entries
+    # stay, and the copy pairs with the one of its own event.
+    case = Case("test")
+    case.segment_tables()
+    case.chip.parts[0].config.write(0, 0x01)
+    part = case.chip.parts[1]
+    seen = []
+
+    def watch(c):
+        entries = sorted(e.sub.number for e in part.local[0] if e is not None and e.sub.first == 1020)
+        seen.append((part.done_numbers(), entries, len(part.pairs_log)))
+
+    sched = case.schedule()
+    sched.end_all(1)
+    t = 4
+    sched.cluster(t, 0, 0, 0, [20] * 8, last=True)
+    sched.hit(t + 9, 0, 1, 0, 40, last=True)
+    sched.cluster(t, 1, 0, 1020, [20, 20], last=True)
+    sched.end_all(t + 10, skip=[(0, 0), (0, 1), (1, 0)])
+    for cycle in (11, 12, 13):
+        sched.end_all(t + cycle)
+    sched.cluster(t + 14, 1, 0, 1020, [30, 30], last=True)
+    sched.end_all(t + 16, skip=[(1, 0)])
+    for cycle in range(t, t + 60):
+        sched.action(cycle, watch)
+    case.play(sched, tail=60)
+
+    pairs = [(a.first, b.first, b.copy, a.number) for _, (a, b) in part.pairs_log]
+    number = pairs[0][3]
+    assert pairs == [(1020, 1024, True, number)]
+    later = (number + 4) & 255
+    both = [done for done, entries, _ in seen if entries == [number, later]]
+    assert both and all(done[0] == later for done in both) and [later, later] in [done[:2] for done in both]
+    assert all(not finished(number, done) for done in both)
+    paired = next(i for i, (_, _, count) in enumerate(seen) if count)
+    assert seen[paired - 1][1] == [number, later] and seen[paired][1] == [later]
+    assert [entry[1:] for entry in part.tag_reuse_log] == [
+        (0, False, later, [number]), (0, True, number, [later]), (0, True, number, [later]),
+        (1, True, number, [later])]
+    assert part.counts[:2] == [1, 5]
+
+
+def drive(part, inputs, edges):
+    """Steps one partition alone. inputs[edge] may give "a" and "b" samples and a "link"
+    word presented at lnk_in before that edge."""
+    for edge in range(1, edges + 1):
+        given = inputs.get(edge, {})
+        word = given.get("link")
+        part.step(edge, (given.get("a"), given.get("b")), True, True, word is not None, word or 0)
+        yield edge
+
+
+def test_finished_events_are_flushed_and_counted():
+    # Module 1 alone: its sides end event 1 and then store a strip each of event 2,
+    # which do not pair. The neighbor's records for event 1 land, then a copy of event 1,
+    # which is stored although its event is finished, and the records for event 2.
+    part = scp_model.Partition(1, PAIR_DEPTH, [])
+    end = (0, 1, 0, 0, 0, 0)
+    head, tail = copy_words(SubCluster(0, 0, 3, 1, 30, 0, 4, count=1))
+    inputs = {
+        1: {"a": end, "b": end},
+        4: {"a": (1, 1, 1, 500, 30, 1), "b": (1, 1, 1, 900, 30, 1)},
+        10: {"link": end_of_edge_word(0, 0, 1)},
+        11: {"link": end_of_edge_word(1, 0, 1)},
+        20: {"link": head},
+        21: {"link": tail},
+        30: {"link": end_of_edge_word(0, 1, 2)},
+        31: {"link": end_of_edge_word(1, 1, 2)},
+    }
+    seen = {}
+    for edge in drive(part, inputs, 50):
+        local = sorted(e.sub.number for row in part.local for e in row if e is not None)
+        foreign = [e.sub.number for e in part.foreign[0] if e is not None]
+        seen[edge] = (part.done_numbers(), local, foreign, part.counts[1])
+
+    stored = [edge for edge in seen if seen[edge][2]]
+    assert len(stored) == 1 and seen[stored[0]][0] == [2, 2, 1, 1]
+    assert seen[stored[0]][1:] == ([2, 2], [1], 0)
+    assert seen[stored[0] + 1][1:] == ([2, 2], [], 1)
+    flush = next(edge for edge in seen if edge > 1 and not seen[edge][1] and seen[edge - 1][1])
+    assert seen[flush - 1][0] == [2, 2, 2, 2] and seen[flush - 2][0] != [2, 2, 2, 2]
+    assert seen[flush][3] == 3
+    assert part.pairs_log == [] and part.counts == [0, 3, 0, 0, 0, 0, 0]
+
+
+def copy_beside_a_later_event(arrival):
+    """Module 1 alone holds a high-edge strip of event 2 on side a, and its sides end
+    events 3 to 5 and bring a strip of event 6, tag 0 again, while the neighbor sends
+    no end-of-edge record. A side-b copy of event 2 comes in at `arrival`."""
+    part = scp_model.Partition(1, PAIR_DEPTH, [])
+    inputs = {edge: {} for edge in range(1, 41)}
+    inputs[1].update(a=(0, 1, 3, 0, 0, 1), b=(0, 1, 3, 0, 0, 1))
+    inputs[3].update(a=(1, 1, 0, 1020, 30, 2), b=(0, 1, 0, 0, 0, 2))
+    for edge, tag in ((5, 1), (6, 2), (7, 3)):
+        inputs[edge].update(a=(0, 1, tag, 0, 0, tag + 2), b=(0, 1, tag, 0, 0, tag + 2))
+    inputs[9].update(a=(1, 1, 0, 1020, 30, 6), b=(0, 1, 0, 0, 0, 6))
+    head, tail = copy_words(SubCluster(1, 0, 3, 1, 30, 0, 4, count=2))
+    inputs[arrival]["link"] = head
+    inputs[arrival + 1]["link"] = tail
+    for _ in drive(part, inputs, 40):
+        pass
+    return part
+
+
+@pytest.mark.parametrize("arrival", range(4, 24))
+def test_copy_pairs_in_its_own_event_beside_a_later_newcomer_of_its_tag(arrival):
+    part = copy_beside_a_later_event(arrival)
+    pairs = [(a.first, a.number, b.first, b.number) for _, (a, b) in part.pairs_log]
+    assert pairs == [(1020, 2, 1027, 2)]
+    assert [(e.sub.first, e.sub.number) for e in part.local[0] if e is not None] == [(1020, 6)]
+    assert part.counts == [1, 0, 0, 0, 0, 0, 0]
+    assert part.done_numbers() == [6, 6, None, None]
+
+
+def test_copy_sweep_meets_the_later_newcomer_in_its_cycle():
+    # The sweep above has the copy come in before, with and after the strip of event 6
+    offsets = []
+    for arrival in range(4, 24):
+        part = copy_beside_a_later_event(arrival)
+        written = next(e.age for e in part.local[0] if e is not None)
+        offsets.append(part.pairs_log[0][0] - written)
+    assert min(offsets) < 0 < max(offsets) and 0 in offsets
