@@ -435,34 +435,28 @@ differences modulo 256. The receiver takes no record from its skid before the
 reference exists.
 
 Event n is finished when all four done numbers are known and none of them is
-less than n. For each tag the window holds the number of one event, the event
-of every entry that carries that tag. While that event is finished its
-entries are flushed: each one, local or foreign, is freed and counted as
-unpaired. The held number is dropped at an edge at which its event is finished
-and no newcomer carries its tag.
+less than n. Every entry, local or foreign, keeps the event number of its
+sub-cluster (8 bits), so entries of events that share a tag can be in the
+window together. In a cycle in which an entry's event is finished, the entry is
+flushed: it is freed at the next edge and counted as unpaired. An entry that
+pairs in that cycle counts as paired instead. An entry leaves the window only
+by pairing, by eviction or by the flush of its own event.
 
-Each newcomer is compared with the number held for its tag:
-
-* The same number: the newcomer pairs and is stored as under Pairing.
-* No number held, or a smaller one: the newcomer's event takes the tag. The
-  entries of the older event are flushed in this cycle and counted as
-  unpaired, and the newcomer can pair only with the other side's newcomer.
-* A larger number: the newcomer is from an older event than the one holding
-  its tag. It takes no part in pairing, is not stored and is counted as
-  unpaired.
-
-Two newcomers of one cycle belong to the same event when their numbers are
-equal. When one newcomer is of the held event and the other side's newcomer
-takes the same tag for a later event, the first can still pair in that cycle.
-If it does not, it is counted as unpaired and not stored, so that every entry
-of a tag belongs to the event holding it.
+A newcomer can pair only with a candidate of the same event number, from the
+other side's entries or the other side's newcomer as under Pairing. Entries of
+other events take no part in its search, whatever their tag, and a newcomer
+never flushes them. Two newcomers of one cycle belong to the same event when
+their numbers are equal.
 
 A copy is sent ahead of its side's end-of-edge record for its event (see Link
 transmit), so an event is finished only after each of its copies that the
-link delivers has reached the window. A copy that arrives after its event was
-finished finds no entry of that event and is flushed as unpaired at the next
-edge. Only a copy that waited on the link while four newer events reached the
-window finds its tag held by a later event.
+link delivers has reached the window. A copy can wait on the link behind
+queued copies while the local sides end four or more events and store
+sub-clusters with its tag. It still pairs with an entry of its own event,
+because that event is not finished before the neighbor's record lands. A
+newcomer of an event that is already finished, which the order of the link
+records prevents, is stored like any other unmatched newcomer and is flushed
+as unpaired at the next edge.
 
 Gap errors are counted on the done tags, not on the hit streams. At each edge
 that updates a done tag, the new value is compared with the other three done
@@ -567,8 +561,7 @@ counted.
    * - ``evt_point``
      - space points written into the output queue
    * - ``evt_unpaired``
-     - entries freed by a flush, and newcomers counted as unpaired without
-       being stored
+     - entries freed by a flush
    * - ``evt_evicted``
      - local entries replaced in a full window
    * - ``evt_pair_drop``
@@ -708,10 +701,10 @@ Where requests meet
      - the oldest local entry is evicted and counted
    * - full foreign entries
      - an unmatched copy is dropped and counted
-   * - a newcomer of a later event than the one holding its tag
-     - the older event's entries are flushed and counted as unpaired
-   * - a copy of an earlier event than the one holding its tag
-     - the copy is counted as unpaired and not stored
+   * - a newcomer and entries of another event with its tag
+     - they never pair, and each entry stays until its own event is finished
+   * - a newcomer of an event that is already finished
+     - it is stored, then flushed and counted as unpaired at the next edge
    * - a full pair queue, output queue or transmit queue
      - the newcomer is dropped and counted; an end-of-edge record is never
        dropped
