@@ -428,8 +428,9 @@ covers it. Bench runs are named by their plusargs (``test=...``).
      - Events are numbered by each stream's count of ``last`` pulses, which
        copies and end-of-edge records carry, mapped onto the count of one
        reference stream. An event is finished once all four done numbers have
-       reached it, and each tag holds one event at a time (interface, Events
-       and flushing).
+       reached it, and every entry keeps its own event number until it pairs,
+       is evicted or is flushed with its finished event (interface, Events and
+       flushing).
      - ``test=events``, checks "module 0 (1, 2, 3): lone side-a strip, then
        four events in five cycles" and "short events a few idle cycles apart",
        every point and counter against the model, which fails any pair of two
@@ -444,13 +445,14 @@ covers it. Bench runs are named by their plusargs (``test=...``).
        with a sub-cluster of the later event (charge field 12 for 10).
      - serious
      - As D12. No event is finished before the neighbor's end-of-edge
-       records, which follow each of its copies, and a copy of an older event
-       than the one holding its tag is counted as unpaired and not stored.
+       records, which follow each of its copies, and a copy pairs only with
+       an entry of its own event, also while entries of a later event carry
+       its tag.
      - ``test=events``, checks "copy behind seven others on the link, next
        event 1 (to 8) cycles on, still pairs", "copy pairs in its own event,
-       not with the strip four events on", "copy of an older event than the
-       one holding its tag" and "side b is the reference, the neighbor's
-       first last ends the next event"
+       not with the strip four events on", "copy behind a later event of its
+       tag on the link still pairs in its own event" and "side b is the
+       reference, the neighbor's first last ends the next event"
    * - D14
      - ``ahb_hreadyout`` followed the valid flag of the address phase held
        over the slave's reset, which had no reset, so from a random power-up

@@ -702,7 +702,8 @@ Where requests meet
    * - full foreign entries
      - an unmatched copy is dropped and counted
    * - a newcomer and entries of another event with its tag
-     - they never pair, and each entry stays until its own event is finished
+     - they never pair; the newcomer is handled as under Pairing and the
+       entries stay
    * - a newcomer of an event that is already finished
      - it is stored, then flushed and counted as unpaired at the next edge
    * - a full pair queue, output queue or transmit queue

@@ -67,10 +67,9 @@ Window and queues
 The record in a side's output register at edge o is that side's newcomer in
 the cycle from o to o+1, and its end-of-event flag updates the side's done tag
 and done number at edge o+1. Pairing, eviction and flushing are decided in that cycle and take
-effect at edge o+1. Entries of a finished event are freed at the edge after
-the cycle in which the event is finished, or in which a newcomer of a later
-event takes its tag; an entry that pairs in that cycle is not counted as
-unpaired. The window's reference stream is set at the edge of the first
+effect at edge o+1. An entry is freed at the edge after the first cycle in
+which its own event is finished, and one that pairs in that cycle is not
+counted as unpaired. The window's reference stream is set at the edge of the first
 end-of-event flag after a core reset.
 
 A pair formed at edge e enters the refit at edge e when the pair queue is
