@@ -469,6 +469,8 @@ class Partition:
             else:
                 check(numbers[side] is not None, "local sub-cluster before its side's first last")
                 sub.number = (numbers[side] + 1) & 255
+
+            # Entries of other events with the newcomer's tag
             others = sorted({e.number for e in entries if e.tag == sub.tag and e.number != sub.number})
             if others:
                 self.tag_reuse_log.append((edge, side, newcomer_copy[side], sub.number, others))
