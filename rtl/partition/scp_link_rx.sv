@@ -19,7 +19,6 @@ module scp_link_rx (
   output logic        lnk_in_ready,
   output logic        copy_valid,
   output logic        copy_side,
-  output logic [1:0]  copy_tag,
   output logic [7:0]  copy_number,
   output logic [10:0] copy_first,
   output logic [10:0] copy_last,
@@ -174,7 +173,6 @@ module scp_link_rx (
   // copy in the continued strip frame
   assign copy_valid = stage_full;
   assign copy_side = stage_side;
-  assign copy_tag = stage_tag;
   assign copy_number = stage_number;
   assign copy_first = {8'b10000000, stage_first};
   assign copy_last = {5'b10000, stage_last};

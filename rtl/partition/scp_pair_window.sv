@@ -5,9 +5,9 @@
 // and the side-b newcomer searches the side-a entries. All candidates' charge
 // differences are compared against each other at once, so the best match
 // costs one compare level, and the outcome reaches the valid bits through
-// registered one-hot selects in the next cycle. Events are numbered by the
-// count of ends of a reference stream, and each tag holds one event at a
-// time, so a late copy never meets a later event under its tag.
+// registered one-hot selects in the next cycle. Every entry keeps the number
+// of its event, counted on the ends of a reference stream, and leaves the
+// window by pairing, by eviction or by the flush of its own finished event.
 module scp_pair_window #(
   parameter int PAIR_DEPTH = 8
 ) (
@@ -16,6 +16,7 @@ module scp_pair_window #(
   input  logic        scan_en,
 
   input  logic        a_valid,
+  input  logic [6:0]  a_valid_copy,
   input  logic        a_end,
   input  logic [1:0]  a_tag,
   input  logic [9:0]  a_first,
@@ -26,6 +27,7 @@ module scp_pair_window #(
   input  logic [15:0] a_hi,
 
   input  logic        b_valid,
+  input  logic [6:0]  b_valid_copy,
   input  logic        b_end,
   input  logic [1:0]  b_tag,
   input  logic [9:0]  b_first,
@@ -37,7 +39,6 @@ module scp_pair_window #(
 
   input  logic        copy_valid,
   input  logic        copy_side,
-  input  logic [1:0]  copy_tag,
   input  logic [7:0]  copy_number,
   input  logic [10:0] copy_first,
   input  logic [10:0] copy_last,
@@ -94,7 +95,7 @@ module scp_pair_window #(
 
   // Local records by side
   logic        local_valid [2];
-  logic [1:0]  local_tag   [2];
+  logic [6:0]  local_select [2];
   logic [9:0]  local_first [2];
   logic [4:0]  local_width [2];
   logic [10:0] local_q     [2];
@@ -103,7 +104,7 @@ module scp_pair_window #(
   logic [15:0] local_hi    [2];
 
   assign local_valid[0] = a_valid;
-  assign local_tag[0]   = a_tag;
+  assign local_select[0] = a_valid_copy;
   assign local_first[0] = a_first;
   assign local_width[0] = a_width;
   assign local_q[0]     = a_q;
@@ -112,7 +113,7 @@ module scp_pair_window #(
   assign local_hi[0]    = a_hi;
 
   assign local_valid[1] = b_valid;
-  assign local_tag[1]   = b_tag;
+  assign local_select[1] = b_valid_copy;
   assign local_first[1] = b_first;
   assign local_width[1] = b_width;
   assign local_q[1]     = b_q;
@@ -120,23 +121,15 @@ module scp_pair_window #(
   assign local_lo[1]    = b_lo;
   assign local_hi[1]    = b_hi;
 
-  // Event numbers of the four streams' done counts, and the event holding
-  // each tag
+  // Event numbers of the four streams' done counts
   logic [7:0]  local_count    [2];
   logic [7:0]  next_number    [2];
   logic [7:0]  done_number    [4];
-  logic [3:0]  held_known;
-  logic [7:0]  held_number    [4];
-  logic        new_same       [2];
-  logic        new_later      [2];
-  logic        new_earlier    [2];
-  logic        new_active     [2];
 
   // Newcomers, the local record or else a waiting copy of that side
   logic        new_local      [2];
   logic        new_copy       [2];
   logic        new_valid      [2];
-  logic [1:0]  new_tag        [2];
   logic [7:0]  new_number     [2];
   logic [10:0] new_first      [2];
   logic [10:0] new_last       [2];
@@ -150,49 +143,34 @@ module scp_pair_window #(
 
   for (genvar s = 0; s < 2; s++) begin : g_newcomer
     logic [10:0] last_local;
+    logic [6:0]  select;
 
     assign last_local = {1'b0, local_first[s]} + {6'b0, local_width[s]} - 11'd1;
 
+    // Field muxes, one copy of the local valid each
+    assign select = local_select[s];
     assign new_local[s] = local_valid[s];
     assign new_copy[s]  = copy_valid & (copy_side == 1'(s)) & !local_valid[s];
     assign new_valid[s] = new_local[s] | new_copy[s];
-    assign new_tag[s]   = new_local[s] ? local_tag[s] : copy_tag;
-    assign new_number[s] = new_local[s] ? next_number[s] : copy_number;
-    assign new_first[s] = new_local[s] ? {1'b0, local_first[s]} : copy_first;
-    assign new_last[s]  = new_local[s] ? last_local : copy_last;
-    assign new_q[s]     = new_local[s] ? local_q[s] : copy_q;
-    assign new_s[s]     = new_local[s] ? local_s[s] : copy_s;
-    assign new_lo[s]    = new_local[s] ? local_lo[s] : copy_lo;
-    assign new_hi[s]    = new_local[s] ? local_hi[s] : copy_hi;
-    assign new_high[s]  = new_local[s] & (last_local >= HIGH_EDGE);
+    assign new_number[s] = select[0] ? next_number[s] : copy_number;
+    assign new_first[s] = select[1] ? {1'b0, local_first[s]} : copy_first;
+    assign new_last[s]  = select[2] ? last_local : copy_last;
+    assign new_q[s]     = select[3] ? local_q[s] : copy_q;
+    assign new_s[s]     = select[4] ? local_s[s] : copy_s;
+    assign new_lo[s]    = select[5] ? local_lo[s] : copy_lo;
+    assign new_hi[s]    = select[6] ? local_hi[s] : copy_hi;
+    assign new_high[s]  = select[0] & (last_local >= HIGH_EDGE);
 
     // Overlap reach first - D and last + D, with the sign in bit 11 of the low reach
     assign new_low_reach[s]  = {1'b0, new_first[s]} - {6'b0, overlap_d};
     assign new_high_reach[s] = {1'b0, new_last[s]} + {6'b0, overlap_d};
   end
 
-  // Newcomer against the event holding its tag
-  for (genvar s = 0; s < 2; s++) begin : g_held
-    logic [3:0] equal;
-    logic [7:0] difference;
-
-    // Equality with every held number at once keeps the tag mux late
-    for (genvar t = 0; t < 4; t++) begin : g_equal
-      assign equal[t] = held_known[t] & (new_number[s] == held_number[t]);
-    end
-
-    assign difference = new_number[s] - held_number[new_tag[s]];
-    assign new_same[s] = equal[new_tag[s]];
-    assign new_later[s] = !held_known[new_tag[s]] | (!difference[7] & !equal[new_tag[s]]);
-    assign new_earlier[s] = held_known[new_tag[s]] & difference[7];
-    assign new_active[s] = new_valid[s] & !new_earlier[s];
-  end
-
   // Slot views, each slot holding a local or a foreign entry
   logic [SLOTS-1:0] slot_valid   [2];
   logic [SLOTS-1:0] slot_foreign [2];
   logic [SLOTS-1:0] slot_high    [2];
-  logic [1:0]       slot_tag     [2][SLOTS];
+  logic [7:0]       slot_number  [2][SLOTS];
   logic [10:0]      slot_first   [2][SLOTS];
   logic [10:0]      slot_last    [2][SLOTS];
   logic [10:0]      slot_q       [2][SLOTS];
@@ -204,7 +182,6 @@ module scp_pair_window #(
   // Candidates of each search: the other side's slots, then its newcomer.
   // Search 0 belongs to the side-a newcomer, search 1 to the side-b newcomer,
   // which never sees the side-a newcomer.
-  logic [1:0]            cand_tag     [2][CANDIDATES];
   logic [10:0]           cand_first   [2][CANDIDATES];
   logic [10:0]           cand_last    [2][CANDIDATES];
   logic [10:0]           cand_q       [2][CANDIDATES];
@@ -229,7 +206,6 @@ module scp_pair_window #(
 
       if (i < SLOTS) begin : g_slot
         assign cand_valid[s][i]   = slot_valid[OTHER][i];
-        assign cand_tag[s][i]     = slot_tag[OTHER][i];
         assign cand_first[s][i]   = slot_first[OTHER][i];
         assign cand_last[s][i]    = slot_last[OTHER][i];
         assign cand_q[s][i]       = slot_q[OTHER][i];
@@ -237,10 +213,9 @@ module scp_pair_window #(
         assign cand_hi[s][i]      = slot_hi[OTHER][i];
         assign cand_foreign[s][i] = slot_foreign[OTHER][i];
         assign cand_high[s][i]    = slot_high[OTHER][i];
-        assign event_match        = new_same[s] & (new_tag[s] == cand_tag[s][i]);
+        assign event_match        = (new_number[s] == slot_number[OTHER][i]);
       end else begin : g_newcomer
-        assign cand_valid[s][i]   = (s == 0) & new_active[OTHER];
-        assign cand_tag[s][i]     = new_tag[OTHER];
+        assign cand_valid[s][i]   = (s == 0) & new_valid[OTHER];
         assign cand_first[s][i]   = new_first[OTHER];
         assign cand_last[s][i]    = new_last[OTHER];
         assign cand_q[s][i]       = new_q[OTHER];
@@ -257,7 +232,7 @@ module scp_pair_window #(
                            & ({1'b0, cand_first[s][i]} <= new_high_reach[s]);
       assign edge_match = new_copy[s] ? cand_high[s][i] : (!cand_foreign[s][i] | new_high[s]);
 
-      assign eligible[s][i] = new_active[s] & cand_valid[s][i] & event_match & charge_match
+      assign eligible[s][i] = new_valid[s] & cand_valid[s][i] & event_match & charge_match
                             & overlap_match & edge_match;
 
       assign distance[s][i] = (new_q[s] >= cand_q[s][i]) ? new_q[s] - cand_q[s][i]
@@ -313,19 +288,8 @@ module scp_pair_window #(
   assign found[1] = |eligible[1];
   assign take_newcomer = win[0][SLOTS];
 
-  assign unmatched[0] = new_active[0] & !found[0];
-  assign unmatched[1] = new_active[1] & !found[1] & !take_newcomer;
-
-  // A newcomer of the held event whose tag the other side's newcomer takes in
-  // the same cycle is not stored, so that every entry of a tag stays in the
-  // event holding it.
-  logic conflict [2];
-  logic dropped  [2];
-
-  for (genvar s = 0; s < 2; s++) begin : g_conflict
-    assign conflict[s] = new_same[s] & new_valid[1 - s] & new_later[1 - s] & (new_tag[1 - s] == new_tag[s]);
-    assign dropped[s] = (new_valid[s] & new_earlier[s]) | (unmatched[s] & conflict[s]);
-  end
+  assign unmatched[0] = new_valid[0] & !found[0];
+  assign unmatched[1] = new_valid[1] & !found[1] & !take_newcomer;
 
   // The winners are registered as one-hot selects. The state changes they
   // cause, claimed and evicted entries and kept newcomers, are applied to the
@@ -360,7 +324,6 @@ module scp_pair_window #(
   logic [3:0] known_next;
   logic [1:0] tag_next [4];
   logic [3:0] gap;
-  logic [3:0] finished;
 
   assign done_update[0] = a_end;
   assign done_update[1] = b_end;
@@ -445,44 +408,29 @@ module scp_pair_window #(
     end
   end
 
-  // An event is finished once no done number is below it. A newcomer of a
-  // later event takes its tag and flushes the event holding it.
-  logic [3:0] flushing;
+  // An event is finished once every done number is known and none is below
+  // it. Done numbers lie within a few events of each other, so the lowest is
+  // found by signed differences modulo 256.
+  logic       all_known;
+  logic [7:0] lower_ab;
+  logic [7:0] lower_neighbor;
+  logic [7:0] lowest_done;
+  logic [7:0] done_apart [3];
+  logic       new_finished [2];
 
-  for (genvar t = 0; t < 4; t++) begin : g_finished
-    logic [3:0] reached;
-    logic       take_a;
-    logic       take_b;
-    logic       carried;
+  assign all_known = &done_known;
+  assign done_apart[0] = done_number[0] - done_number[1];
+  assign done_apart[1] = done_number[2] - done_number[3];
+  assign lower_ab = done_apart[0][7] ? done_number[0] : done_number[1];
+  assign lower_neighbor = done_apart[1][7] ? done_number[2] : done_number[3];
+  assign done_apart[2] = lower_ab - lower_neighbor;
+  assign lowest_done = done_apart[2][7] ? lower_ab : lower_neighbor;
 
-    for (genvar k = 0; k < 4; k++) begin : g_stream_reached
-      logic [7:0] ahead;
+  for (genvar s = 0; s < 2; s++) begin : g_new_finished
+    logic [7:0] ahead;
 
-      assign ahead = done_number[k] - held_number[t];
-      assign reached[k] = done_known[k] & !ahead[7];
-    end
-
-    assign finished[t] = held_known[t] & (&reached);
-
-    assign take_a = new_valid[0] & (new_tag[0] == 2'(t)) & new_later[0];
-    assign take_b = new_valid[1] & (new_tag[1] == 2'(t)) & new_later[1];
-    assign carried = (new_valid[0] & (new_tag[0] == 2'(t))) | (new_valid[1] & (new_tag[1] == 2'(t)));
-    assign flushing[t] = finished[t] | (held_known[t] & (take_a | take_b));
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        held_known[t] <= 1'b0;
-        held_number[t] <= 8'd0;
-      end else if (take_a) begin
-        held_known[t] <= 1'b1;
-        held_number[t] <= new_number[0];
-      end else if (take_b) begin
-        held_known[t] <= 1'b1;
-        held_number[t] <= new_number[1];
-      end else if (finished[t] & !carried) begin
-        held_known[t] <= 1'b0;
-      end
-    end
+    assign ahead = lowest_done - new_number[s];
+    assign new_finished[s] = all_known & !ahead[7];
   end
 
   // Slot pools, writes and flush
@@ -559,7 +507,10 @@ module scp_pair_window #(
 
     // Flush of finished events
     for (genvar i = 0; i < SLOTS; i++) begin : g_flush
-      assign flush[s][i] = slot_valid[s][i] & flushing[slot_tag[s][i]];
+      logic [7:0] ahead;
+
+      assign ahead = lowest_done - slot_number[s][i];
+      assign flush[s][i] = slot_valid[s][i] & all_known & !ahead[7];
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -575,7 +526,7 @@ module scp_pair_window #(
       end else begin
         valid_reg <= slot_valid[s] & ~flush[s];
         target_reg <= slot_target & {SLOTS{new_valid[s]}};
-        unmatched_reg <= unmatched[s] & !conflict[s];
+        unmatched_reg <= unmatched[s];
         copy_reg <= new_copy[s];
         local_full_reg <= local_full;
         foreign_full_reg <= foreign_full;
@@ -613,7 +564,7 @@ module scp_pair_window #(
     for (genvar i = 0; i < SLOTS; i++) begin : g_slot
       logic       slot_clock;
       logic       foreign_stored;
-      logic [1:0] tag_stored;
+      logic [7:0] number_stored;
       logic [9:0] first_stored;
       logic [9:0] last_stored;
       logic [10:0] q_stored;
@@ -633,7 +584,7 @@ module scp_pair_window #(
       // first and last strips.
       always_ff @(posedge slot_clock) begin
         foreign_stored <= new_copy[s];
-        tag_stored <= new_tag[s];
+        number_stored <= new_number[s];
         first_stored <= new_first[s][9:0];
         last_stored <= new_last[s][9:0];
         q_stored <= new_q[s];
@@ -644,7 +595,7 @@ module scp_pair_window #(
 
       assign slot_foreign[s][i] = foreign_stored;
       assign slot_high[s][i] = !foreign_stored & (last_stored >= HIGH_EDGE[9:0]);
-      assign slot_tag[s][i] = tag_stored;
+      assign slot_number[s][i] = number_stored;
       assign slot_first[s][i] = {foreign_stored, first_stored};
       assign slot_last[s][i] = {foreign_stored, last_stored};
       assign slot_q[s][i] = q_stored;
@@ -699,13 +650,11 @@ module scp_pair_window #(
   assign pair1_region = pair1_a_first[10] ? pair1_b_first[9:4] : pair1_a_first[9:4];
 
   // Event counts, formed after the flops from the registered outcome. An
-  // entry claimed in the flush cycle carries its claimer's tag, so whether it
-  // was flushing is known from that tag alone. Newcomers that are dropped
-  // rather than stored are counted here too.
+  // entry claimed in the flush cycle has its claimer's event number, so
+  // whether it was flushing is known from the newcomer alone.
   logic [5:0] flush_total;
   logic [5:0] flush_total_reg;
   logic [1:0] claimed_flush_reg;
-  logic [1:0] dropped_reg;
 
   always_comb begin
     flush_total = '0;
@@ -716,7 +665,7 @@ module scp_pair_window #(
     end
   end
 
-  assign unpaired_count = flush_total_reg + {5'b0, dropped_reg[0]} + {5'b0, dropped_reg[1]}
+  assign unpaired_count = flush_total_reg
                         - {5'b0, claimed_flush_reg[0]} - {5'b0, claimed_flush_reg[1]}
                         - {5'b0, evict[0] & oldest_flush_reg[0]} - {5'b0, evict[1] & oldest_flush_reg[1]};
   assign evicted_count = {evict[0] & evict[1], evict[0] ^ evict[1]};
@@ -729,16 +678,13 @@ module scp_pair_window #(
       pair1_valid <= 1'b0;
       flush_total_reg <= 6'd0;
       claimed_flush_reg <= 2'd0;
-      dropped_reg <= 2'd0;
       gap_error_count <= 3'd0;
     end else begin
       pair0_valid <= found[0];
       pair1_valid <= found[1] & !take_newcomer;
       flush_total_reg <= flush_total;
-      claimed_flush_reg[1] <= found[0] & !take_newcomer & flushing[new_tag[0]];
-      claimed_flush_reg[0] <= found[1] & !take_newcomer & flushing[new_tag[1]];
-      dropped_reg[0] <= dropped[0];
-      dropped_reg[1] <= dropped[1];
+      claimed_flush_reg[1] <= found[0] & !take_newcomer & new_finished[0];
+      claimed_flush_reg[0] <= found[1] & !take_newcomer & new_finished[1];
       gap_error_count <= {2'b0, gap[0]} + {2'b0, gap[1]} + {2'b0, gap[2]} + {2'b0, gap[3]};
     end
   end

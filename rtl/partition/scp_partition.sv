@@ -90,6 +90,7 @@ module scp_partition #(
 
   // Side front ends
   logic        a_valid;
+  logic [6:0]  a_valid_copy;
   logic        a_end;
   logic [1:0]  a_tag;
   logic [9:0]  a_first;
@@ -112,6 +113,7 @@ module scp_partition #(
   logic [13:0] a_next_s;
 
   logic        b_valid;
+  logic [6:0]  b_valid_copy;
   logic        b_end;
   logic [1:0]  b_tag;
   logic [9:0]  b_first;
@@ -141,6 +143,7 @@ module scp_partition #(
     .charge_k     (charge_k),
     .angle_region (region_a),
     .out_valid    (a_valid),
+    .out_valid_copy (a_valid_copy),
     .out_end      (a_end),
     .out_tag      (a_tag),
     .out_first    (a_first),
@@ -172,6 +175,7 @@ module scp_partition #(
     .charge_k     (charge_k),
     .angle_region (region_b),
     .out_valid    (b_valid),
+    .out_valid_copy (b_valid_copy),
     .out_end      (b_end),
     .out_tag      (b_tag),
     .out_first    (b_first),
@@ -194,7 +198,6 @@ module scp_partition #(
   logic [1:0]  copy_drops;
   logic        copy_valid;
   logic        copy_side;
-  logic [1:0]  copy_tag;
   logic [7:0]  copy_number;
   logic [10:0] copy_first;
   logic [10:0] copy_last;
@@ -251,7 +254,6 @@ module scp_partition #(
     .lnk_in_ready  (lnk_in_ready),
     .copy_valid    (copy_valid),
     .copy_side     (copy_side),
-    .copy_tag      (copy_tag),
     .copy_number   (copy_number),
     .copy_first    (copy_first),
     .copy_last     (copy_last),
@@ -294,6 +296,7 @@ module scp_partition #(
     .rst_n              (rst_n),
     .scan_en            (scan_en),
     .a_valid            (a_valid),
+    .a_valid_copy       (a_valid_copy),
     .a_end              (a_end),
     .a_tag              (a_tag),
     .a_first            (a_first),
@@ -303,6 +306,7 @@ module scp_partition #(
     .a_lo               (a_lo),
     .a_hi               (a_hi),
     .b_valid            (b_valid),
+    .b_valid_copy       (b_valid_copy),
     .b_end              (b_end),
     .b_tag              (b_tag),
     .b_first            (b_first),
@@ -313,7 +317,6 @@ module scp_partition #(
     .b_hi               (b_hi),
     .copy_valid         (copy_valid),
     .copy_side          (copy_side),
-    .copy_tag           (copy_tag),
     .copy_number        (copy_number),
     .copy_first         (copy_first),
     .copy_last          (copy_last),

@@ -29,6 +29,7 @@ module scp_splitter (
   output logic [10:0] next_q,
   output logic [13:0] next_s,
   output logic        out_valid,
+  output logic [6:0]  out_valid_copy,
   output logic        out_end,
   output logic [1:0]  out_tag,
   output logic [9:0]  out_first,
@@ -194,6 +195,21 @@ module scp_splitter (
     end else begin
       out_valid <= next_load & next_valid;
       out_end <= next_load & next_end;
+    end
+  end
+
+  // Copies of out_valid for the pairing window's newcomer muxes, about a
+  // hundred selects a side. Each copy drives one field group, which takes a
+  // buffer tree off the window's longest path. The copies are kept apart so
+  // that synthesis does not merge them.
+  for (genvar c = 0; c < 7; c++) begin : g_valid_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        out_valid_copy[c] <= 1'b0;
+      end else begin
+        out_valid_copy[c] <= next_load & next_valid;
+      end
     end
   end
 
