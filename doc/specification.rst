@@ -113,15 +113,19 @@ same edge), its table words are captured at r+3, the transform takes r+4 and
 r+5, and the point is written into the queue at r+6. An empty queue writes
 through to the read-ahead, so ``rd_valid`` shows the point from edge r+6.
 
-The read-ahead is a head register, which drives ``rd_data``, and two spares.
-Their clock gates open whenever a point could be loaded, and each register
-takes the new point through a mux only when it is actually loaded, so
-``rd_ready`` reaches data pins and never a gate's enable. We keep it off the
-enables because a gate's enable is checked at the gate's own clock pin, which
-the tree reaches earlier than the registers behind it. ``rd_ready`` arrives
-6.25 ns into the cycle, so the head's load, the spares' push and the level
-counter's next value are each formed from registers for both outcomes, and
-the pop (``rd_valid`` and ``rd_ready``) only selects between them.
+The read-ahead is a head register, which drives ``rd_data``, and a ring of
+three spare slots that holds up to two points. The head's clock gate opens
+whenever a point could be loaded, and the head takes the new point through a
+mux only when it is actually loaded, so ``rd_ready`` reaches its data pins and
+never a gate's enable. We keep it off the enables because a gate's enable is
+checked at the gate's own clock pin, which the tree reaches earlier than the
+registers behind it. The spare slot at the write pointer is always free, so it
+takes every arrival, and the push only decides whether the point counts. That
+keeps ``rd_ready`` off the 192 spare registers, whose enable pins would take
+0.88 ns of setup at ss. ``rd_ready`` arrives 6.25 ns into the cycle, so the
+head's load, the spares' push and the level counter's next value are each
+formed from registers for both outcomes, and the pop (``rd_valid`` and
+``rd_ready``) only selects between them.
 
 Latency budget
 --------------

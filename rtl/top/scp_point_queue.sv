@@ -32,12 +32,13 @@ module scp_point_queue (
   logic [63:0] bank_data [2];
   logic [63:0] port1_data [2];
 
-  // read-ahead: head register and two spares
+  // read-ahead: head register and a ring of three spare slots for up to two
+  // points
   logic        head_clk;
   logic [1:0]  spare_count;
-  logic        spare_write_pointer;
-  logic        spare_read_pointer;
-  logic [63:0] spare [2];
+  logic [1:0]  spare_write_pointer;
+  logic [1:0]  spare_read_pointer;
+  logic [63:0] spare [3];
 
   logic        pop;
   logic [1:0]  reserved;
@@ -158,9 +159,9 @@ module scp_point_queue (
   assign head_from_spare = spare_count != 2'd0;
   assign spare_pop = (!rd_valid || pop) && head_from_spare;
 
-  // The loads of the head and the spares fan out to 192 enables. Each is
-  // formed from flops for a pop and for none, and pop only selects, because
-  // rd_ready arrives late in the cycle.
+  // The head load fans out to 64 enables. It and the spare push are formed
+  // from flops for a pop and for none, and pop only selects, because rd_ready
+  // arrives late in the cycle.
   assign arrival_valid_held = read_stage2 || (write_candidate && room);
   assign head_load_popped = head_from_spare || arrival_candidate;
   assign head_load_held = !rd_valid && (head_from_spare || arrival_valid_held);
@@ -169,25 +170,29 @@ module scp_point_queue (
   assign head_load = pop ? head_load_popped : head_load_held;
   assign spare_push = pop ? spare_push_popped : spare_push_held;
 
-  // The read-ahead gates open whenever a point could be loaded, and each
-  // register holds unless head_load or spare_push selects the new point. This
-  // keeps rd_ready off the gate enables, which are checked at the gates' own
-  // clock pins, earlier than the registers' clocks.
+  // The head's gate opens whenever a point could be loaded, and the head
+  // holds unless head_load selects the new point. This keeps rd_ready off the
+  // gate enables, which are checked at the gates' own clock pins, earlier than
+  // the registers' clocks.
   assign head_enable = head_from_spare || arrival_candidate;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_valid <= 1'b0;
       spare_count <= 2'd0;
-      spare_write_pointer <= 1'b0;
-      spare_read_pointer <= 1'b0;
+      spare_write_pointer <= 2'd0;
+      spare_read_pointer <= 2'd0;
     end else begin
       if (!rd_valid || pop) begin
         rd_valid <= head_from_spare || arrival_valid;
       end
       spare_count <= spare_count + 2'(spare_push) - 2'(spare_pop);
-      spare_write_pointer <= spare_write_pointer ^ spare_push;
-      spare_read_pointer <= spare_read_pointer ^ spare_pop;
+      if (spare_push) begin
+        spare_write_pointer <= (spare_write_pointer == 2'd2) ? 2'd0 : spare_write_pointer + 2'd1;
+      end
+      if (spare_pop) begin
+        spare_read_pointer <= (spare_read_pointer == 2'd2) ? 2'd0 : spare_read_pointer + 2'd1;
+      end
     end
   end
 
@@ -209,22 +214,23 @@ module scp_point_queue (
     end
   end
 
-  for (genvar e = 0; e < 2; e++) begin : g_spare
+  // The slot at the write pointer is free, because the spares hold two points
+  // at most. It takes every arrival, and spare_push decides only whether the
+  // point counts. That keeps rd_ready off the 192 spare registers.
+  for (genvar e = 0; e < 3; e++) begin : g_spare
     logic        spare_clk;
     logic [63:0] spare_register;
 
     scp_clock_gate u_spare_gate (
       .clk     (clk),
       .rst_n   (1'b1),
-      .enable  (arrival_candidate && spare_write_pointer == 1'(e)),
+      .enable  (arrival_candidate && spare_write_pointer == 2'(e)),
       .scan_en (scan_en),
       .gclk    (spare_clk)
     );
 
     always_ff @(posedge spare_clk) begin
-      if (spare_push) begin
-        spare_register <= arrival_data;
-      end
+      spare_register <= arrival_data;
     end
 
     assign spare[e] = spare_register;
