@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. A second reading of the plan added N1 to
-N5, the design work itself added D1 to D14, and a reading of the first
+N5, the design work itself added D1 to D15, and a reading of the first
 routed levels added C1 to C8, and its follow-up C10 and C11. Each row gives the failing
 case, its severity, the fix or the reason for none, and the test or run that
 covers it. Bench runs are named by their plusargs (``test=...``).
@@ -463,3 +463,20 @@ covers it. Bench runs are named by their plusargs (``test=...``).
      - every bench run checks ``ahb_hreadyout`` from the start of the
        power-up reset; ``gatesim`` repeats each run from random and all-ones
        starts
+   * - D15
+     - Each tag held one event number, and a newcomer of a later event with
+       the same tag flushed the entries of the event holding it, finished or
+       not. A copy waits on the link behind its sender's other copies, and
+       the sender's end-of-edge records wait behind it, so the receiving
+       sides could end four events first. Module 1's sub-cluster at strips
+       1020 and 1021 of event 2 was flushed by its event-6 sub-cluster, and
+       module 0's side-b copy of event 2 then arrived and was counted
+       unpaired, with no point.
+     - serious
+     - Every entry stores its own 8-bit event number and leaves the window
+       only by pairing, by eviction or by the flush of its own finished
+       event (interface, Events and flushing).
+     - ``test=events``, check "copy behind a later event of its tag on the
+       link still pairs in its own event", which fails on the window with
+       one event per tag; the link backlog check counts copies that meet a
+       later event's entries under their tag and pair

@@ -410,21 +410,42 @@ module scp_pair_window #(
 
   // An event is finished once every done number is known and none is below
   // it. Done numbers lie within a few events of each other, so the lowest is
-  // found by signed differences modulo 256.
+  // found by signed differences modulo 256. It is formed from the done
+  // numbers' next values and registered beside them, so that every slot's
+  // flush compare starts at a flop.
   logic       all_known;
+  logic [7:0] done_next [4];
   logic [7:0] lower_ab;
   logic [7:0] lower_neighbor;
+  logic [7:0] lowest_next;
   logic [7:0] lowest_done;
   logic [7:0] done_apart [3];
   logic       new_finished [2];
 
-  assign all_known = &done_known;
-  assign done_apart[0] = done_number[0] - done_number[1];
-  assign done_apart[1] = done_number[2] - done_number[3];
-  assign lower_ab = done_apart[0][7] ? done_number[0] : done_number[1];
-  assign lower_neighbor = done_apart[1][7] ? done_number[2] : done_number[3];
+  for (genvar k = 0; k < 4; k++) begin : g_done_next
+    if (k < 2) begin : g_local
+      assign done_next[k] = done_update[k] ? number_next[k] : done_number[k];
+    end else begin : g_neighbor
+      assign done_next[k] = done_update[k] ? nbr_end_number : done_number[k];
+    end
+  end
+
+  assign done_apart[0] = done_next[0] - done_next[1];
+  assign done_apart[1] = done_next[2] - done_next[3];
+  assign lower_ab = done_apart[0][7] ? done_next[0] : done_next[1];
+  assign lower_neighbor = done_apart[1][7] ? done_next[2] : done_next[3];
   assign done_apart[2] = lower_ab - lower_neighbor;
-  assign lowest_done = done_apart[2][7] ? lower_ab : lower_neighbor;
+  assign lowest_next = done_apart[2][7] ? lower_ab : lower_neighbor;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      all_known <= 1'b0;
+      lowest_done <= 8'd0;
+    end else begin
+      all_known <= &known_next;
+      lowest_done <= lowest_next;
+    end
+  end
 
   for (genvar s = 0; s < 2; s++) begin : g_new_finished
     logic [7:0] ahead;
@@ -665,9 +686,14 @@ module scp_pair_window #(
     end
   end
 
-  assign unpaired_count = flush_total_reg
-                        - {5'b0, claimed_flush_reg[0]} - {5'b0, claimed_flush_reg[1]}
-                        - {5'b0, evict[0] & oldest_flush_reg[0]} - {5'b0, evict[1] & oldest_flush_reg[1]};
+  // The eviction terms follow the pick registers through the slot pools, so
+  // they are taken off last
+  logic [5:0] unpaired_early;
+  logic [1:0] evicted_flushing;
+
+  assign unpaired_early = flush_total_reg - {5'b0, claimed_flush_reg[0]} - {5'b0, claimed_flush_reg[1]};
+  assign evicted_flushing = {1'b0, evict[0] & oldest_flush_reg[0]} + {1'b0, evict[1] & oldest_flush_reg[1]};
+  assign unpaired_count = unpaired_early - {4'b0, evicted_flushing};
   assign evicted_count = {evict[0] & evict[1], evict[0] ^ evict[1]};
   // Only one copy arrives in a cycle
   assign foreign_drop_count = {1'b0, copy_drop[0] | copy_drop[1]};
