@@ -72,6 +72,13 @@ which its own event is finished, and one that pairs in that cycle is not
 counted as unpaired. The window's reference stream is set at the edge of the first
 end-of-event flag after a core reset.
 
+Each entry keeps its sub-cluster's event number (8 bits), first and last
+strip, Q, S and the charge spread kQ. The interface's charge-fraction test,
+each Q(16 - k) at most the other's Q(16 + k), is the same as
+16 |Qa - Qb| <= kQa + kQb, so the window forms it from the charge difference
+that its compare matrix needs anyway and keeps kQ (15 bits) in place of both
+scaled charges.
+
 A pair formed at edge e enters the refit at edge e when the pair queue is
 empty, and otherwise joins the queue, whose head enters the refit at each
 edge. The refit takes five cycles, and its result is written into the output
@@ -92,7 +99,7 @@ sent at the first free edge with no copy queued or half sent.
 The receiver holds up to two records in a skid register and drives
 ``lnk_in_ready`` high exactly while the skid holds fewer than two. Behind the
 skid, an assembly stage holds one record: it takes a copy's head, then its
-tail, computes the scaled charges with the receiver's own k, and turns the
+tail, computes the charge spread kQ with the receiver's own k, and turns the
 record's event count into the window's event number. The skid's oldest record
 moves into the stage at an edge where the window has its reference stream and
 the stage is empty, waits for that tail, or is emptied at that edge. A complete copy in the stage at

@@ -19,3 +19,8 @@ set clock_driver sky130_fd_sc_hd__clkbuf_8
 # The flow reads a copy of this file from its results folder, so it finds the
 # interface constraints through its own setting rather than this file's path.
 source [file join $::env(SCP_CONSTRAINTS) interface.sdc]
+
+# scan_en and test_mode get no hold check, as at the top. Both are static in
+# both sign-off modes, which hold them by case analysis, so delay cells on the
+# scan_en tree would serve no signed-off path.
+set_false_path -hold -from [get_ports {scan_en test_mode}]

@@ -1,6 +1,6 @@
 // Link receiver from the counter-clockwise neighbor. Records land in a 2-entry
 // skid register and move one at a time into an assembly stage, which joins a
-// copy's head and tail and forms its scaled charges with our own k. A complete
+// copy's head and tail and forms its charge spread kQ with our own k. A complete
 // copy leaves when its side has no local record in the output register, and an
 // end-of-edge record leaves at the next edge. Records wait in the skid until the
 // window has its reference stream, whose first tag turns the sender's counts
@@ -24,8 +24,7 @@ module scp_link_rx (
   output logic [10:0] copy_last,
   output logic [10:0] copy_q,
   output logic [13:0] copy_s,
-  output logic [15:0] copy_lo,
-  output logic [15:0] copy_hi,
+  output logic [14:0] copy_spread,
   output logic        nbr_end_valid,
   output logic        nbr_end_side,
   output logic [1:0]  nbr_end_tag,
@@ -57,8 +56,7 @@ module scp_link_rx (
   logic [5:0]  stage_last;
   logic [10:0] stage_q;
   logic [13:0] stage_s;
-  logic [15:0] stage_lo;
-  logic [15:0] stage_hi;
+  logic [14:0] stage_spread;
 
   logic        side_busy;
   logic        stage_leave;
@@ -68,7 +66,7 @@ module scp_link_rx (
   logic        tail_enable;
   logic        head_clock;
   logic        tail_clock;
-  logic [15:0] charge_term [4];
+  logic [14:0] charge_term [4];
 
   // Skid register. Records of kind 00 are taken and thrown away.
   assign skid_write = lnk_in_valid & lnk_in_ready & (lnk_in_data[31:30] != 2'b00);
@@ -144,9 +142,9 @@ module scp_link_rx (
     .gclk    (tail_clock)
   );
 
-  // scaled charges 16Q -/+ kQ as sums of shifted terms
+  // charge spread kQ as a sum of shifted terms
   for (genvar b = 0; b < 4; b++) begin : g_term
-    assign charge_term[b] = ({5'd0, stage_q} << b) & {16{charge_k[b]}};
+    assign charge_term[b] = ({4'd0, stage_q} << b) & {15{charge_k[b]}};
   end
 
   // event number from the sender's count, n = c + s with s signed
@@ -162,12 +160,11 @@ module scp_link_rx (
     stage_q <= oldest[18:8];
   end
 
-  // The tail comes at least one edge after the head, so the scaled charges
-  // are formed from the stage's own Q to keep the skid mux off this path.
+  // The tail comes at least one edge after the head, so the charge spread
+  // is formed from the stage's own Q to keep the skid mux off this path.
   always_ff @(posedge tail_clock) begin
     stage_s <= oldest[13:0];
-    stage_lo <= {1'b0, stage_q, 4'd0} - charge_term[0] - charge_term[1] - charge_term[2] - charge_term[3];
-    stage_hi <= {1'b0, stage_q, 4'd0} + charge_term[0] + charge_term[1] + charge_term[2] + charge_term[3];
+    stage_spread <= charge_term[0] + charge_term[1] + charge_term[2] + charge_term[3];
   end
 
   // copy in the continued strip frame
@@ -178,8 +175,7 @@ module scp_link_rx (
   assign copy_last = {5'b10000, stage_last};
   assign copy_q = stage_q;
   assign copy_s = stage_s;
-  assign copy_lo = stage_lo;
-  assign copy_hi = stage_hi;
+  assign copy_spread = stage_spread;
 
   assign nbr_end_valid = stage_end;
   assign nbr_end_side = stage_side;

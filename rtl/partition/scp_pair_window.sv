@@ -16,26 +16,24 @@ module scp_pair_window #(
   input  logic        scan_en,
 
   input  logic        a_valid,
-  input  logic [6:0]  a_valid_copy,
+  input  logic [5:0]  a_valid_copy,
   input  logic        a_end,
   input  logic [1:0]  a_tag,
   input  logic [9:0]  a_first,
   input  logic [4:0]  a_width,
   input  logic [10:0] a_q,
   input  logic [13:0] a_s,
-  input  logic [15:0] a_lo,
-  input  logic [15:0] a_hi,
+  input  logic [14:0] a_spread,
 
   input  logic        b_valid,
-  input  logic [6:0]  b_valid_copy,
+  input  logic [5:0]  b_valid_copy,
   input  logic        b_end,
   input  logic [1:0]  b_tag,
   input  logic [9:0]  b_first,
   input  logic [4:0]  b_width,
   input  logic [10:0] b_q,
   input  logic [13:0] b_s,
-  input  logic [15:0] b_lo,
-  input  logic [15:0] b_hi,
+  input  logic [14:0] b_spread,
 
   input  logic        copy_valid,
   input  logic        copy_side,
@@ -44,8 +42,7 @@ module scp_pair_window #(
   input  logic [10:0] copy_last,
   input  logic [10:0] copy_q,
   input  logic [13:0] copy_s,
-  input  logic [15:0] copy_lo,
-  input  logic [15:0] copy_hi,
+  input  logic [14:0] copy_spread,
 
   input  logic        nbr_end_valid,
   input  logic        nbr_end_side,
@@ -95,13 +92,12 @@ module scp_pair_window #(
 
   // Local records by side
   logic        local_valid [2];
-  logic [6:0]  local_select [2];
+  logic [5:0]  local_select [2];
   logic [9:0]  local_first [2];
   logic [4:0]  local_width [2];
   logic [10:0] local_q     [2];
   logic [13:0] local_s     [2];
-  logic [15:0] local_lo    [2];
-  logic [15:0] local_hi    [2];
+  logic [14:0] local_spread [2];
 
   assign local_valid[0] = a_valid;
   assign local_select[0] = a_valid_copy;
@@ -109,8 +105,7 @@ module scp_pair_window #(
   assign local_width[0] = a_width;
   assign local_q[0]     = a_q;
   assign local_s[0]     = a_s;
-  assign local_lo[0]    = a_lo;
-  assign local_hi[0]    = a_hi;
+  assign local_spread[0] = a_spread;
 
   assign local_valid[1] = b_valid;
   assign local_select[1] = b_valid_copy;
@@ -118,8 +113,7 @@ module scp_pair_window #(
   assign local_width[1] = b_width;
   assign local_q[1]     = b_q;
   assign local_s[1]     = b_s;
-  assign local_lo[1]    = b_lo;
-  assign local_hi[1]    = b_hi;
+  assign local_spread[1] = b_spread;
 
   // Event numbers of the four streams' done counts
   logic [7:0]  local_count    [2];
@@ -135,15 +129,14 @@ module scp_pair_window #(
   logic [10:0] new_last       [2];
   logic [10:0] new_q          [2];
   logic [13:0] new_s          [2];
-  logic [15:0] new_lo         [2];
-  logic [15:0] new_hi         [2];
+  logic [14:0] new_spread     [2];
   logic        new_high       [2];
   logic [11:0] new_low_reach  [2];
   logic [11:0] new_high_reach [2];
 
   for (genvar s = 0; s < 2; s++) begin : g_newcomer
     logic [10:0] last_local;
-    logic [6:0]  select;
+    logic [5:0]  select;
 
     assign last_local = {1'b0, local_first[s]} + {6'b0, local_width[s]} - 11'd1;
 
@@ -157,8 +150,7 @@ module scp_pair_window #(
     assign new_last[s]  = select[2] ? last_local : copy_last;
     assign new_q[s]     = select[3] ? local_q[s] : copy_q;
     assign new_s[s]     = select[4] ? local_s[s] : copy_s;
-    assign new_lo[s]    = select[5] ? local_lo[s] : copy_lo;
-    assign new_hi[s]    = select[6] ? local_hi[s] : copy_hi;
+    assign new_spread[s] = select[5] ? local_spread[s] : copy_spread;
     assign new_high[s]  = select[0] & (last_local >= HIGH_EDGE);
 
     // Overlap reach first - D and last + D, with the sign in bit 11 of the low reach
@@ -175,8 +167,7 @@ module scp_pair_window #(
   logic [10:0]      slot_last    [2][SLOTS];
   logic [10:0]      slot_q       [2][SLOTS];
   logic [13:0]      slot_s       [2][SLOTS];
-  logic [15:0]      slot_lo      [2][SLOTS];
-  logic [15:0]      slot_hi      [2][SLOTS];
+  logic [14:0]      slot_spread  [2][SLOTS];
   logic [SLOTS-1:0] slot_older   [2][SLOTS];
 
   // Candidates of each search: the other side's slots, then its newcomer.
@@ -185,8 +176,7 @@ module scp_pair_window #(
   logic [10:0]           cand_first   [2][CANDIDATES];
   logic [10:0]           cand_last    [2][CANDIDATES];
   logic [10:0]           cand_q       [2][CANDIDATES];
-  logic [15:0]           cand_lo      [2][CANDIDATES];
-  logic [15:0]           cand_hi      [2][CANDIDATES];
+  logic [14:0]           cand_spread  [2][CANDIDATES];
   logic [CANDIDATES-1:0] cand_valid   [2];
   logic [CANDIDATES-1:0] cand_foreign [2];
   logic [CANDIDATES-1:0] cand_high    [2];
@@ -209,8 +199,7 @@ module scp_pair_window #(
         assign cand_first[s][i]   = slot_first[OTHER][i];
         assign cand_last[s][i]    = slot_last[OTHER][i];
         assign cand_q[s][i]       = slot_q[OTHER][i];
-        assign cand_lo[s][i]      = slot_lo[OTHER][i];
-        assign cand_hi[s][i]      = slot_hi[OTHER][i];
+        assign cand_spread[s][i]  = slot_spread[OTHER][i];
         assign cand_foreign[s][i] = slot_foreign[OTHER][i];
         assign cand_high[s][i]    = slot_high[OTHER][i];
         assign event_match        = (new_number[s] == slot_number[OTHER][i]);
@@ -219,15 +208,17 @@ module scp_pair_window #(
         assign cand_first[s][i]   = new_first[OTHER];
         assign cand_last[s][i]    = new_last[OTHER];
         assign cand_q[s][i]       = new_q[OTHER];
-        assign cand_lo[s][i]      = new_lo[OTHER];
-        assign cand_hi[s][i]      = new_hi[OTHER];
+        assign cand_spread[s][i]  = new_spread[OTHER];
         assign cand_foreign[s][i] = new_copy[OTHER];
         assign cand_high[s][i]    = new_high[OTHER];
         assign event_match        = (new_number[s] == new_number[OTHER]);
       end
 
       // Pairing rules
-      assign charge_match = (new_lo[s] <= cand_hi[s][i]) & (cand_lo[s][i] <= new_hi[s]);
+      // Q(16 - k) of each within Q(16 + k) of the other, which is the same as
+      // 16 |Qa - Qb| <= kQa + kQb, so the difference of the compare matrix
+      // serves and each entry keeps kQ alone
+      assign charge_match = ({1'b0, distance[s][i], 4'd0} <= {1'b0, new_spread[s]} + {1'b0, cand_spread[s][i]});
       assign overlap_match = (new_low_reach[s][11] | (new_low_reach[s][10:0] <= cand_last[s][i]))
                            & ({1'b0, cand_first[s][i]} <= new_high_reach[s]);
       assign edge_match = new_copy[s] ? cand_high[s][i] : (!cand_foreign[s][i] | new_high[s]);
@@ -590,8 +581,7 @@ module scp_pair_window #(
       logic [9:0] last_stored;
       logic [10:0] q_stored;
       logic [13:0] s_stored;
-      logic [15:0] lo_stored;
-      logic [15:0] hi_stored;
+      logic [14:0] spread_stored;
 
       scp_clock_gate u_gate (
         .clk     (clk),
@@ -610,8 +600,7 @@ module scp_pair_window #(
         last_stored <= new_last[s][9:0];
         q_stored <= new_q[s];
         s_stored <= new_s[s];
-        lo_stored <= new_lo[s];
-        hi_stored <= new_hi[s];
+        spread_stored <= new_spread[s];
       end
 
       assign slot_foreign[s][i] = foreign_stored;
@@ -621,8 +610,7 @@ module scp_pair_window #(
       assign slot_last[s][i] = {foreign_stored, last_stored};
       assign slot_q[s][i] = q_stored;
       assign slot_s[s][i] = s_stored;
-      assign slot_lo[s][i] = lo_stored;
-      assign slot_hi[s][i] = hi_stored;
+      assign slot_spread[s][i] = spread_stored;
     end
   end
 

@@ -90,15 +90,14 @@ module scp_partition #(
 
   // Side front ends
   logic        a_valid;
-  logic [6:0]  a_valid_copy;
+  logic [5:0]  a_valid_copy;
   logic        a_end;
   logic [1:0]  a_tag;
   logic [9:0]  a_first;
   logic [4:0]  a_width;
   logic [10:0] a_q;
   logic [13:0] a_s;
-  logic [15:0] a_lo;
-  logic [15:0] a_hi;
+  logic [14:0] a_spread;
   // verilator lint_off UNUSEDSIGNAL
   // The link transmitter takes the end flag from the output register
   logic        a_next_end;
@@ -113,15 +112,14 @@ module scp_partition #(
   logic [13:0] a_next_s;
 
   logic        b_valid;
-  logic [6:0]  b_valid_copy;
+  logic [5:0]  b_valid_copy;
   logic        b_end;
   logic [1:0]  b_tag;
   logic [9:0]  b_first;
   logic [4:0]  b_width;
   logic [10:0] b_q;
   logic [13:0] b_s;
-  logic [15:0] b_lo;
-  logic [15:0] b_hi;
+  logic [14:0] b_spread;
   logic        b_next_load;
   logic        b_next_valid;
   logic [1:0]  b_next_tag;
@@ -150,8 +148,7 @@ module scp_partition #(
     .out_width    (a_width),
     .out_q        (a_q),
     .out_s        (a_s),
-    .out_lo       (a_lo),
-    .out_hi       (a_hi),
+    .out_spread   (a_spread),
     .next_load    (a_next_load),
     .next_valid   (a_next_valid),
     .next_end     (a_next_end),
@@ -182,8 +179,7 @@ module scp_partition #(
     .out_width    (b_width),
     .out_q        (b_q),
     .out_s        (b_s),
-    .out_lo       (b_lo),
-    .out_hi       (b_hi),
+    .out_spread   (b_spread),
     .next_load    (b_next_load),
     .next_valid   (b_next_valid),
     .next_end     (b_next_end),
@@ -203,8 +199,7 @@ module scp_partition #(
   logic [10:0] copy_last;
   logic [10:0] copy_q;
   logic [13:0] copy_s;
-  logic [15:0] copy_lo;
-  logic [15:0] copy_hi;
+  logic [14:0] copy_spread;
   logic        nbr_end_valid;
   logic        nbr_end_side;
   logic [1:0]  nbr_end_tag;
@@ -259,8 +254,7 @@ module scp_partition #(
     .copy_last     (copy_last),
     .copy_q        (copy_q),
     .copy_s        (copy_s),
-    .copy_lo       (copy_lo),
-    .copy_hi       (copy_hi),
+    .copy_spread   (copy_spread),
     .nbr_end_valid (nbr_end_valid),
     .nbr_end_side  (nbr_end_side),
     .nbr_end_tag   (nbr_end_tag),
@@ -303,8 +297,7 @@ module scp_partition #(
     .a_width            (a_width),
     .a_q                (a_q),
     .a_s                (a_s),
-    .a_lo               (a_lo),
-    .a_hi               (a_hi),
+    .a_spread           (a_spread),
     .b_valid            (b_valid),
     .b_valid_copy       (b_valid_copy),
     .b_end              (b_end),
@@ -313,8 +306,7 @@ module scp_partition #(
     .b_width            (b_width),
     .b_q                (b_q),
     .b_s                (b_s),
-    .b_lo               (b_lo),
-    .b_hi               (b_hi),
+    .b_spread           (b_spread),
     .copy_valid         (copy_valid),
     .copy_side          (copy_side),
     .copy_number        (copy_number),
@@ -322,8 +314,7 @@ module scp_partition #(
     .copy_last          (copy_last),
     .copy_q             (copy_q),
     .copy_s             (copy_s),
-    .copy_lo            (copy_lo),
-    .copy_hi            (copy_hi),
+    .copy_spread        (copy_spread),
     .nbr_end_valid      (nbr_end_valid),
     .nbr_end_side       (nbr_end_side),
     .nbr_end_tag        (nbr_end_tag),

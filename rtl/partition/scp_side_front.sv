@@ -12,15 +12,14 @@ module scp_side_front (
   input  logic [3:0]  charge_k,
   output logic [5:0]  angle_region,
   output logic        out_valid,
-  output logic [6:0]  out_valid_copy,
+  output logic [5:0]  out_valid_copy,
   output logic        out_end,
   output logic [1:0]  out_tag,
   output logic [9:0]  out_first,
   output logic [4:0]  out_width,
   output logic [10:0] out_q,
   output logic [13:0] out_s,
-  output logic [15:0] out_lo,
-  output logic [15:0] out_hi,
+  output logic [14:0] out_spread,
   output logic        next_load,
   output logic        next_valid,
   output logic        next_end,
@@ -98,8 +97,7 @@ module scp_side_front (
     .out_width    (out_width),
     .out_q        (out_q),
     .out_s        (out_s),
-    .out_lo       (out_lo),
-    .out_hi       (out_hi)
+    .out_spread   (out_spread)
   );
 
 endmodule

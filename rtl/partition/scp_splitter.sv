@@ -1,6 +1,6 @@
 // Splitter queue and output register for one side. Records from the assembler
 // wait in a 4-entry queue and leave one a cycle, oldest first, into the output
-// register, which also forms the scaled charges. Held records (pieces of a
+// register, which also forms the charge spread kQ. Held records (pieces of a
 // cluster not yet known to be split) sit at the tail and block the head until
 // they are released, or are dropped when the cluster closes unsplit and its
 // whole record is written over the first of them.
@@ -29,15 +29,14 @@ module scp_splitter (
   output logic [10:0] next_q,
   output logic [13:0] next_s,
   output logic        out_valid,
-  output logic [6:0]  out_valid_copy,
+  output logic [5:0]  out_valid_copy,
   output logic        out_end,
   output logic [1:0]  out_tag,
   output logic [9:0]  out_first,
   output logic [4:0]  out_width,
   output logic [10:0] out_q,
   output logic [13:0] out_s,
-  output logic [15:0] out_lo,
-  output logic [15:0] out_hi
+  output logic [14:0] out_spread
 );
 
   logic [3:0]  head;
@@ -61,9 +60,8 @@ module scp_splitter (
   logic [10:0] entry_q [4];
   logic [13:0] entry_s [4];
 
-  logic [15:0] charge_term [4];
-  logic [15:0] next_lo;
-  logic [15:0] next_hi;
+  logic [14:0] charge_term [4];
+  logic [14:0] next_spread;
 
   // queue control
   assign next_load = count != {1'b0, held};
@@ -158,7 +156,7 @@ module scp_splitter (
   end
 
   // Queue head. The head pointer is one-hot, so the read is one AND-OR level
-  // ahead of the scaled-charge sum, which is the longest path of the side.
+  // ahead of the charge-spread sum, which is the longest path of the side.
   always_comb begin
     next_valid = 1'b0;
     next_end = 1'b0;
@@ -178,14 +176,14 @@ module scp_splitter (
     end
   end
 
-  // Scaled charges 16Q -/+ kQ, written as one sum of shifted terms so that
-  // synthesis builds a carry-save tree rather than an array multiplier.
+  // Charge spread kQ for the window's charge-fraction test, written as one
+  // sum of shifted terms so that synthesis builds a carry-save tree rather
+  // than an array multiplier.
   for (genvar b = 0; b < 4; b++) begin : g_term
-    assign charge_term[b] = ({5'd0, next_q} << b) & {16{charge_k[b]}};
+    assign charge_term[b] = ({4'd0, next_q} << b) & {15{charge_k[b]}};
   end
 
-  assign next_lo = {1'b0, next_q, 4'd0} - charge_term[0] - charge_term[1] - charge_term[2] - charge_term[3];
-  assign next_hi = {1'b0, next_q, 4'd0} + charge_term[0] + charge_term[1] + charge_term[2] + charge_term[3];
+  assign next_spread = charge_term[0] + charge_term[1] + charge_term[2] + charge_term[3];
 
   // output register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -202,7 +200,7 @@ module scp_splitter (
   // hundred selects a side. Each copy drives one field group, which takes a
   // buffer tree off the window's longest path. The copies are kept apart so
   // that synthesis does not merge them.
-  for (genvar c = 0; c < 7; c++) begin : g_valid_copy
+  for (genvar c = 0; c < 6; c++) begin : g_valid_copy
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -219,8 +217,7 @@ module scp_splitter (
     out_width <= next_width;
     out_q <= next_q;
     out_s <= next_s;
-    out_lo <= next_lo;
-    out_hi <= next_hi;
+    out_spread <= next_spread;
   end
 
 endmodule

@@ -145,24 +145,31 @@ Open, each with its figure in `signoff/pending`:
 
 The RTL is frozen at commit 0088ff9, whose change (the point queue keeps
 `rd_ready` off clock-gate enables, review C5) was called for by the top's
-sign-off report. A later RTL change needs a reason from a report, a review or
-a failing test, given in its commit. There have been these: a1bfcfd forms the
-queue's level and the read-ahead's loads from registers for a pop and for
-none and lets the pop select, because the top's sign-off of 2d475a3 missed
-setup by 0.015 ns from `rd_ready` through the level counter's adder; db2d3d1
-keeps `ahb_hreadyout` high in reset and serves an access sampled before the
-slave's reset let go, and registers the selected count one edge before the
-core-in-reset flag is sampled; a272b80 leaves the counters' fabric-side
-synchronizers without reset; 6c1b532 numbers events by the count of `last`
-pulses that copies and end-of-edge records carry, finishes an event only
-when all four streams' done numbers have reached it, and holds each tag for
-one event, because a copy still queued on the link lost its pair and one
-held four events on paired with a later event (this replaces f6d4a3d, which
-had flushed an event once both local sides had ended the next one); 01215e3
-holds `ahb_hreadyout` high through a gate on `rst_fabric_n`, because it
-followed a flop without reset from power-up to the third fabric edge. Each
-has a failing bench case in its commit's branch (`test=events`,
-`test=bridge`, `test=resets`, and the power-up check in every run).
+sign-off report. A later RTL change needs a reason from a report, a review
+or a failing test, given in its commit. There have been these: a1bfcfd forms
+the queue's level and the read-ahead's loads from registers for a pop and
+for none and lets the pop select, because the top's sign-off of 2d475a3
+missed setup by 0.015 ns from `rd_ready` through the level counter's adder;
+db2d3d1 keeps `ahb_hreadyout` high in reset and serves an access sampled
+before the slave's reset let go, and registers the selected count one edge
+before the core-in-reset flag is sampled; a272b80 leaves the counters'
+fabric-side synchronizers without reset; 6c1b532 numbers events by the count
+of `last` pulses that copies and end-of-edge records carry and finishes an
+event only when all four streams' done numbers have reached it, because a
+copy still queued on the link lost its pair and one held four events on
+paired with a later event (this replaces f6d4a3d, which had flushed an event
+once both local sides had ended the next one); 01215e3 holds `ahb_hreadyout`
+high through a gate on `rst_fabric_n`, because it followed a flop without
+reset from power-up to the third fabric edge; c82460b and 04b6d38 keep each
+window entry's own event number in place of one event per tag, because a
+copy that waited on the link while the receiving sides ended four events
+lost its pair to the flush of the later event of its tag (review D15);
+56c0b61 makes the read-ahead's spares a ring of three slots, because the
+top's sign-off of the flow of 492d538 missed setup by 0.0967 ns from
+`rd_ready` into the spare registers' enable pins (review C12). Each has a
+failing bench case in its commit's branch (`test=events`, `test=bridge`,
+`test=resets`, and the power-up check in every run), except 56c0b61, which
+changes no function.
 
 ## Layout of the repository
 
