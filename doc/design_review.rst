@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. A second reading of the plan added N1 to
-N5, the design work itself added D1 to D15, and a reading of the first
+N5, the design work itself added D1 to D16, and a reading of the first
 routed levels added C1 to C8, and its follow-up C10 and C11. Each row gives the failing
 case, its severity, the fix or the reason for none, and the test or run that
 covers it. Bench runs are named by their plusargs (``test=...``).
@@ -480,3 +480,16 @@ covers it. Bench runs are named by their plusargs (``test=...``).
        link still pairs in its own event", which fails on the window with
        one event per tag; the link backlog check counts copies that meet a
        later event's entries under their tag and pair
+   * - D16
+     - The window's mutant that holds ``new_finished[0]`` at 0 survives (18
+       in the partition's draw of 2a7f3dd). It drops the correction for an
+       entry that a side-a newcomer claims in the cycle in which its event is
+       flushed. That needs a newcomer of an event that is already finished,
+       and a neighbor sends a copy ahead of its end-of-edge record for the
+       same event, so no bench at the top's pins can reach it.
+     - minor
+     - None in the design. The rule is checked in the model's own tests (a
+       copy of a finished event is stored and flushed one edge later); a
+       partition-level bench that drives the link pins out of order would
+       reach it and was not written.
+     - listed survivor in the partition's mutant draw (all)
