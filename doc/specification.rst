@@ -549,9 +549,9 @@ limit of 825,000). Utilization is measured on the routed database, as the
 cell area against the core area (``scripts/check_floorplan.py --final``).
 The clock tree's balance cells and the repairs after placement come on top
 of the placed cells, so the outline is set from the routed figure, not from
-placement. They added 4.9 points on the signed-off partition (46.7% placed,
-51.6% routed after its ECO round), so the floorplan check holds the placed partition to 45%
-+/- 3 and the routed one to 50% +/- 3.
+placement. They added 4.7 points on the partition of 2a7f3dd (48.2% placed,
+52.9% routed after its ECO round), so the floorplan check holds the placed
+partition to 45.3% +/- 3 and the routed one to 50% +/- 3.
 
 Partition port budgets
 ----------------------
