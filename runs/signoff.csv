@@ -16,15 +16,15 @@ brockville_scp,timed_endpoints,16943
 brockville_scp,wire_length_um,2.10083e+06
 scp_partition,bench_latency_cycles,21
 scp_partition,bench_store_rate_pct,100
-scp_partition,cell_area_um2,430354
+scp_partition,cell_area_um2,410262
 scp_partition,core_area_um2,800237
 scp_partition,die_area_um2,819966
 scp_partition,excepted_endpoints,0
 scp_partition,exceptions,4
-scp_partition,hold_slack_ns,0.076762
+scp_partition,hold_slack_ns,0.071184
 scp_partition,period_ns,12.5
-scp_partition,power_mw,13.4344
-scp_partition,setup_slack_ns,0.101585
-scp_partition,synth_cells,46527
-scp_partition,timed_endpoints,23550
-scp_partition,wire_length_um,1.76486e+06
+scp_partition,power_mw,12.9176
+scp_partition,setup_slack_ns,0.098252
+scp_partition,synth_cells,48277
+scp_partition,timed_endpoints,22284
+scp_partition,wire_length_um,1.83301e+06
