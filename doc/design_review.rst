@@ -6,7 +6,7 @@ working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. A second reading of the plan added N1 to
 N5, the design work itself added D1 to D16, and a reading of the first
-routed levels added C1 to C8, and its follow-up C10 and C11. Each row gives the failing
+routed levels added C1 to C8, and its follow-ups C10 to C12. Each row gives the failing
 case, its severity, the fix or the reason for none, and the test or run that
 covers it. Bench runs are named by their plusargs (``test=...``).
 
@@ -405,6 +405,18 @@ covers it. Bench runs are named by their plusargs (``test=...``).
        added to ``test=resets``. A partition-level bench that stops the
        clock during a reset would catch it and was not written.
      - listed survivor in the partition's mutant draw (control 19 of 20)
+   * - C12
+     - The top's sign-off of the flow of 492d538 missed setup by 0.0967 ns
+       at ss from ``rd_ready`` into the spare registers' enable pins
+       (``sedfxtp``, 0.88 ns of setup), because each spare loaded only when
+       the pop had decided the push.
+     - serious
+     - The spares are a ring of three slots for up to two points, so the
+       slot at the write pointer is always free and takes every arrival,
+       and the push only decides whether the point counts.
+     - every bench run; top sign-off of 2a7f3dd, setup +0.0042 ns (flat
+       timing still reads the read pointer at -0.1179 ns, listed)
+       (runs/entry_number_round.rst)
    * - D11
      - The queue rows started 30 um from the core's west edge with 60 um
        between a bank's SRAMs, so every wire from the band to row N1

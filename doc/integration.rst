@@ -11,18 +11,17 @@ edge. ``clk_core`` (80 MHz) enters at the southwest corner and ``clk_fabric``
 (40 MHz, AHB-Lite) on the west edge. The two are asynchronous. The block has
 two modes, ``func`` and scan ``shift``.
 
-On the current RTL the partition (RTL of commit 6c1b532) passes its
-sign-off. The top built on it (flow of commit 492d538) fails its sign-off on
-setup alone (-0.0967 ns at ss from ``rd_ready`` into the point queue's
-spare registers), and flat timing of the pair misses setup on that path
-(-0.0481 ns) and insertion (6.3453 ns against 6.0 ns) and meets skew
-(0.5889 ns), so the block is not signed off (``runs/region_tree_round.rst``).
-The figures below that name commits 375f517 and 71a0dda are of an earlier
-layout round (``runs/flush_reset_round.rst``). The outline, straps, feed
-points and pin positions below were printed by
-``scripts/integration_figures.py`` from the routed top of commit 8998978;
-the later tops have the same floorplan and wrote the same feed points.
-Timing, IR and clock figures name their commit.
+On the current RTL (commit 2a7f3dd) the partition passes its sign-off. The
+top built on it meets setup and hold in its sign-off and fails on one
+antenna net, and flat timing of the pair misses setup (-0.1179 ns at ss from
+``rd_ready`` into the point queue's read pointer), insertion (6.4622 ns
+against 6.0 ns) and skew (0.7739 ns against 0.7 ns), so the block is not
+signed off (``runs/entry_number_round.rst``). The figures below that name
+commits 375f517 and 71a0dda are of an earlier layout round
+(``runs/flush_reset_round.rst``). The outline, straps, feed points and pin
+positions below were printed by ``scripts/integration_figures.py`` from the
+routed top of commit 8998978; the later tops have the same floorplan and
+wrote the same feed points. Timing, IR and clock figures name their commit.
 Every open item is listed at the end with its figure.
 
 Hand-off package
@@ -188,10 +187,9 @@ partitions' met4 supply pins and the SRAMs' met4 rings (``vccd1``, ``vssd1``).
 
 The specification allows 3% of static drop per rail, 1.0% inside a partition
 and 2.0% at the top. ``make check-targets`` on the sign-off runs of commit
-375f517 (partition) and 71a0dda (top) added both levels to 0.302% on
-``VDD`` (partition 0.008%, top 0.294%) and 0.313% on ``VSS``. The top's
-sign-off run of 71a0dda puts the block at 151.9 mW on the bench's workload.
-Both figures
+2a7f3dd added both levels to 0.293% on ``VDD`` (partition 0.007%, top
+0.286%) and 0.293% on ``VSS`` (0.008% and 0.285%). The top's sign-off run
+of 2a7f3dd puts the block at 151.99 mW on the bench's workload. Both figures
 take the SRAMs at the specification's 8 mW per 512x32 and 6 mW per 256x32,
 so they are estimates.
 
@@ -218,45 +216,46 @@ pin.
      - ff
      - run
    * - tap arrival at the partitions' ``clk_core`` pins
-     - 3.47 ns
-     - 1.29 ns
-     - flat timing on extracted parasitics (71a0dda)
+     - 3.31 ns
+     - 1.25 ns
+     - flat timing on extracted parasitics (2a7f3dd)
    * - tap arrival, placement parasitics with met4/met5 wire RC for the taps
-     - 3.54 ns
-     - 1.39 ns
-     - the top's clock-tree stage (71a0dda), ``htree_repaired.rpt``
+     - 3.37 ns
+     - 1.33 ns
+     - the top's clock-tree stage (2a7f3dd), ``htree_repaired.rpt``
    * - spread of the four taps
-     - 0.005 ns
-     - 0.002 ns
-     - flat timing (71a0dda)
+     - 0.006 ns
+     - 0.003 ns
+     - flat timing (2a7f3dd)
    * - latest register of either level (insertion)
-     - 6.72 ns
-     - 2.47 ns
-     - flat timing (71a0dda)
+     - 6.46 ns
+     - 2.40 ns
+     - flat timing (2a7f3dd)
    * - skew across both levels
-     - 0.778 ns
-     - 0.252 ns
-     - flat timing (71a0dda)
+     - 0.774 ns
+     - 0.287 ns
+     - flat timing (2a7f3dd)
    * - mean ``clk_core`` arrival at the top's registers
-     - 5.95 ns
-     - 2.22 ns
-     - top sign-off, port registers (71a0dda)
+     - 5.60 ns
+     - 2.08 ns
+     - top sign-off, port registers (2a7f3dd)
    * - mean ``clk_fabric`` arrival at the top's registers
-     - 2.23 ns
-     - 0.85 ns
-     - top sign-off, port registers (71a0dda)
+     - 2.12 ns
+     - 0.81 ns
+     - top sign-off, port registers (2a7f3dd)
 
 The top's tree is balanced so that its registers see the clock with the taps
 plus the partition's own insertion, which the H-tree script reads from
-``scp_partition.clock_latency`` (3.112 ns, the routed partition's mean
-arrival at ss). The flow's tree and its rebuild (``make htree-rebuild``) were built
+``scp_partition.clock_latency`` (2.984 ns, the routed partition's mean
+arrival at ss on 2a7f3dd, of which 0.290 ns is the port driver that the
+script takes off, leaving 2.694 ns from the pin). The flow's tree and its rebuild (``make htree-rebuild``) were built
 with that same value.
 
 The port budgets count from the mean clock arrival at the top's registers,
 not from the clock pin. The chip should therefore balance its own flops on
-paths to and from the block against that arrival (a mean of 5.95 ns after
-the ``clk_core`` pin at ss at the top's port registers), not against the
-pin.
+paths to and from the block against that arrival (a mean of 5.60 ns after
+the ``clk_core`` pin at ss at the top's port registers, on 2a7f3dd), not
+against the pin.
 
 Resets
 ------
@@ -461,9 +460,8 @@ Open items
 ----------
 
 The figures are those of ``signoff/pending`` as it stands: the partition's
-sign-off of commit 6c1b532, the top's of the flow of 492d538, and flat
-timing on them (``runs/region_tree_round.rst``). Each limit is the
-specification's.
+and the top's sign-off of commit 2a7f3dd and flat timing on them
+(``runs/entry_number_round.rst``). Each limit is the specification's.
 
 .. list-table::
    :header-rows: 1
@@ -472,29 +470,29 @@ specification's.
      - figure
      - limit
      - effect on integration
-   * - ``brockville_scp:slack:setup/func/ss_100C_1v60``
-     - -0.0967 ns at ss from ``rd_ready`` into the point queue's spare
-       registers' enable pins, 34 endpoints
-     - 0 or better
-     - ``rd_ready`` must arrive about 0.1 ns earlier than its 6.25 ns input
-       delay at ss, or the readout runs below 80 MHz at ss
-   * - ``brockville_scp:record``
-     - the top's figures in ``runs/signoff.csv`` are those of 1ab3879
-     - the current figures recorded
-     - none
+   * - ``brockville_scp:antenna:nets``
+     - 1 net, ``u_bridge.hold_wdata[12]`` on met1 into
+       ``u_ahb.held_address[13]``'s scan input, ratio 692.56
+     - 400
+     - a gate on that net may be damaged in manufacture; the net must be
+       repaired before tape-out
    * - ``clock_insertion``
-     - 6.3453 ns at ss from the corner pin to the latest register (taps at
-       3.25 ns, the partition's own tree up to 3.02 ns from its pin)
+     - 6.4622 ns at ss from the corner pin to the latest register (taps at
+       3.31 ns, the partition's own tree up to 3.12 ns from its pin)
      - 6.0 ns
-     - the chip must allow 6.35 ns of insertion at ss, not the planned
-       6.0 ns; the tap spread (0.005 ns) is met
+     - the chip must allow 6.47 ns of insertion at ss, not the planned
+       6.0 ns; the tap spread (0.006 ns) is met
+   * - ``clock_skew``
+     - 0.7739 ns at ss across both levels, from the top's earliest register
+       to the partitions' latest
+     - 0.7 ns
+     - paths between the top and the partitions see up to 0.07 ns more skew
+       than planned; every link and port group still meets setup and hold
+       in flat timing
    * - ``flat_timing``
-     - fails on setup, -0.0481 ns at ss on the ``rd_ready`` path above, and
-       on the insertion above; skew 0.5889 ns, hold +0.028 ns at ff, every
-       link and port group met
+     - fails on setup, -0.1179 ns at ss from ``rd_ready`` into the point
+       queue's read pointer, and on the insertion and skew above; hold
+       +0.0837 ns at ff, every link and port group met
      - skew 0.7 ns, slack 0 or better
-     - as for the setup miss above
-   * - ``partition_utilization``
-     - 55.4% of the partition's core after routing (49.7% placed)
-     - 50%, the floorplan check allowing 3 points
-     - none at the block's pins; the outline is the locked one
+     - ``rd_ready`` must arrive about 0.12 ns earlier than its 6.25 ns input
+       delay at ss, or the readout runs below 80 MHz at ss

@@ -396,10 +396,9 @@ delay cell of its own on its clock pin: the smallest that meets the margin,
 or the largest that keeps the launched paths at the margin, at most 0.3 ns,
 and never later than the top's latest register, so insertion does not grow.
 Registers whose D or Q lies next to a port are left alone, because the port
-budgets count from the mean arrival. The point queue's spare registers take
-``rd_ready`` at their enable pins, whose setup is 0.88 ns at ss, and sit
-below the mean arrival to which the port budget refers, so they are the main
-users.
+budgets count from the mean arrival. The point queue's read pointer and
+level, which take ``rd_ready`` through the pop and sit below the mean
+arrival to which the port budget refers, are the main users.
 
 .. list-table::
    :header-rows: 1
@@ -410,33 +409,33 @@ users.
      - target
    * - corner pin to the taps
      - 2.95 ns
-     - 3.25 ns (flat, extracted), with one delay cell and one buffer to meet the top's tree
-     - taps within 0.1 ns (0.005 ns)
+     - 3.31 ns (flat, extracted), with one delay cell and one buffer to meet the top's tree
+     - taps within 0.1 ns (0.006 ns)
    * - partition's own tree
      - 1.3 ns
-     - 2.54 to 3.02 ns from its pin, 2.72 ns used for the match (routed partition)
+     - 2.53 to 3.12 ns from its pin, 2.69 ns used for the match (routed partition)
      -
    * - top's own sinks before balancing, from the corner pin
      -
-     - 4.56 to 6.39 ns (tree stage)
+     - 4.49 to 6.34 ns (tree stage)
      -
    * - insertion at any flop or SRAM pin
      - about 4.3 ns
-     - 6.35 ns (flat, extracted)
+     - 6.46 ns (flat, extracted)
      - 6.0 ns or less
    * - skew across both levels
      -
-     - 0.589 ns (flat, extracted)
+     - 0.774 ns (flat, extracted)
      - 0.7 ns or less
 
 The partition's figures are from its routed database with extracted
 parasitics (``flow/report/clock_report.tcl`` on the ECO round's
-``6_final``) of commit 6c1b532, the rest from flat timing of that partition
-with the routed top of the flow of commit 492d538
-(``runs/region_tree_round.rst``) and from the top's H-tree report after the
+``6_final``) of commit 2a7f3dd, the rest from flat timing of that partition
+with the routed top of the same commit (``runs/entry_number_round.rst``)
+and from the top's H-tree report after the
 clock-tree stage (``htree.rpt``, placement parasitics). The
-partition's own tree is more than twice the plan's estimate, because 4,089
-of its 4,923 registers sit behind clock gates whose subtrees each spread
+partition's own tree is more than twice the plan's estimate, because most
+of its 4,807 registers sit behind clock gates whose subtrees each spread
 over much of the block, and its balance delays the early subtrees to match
 (``flow/cts/scp_partition_clock_balance.tcl``: slow leaves split, every
 early subtree delayed ahead of its gate or buffer, early port registers
@@ -449,16 +448,18 @@ lie within 0.3 ns of the mean at sign-off.
 
 Most of the top's registers sit behind clock gates. With each gate split
 into copies that drive at most six registers within 80 um, and the tool's
-tree built in three regions, the top's own sinks span 4.56 to 6.39 ns from
+tree built in three regions, the top's own sinks span 4.49 to 6.34 ns from
 the corner pin before balancing (5.21 to 6.77 ns with one tree), and the
 split takes one delay cell and one buffer on the H-tree to meet them.
-Insertion then misses 6.0 ns by 0.35 ns: the taps come 3.25 ns after the
-corner pin, the partition's own tree adds up to 3.02 ns from its pin, and
-the top's latest register (``u_transform.result_data[23]``) comes at about
-the same time. Skew across both levels is 0.589 ns, with a queue bank
-register as the earliest sink at 5.76 ns. Insertion is listed in
-``signoff/pending``. On the earlier RTL (commit 1ab3879) skew was 0.652 ns
-and insertion 6.63 ns.
+Insertion then misses 6.0 ns by 0.46 ns: the taps come 3.31 ns after the
+corner pin and the partition's own tree adds up to 3.12 ns from its pin.
+The top's tree is balanced to the partition's mean latency (2.69 ns from
+its pin), so with the partition's registers spread over 0.60 ns the top's
+earliest register (``u_transform.x0_3[0]``, 5.69 ns) sits 0.77 ns before
+the partitions' latest, and skew across both levels misses 0.7 ns. Both are
+listed in ``signoff/pending``. On the pair of 6c1b532 and 492d538 skew was
+0.589 ns and insertion 6.35 ns, and on the earlier RTL (commit 1ab3879)
+0.652 ns and 6.63 ns.
 
 The insertion limit is shared out by stage, and the H-tree report holds
 each stage to its share after the clock-tree stage, before routing:
@@ -468,19 +469,19 @@ each stage to its share after the clock-tree stage, before routing:
 
    * - stage
      - budget at ss
-     - top of the flow of 492d538, tree stage
+     - top of 2a7f3dd, tree stage
    * - corner pin to the taps
      - 2.4 ns
-     - 3.34 ns (one delay cell and one buffer to meet the top's sinks)
+     - 3.37 ns (one delay cell and one buffer to meet the top's sinks)
    * - tap to the partition's latest register
      - 3.6 ns
-     - 3.02 ns
+     - 3.12 ns
    * - corner pin to the top's root in the band
      - 2.6 ns
-     - 2.46 ns
+     - 2.43 ns
    * - top's root to its latest sink
      - 3.4 ns
-     - 3.71 ns
+     - 3.69 ns
 
 The corner pin to the taps and the top's own tree miss their shares
 (``runs/top_rebuild.rst``, ``runs/top_clock_antenna.rst`` and

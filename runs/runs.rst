@@ -1654,3 +1654,80 @@ Runs
      -
      - 8 passed, 0 failed (49.7% placed, listed in signoff/pending)
      - region_tree_round.rst
+   * - partition placement, entry event numbers alone
+     - c82460b without the valid copies
+     - partition
+     - global route (stopped)
+     - -0.44 (global route)
+     - -29.9
+     -
+     -
+     -
+     - 48.1% placed, 52.4% after the tree
+     - entry_number_round.rst
+   * - partition placement, with six copies of the side's valid
+     - c82460b
+     - partition
+     - detailed route (stopped)
+     - -0.221 (global route)
+     - -7.8
+     -
+     -
+     -
+     - 48.5% placed, 54.4% after global route
+     - entry_number_round.rst
+   * - partition, lowest done number registered
+     - 04b6d38
+     - partition
+     - detailed route (stopped)
+     - +0.071 (global route)
+     - 0
+     -
+     -
+     -
+     - 48.9% placed, 53.7% after global route
+     - entry_number_round.rst
+   * - partition, charge test on kQ, scan_en without hold check
+     - 2a7f3dd
+     - partition
+     - routed, ECO round, sign-off (SIGNOFF PASS, 28)
+     - +0.098
+     - 0
+     - +0.071
+     -
+     - 0
+     - 48.2% placed, 52.9% routed; 410,262 um2 (sign-off's count)
+     - entry_number_round.rst
+   * - top of 2a7f3dd on that partition
+     - 2a7f3dd
+     - top
+     - routed, sign-off (29 pass; antenna failed, 1 net)
+     - +0.0042
+     - 0
+     - +0.0837
+     -
+     - 0
+     - 280,753 um2 of cells; power 151.99 mW
+     - entry_number_round.rst
+   * - flat timing of that pair
+     - 2a7f3dd
+     - both
+     - flat
+     - -0.1179
+     -
+     - +0.0837
+     -
+     -
+     - insertion 6.4622 ns, skew 0.7739 ns, taps 0.006 ns apart
+     - entry_number_round.rst
+   * - H-tree rebuild on a copy of the top's placement
+     - 2a7f3dd
+     - top
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     - 142 figures compared, 0 differ
+     - entry_number_round.rst

@@ -1,19 +1,19 @@
 name,figure,value
 brockville_scp,bench_latency_cycles,21
 brockville_scp,bench_store_rate_pct,100
-brockville_scp,cell_area_um2,300533
+brockville_scp,cell_area_um2,280753
 brockville_scp,core_area_um2,7.78367e+06
 brockville_scp,die_area_um2,7.90391e+06
-brockville_scp,excepted_endpoints,5574
-brockville_scp,exceptions,10
-brockville_scp,hold_slack_ns,0.082259
-brockville_scp,max_delays_ns,62.5
+brockville_scp,excepted_endpoints,3722
+brockville_scp,exceptions,11
+brockville_scp,hold_slack_ns,0.083659
+brockville_scp,max_delays_ns,87.5
 brockville_scp,period_ns,12.5
-brockville_scp,power_mw,156.099
-brockville_scp,setup_slack_ns,0.243187
-brockville_scp,synth_cells,11991
-brockville_scp,timed_endpoints,16943
-brockville_scp,wire_length_um,2.10083e+06
+brockville_scp,power_mw,151.992
+brockville_scp,setup_slack_ns,0.004237
+brockville_scp,synth_cells,12275
+brockville_scp,timed_endpoints,15181
+brockville_scp,wire_length_um,2.01466e+06
 scp_partition,bench_latency_cycles,21
 scp_partition,bench_store_rate_pct,100
 scp_partition,cell_area_um2,410262

@@ -10,44 +10,38 @@ four space-point streams, applies each sensor segment's transform from three
 for a 64-bit readout port. Control and status use an AHB-Lite slave on a
 40 MHz fabric clock.
 
-![Routed top brockville_scp of the flow of commit 492d538, 2,191 x 3,607 um](runs/top_final.png)
+![Routed top brockville_scp of commit 2a7f3dd, 2,191 x 3,607 um](runs/top_final.png)
 
-*The routed top `brockville_scp` (`runs/region_tree_round.rst`): the four
-partitions in a 2x2 array at the south, the band above them, the three
-tables in row N3 with 300 um gaps, and the point queue in rows N2 and N1,
-180 um in from the west edge. The partition's picture is
-`runs/partition_final.png`, the top's congestion map after its clock tree
-`runs/top_congestion.png`.*
+*The routed top `brockville_scp` of commit 2a7f3dd (`runs/entry_number_round.rst`):
+the four partitions in a 2x2 array at the south, the band above them, the
+three tables in row N3, and the point queue in rows N2 and N1. The
+partition's picture is `runs/partition_final.png`, the top's congestion map
+after its clock tree `runs/top_congestion.png`.*
 
-The RTL, the partition's link budgets and the top's clock routing changed
-after commit 1ab3879 (event numbers carried on the link, the AHB-Lite slave
-in and after reset, the counters' reads, link budgets that compose, and the
-trunk and H-tree held to met4 and met5). On that RTL (commits 6c1b532 and
-01215e3) the partition ends **SIGNOFF PASS** with 28 checks, recorded in
-`runs/signoff.csv` (setup +0.102 ns, hold +0.077 ns, port registers within
-0.152 ns of the mean; `runs/event_numbers_round.rst`). In the latest round
-(`runs/region_tree_round.rst`, flow of 492d538) the top builds its own
-clock tree in three regions and adds useful skew at its global route.
-On the partition of 6c1b532 this top passes every
-sign-off check but `slack` and `record`: setup misses by 0.0967 ns at ss from
-`rd_ready` into the point queue's spare registers (34 endpoints; -0.284 ns
-on the top of b044717), with hold +0.028 ns, no antenna net and DRC and LVS
-clean. Flat timing of the pair meets skew (0.5889 ns against 0.7 ns) and
-every link and port group, brings insertion to 6.3453 ns (7.2665 ns before,
-6.629 ns at 1ab3879, against 6.0 ns), and misses setup on the same path
-(-0.0481 ns). So the current RTL is **not signed off** at the top or as a
-whole. Each miss stands in `signoff/pending` with its figure and cause. Rows
-of the table below that name no commit are those of commit 1ab3879 and
-describe the earlier RTL.
+The current RTL (commit 2a7f3dd) keeps each window entry's own event number,
+forms the window's charge test on kQ and keeps `rd_ready` off the
+read-ahead's spare registers. Both levels were laid out on it in one round
+(`runs/entry_number_round.rst`). The partition ends **SIGNOFF PASS** with 28
+checks, recorded in `runs/signoff.csv` (setup +0.098 ns, hold +0.071 ns, port
+registers within 0.165 ns of the mean, 52.9% utilization after routing). The
+top meets setup (+0.0042 ns at ss) and hold (+0.0837 ns at ff) in its
+sign-off and fails on one antenna net that the detailed router left. Flat
+timing of the pair meets every link and port group and the tap spread, and
+fails on setup (-0.1179 ns from `rd_ready` into the point queue's read
+pointer), insertion (6.4622 ns against 6.0 ns) and skew (0.7739 ns against
+0.7 ns). So the current RTL is **not signed off** at the top or as a whole.
+Each miss stands in `signoff/pending` with its figure and cause. Rows of the
+table below that name no commit are those of commit 1ab3879 and describe the
+earlier RTL.
 
-On the earlier RTL both levels ended **SIGNOFF PASS** (commit 1ab3879; the
-top's figures in `runs/signoff.csv` are still those of that run), and flat timing missed
-insertion alone (6.629 ns). Release 1.0 (tag v1.0, figures of commit
-41a9f33) was built without the budget limits; `make signoff` from a clean
-clone of it gave its figures again (`runs/clean_clone.rst`). On the build of
-1ab3879, `signoff run --release` passed at both levels (29 and 31 checks)
-and `make handoff` wrote the package of commit e1e9575
-(`runs/handoff.rst`); that build has not been made from a clean clone.
+On the earlier RTL both levels ended **SIGNOFF PASS** (commit 1ab3879), and
+flat timing missed insertion alone (6.629 ns). Release 1.0 (tag v1.0,
+figures of commit 41a9f33) was built without the budget limits; `make
+signoff` from a clean clone of it gave its figures again
+(`runs/clean_clone.rst`). On the build of 1ab3879, `signoff run --release`
+passed at both levels (29 and 31 checks) and `make handoff` wrote the package
+of commit e1e9575 (`runs/handoff.rst`); that build has not been made from a
+clean clone.
 
 ## Targets and results
 
@@ -59,34 +53,34 @@ estimates.
 |---|---|---|---|
 | latency, later hit to stored point | 22 cycles at most | 21 (neighbor copy, T = 2) on the RTL and on the routed partition's netlist in the top's RTL (four seeds); 18 split, 16 unsplit | partition sign-off, `bench` and `gatesim` (`final/test=latency`; `FIGURE latency_cycles`) |
 | store rate, all partitions backed up | 100 per 100 cycles at least | 100 | partition and top sign-off, `bench` (`FIGURE store_rate_pct`) |
-| mutants, partition draw | 85% all, 70% control | 30 of 30; control 19 of 20 (survivor 93, review C11) | partition sign-off, `mutants` |
-| mutants, top draw | 85% all, 70% control | 30 of 30; control 20 of 20 | top sign-off, `mutants` |
-| coverage, lines and branches | 90% | pass at both levels (top 99.3% of lines, 98.5% of branches) | sign-off, `coverage` |
-| partition size | 16,000 cells planned, 32,000 ceiling | 47,174 cells in the flow's synthesis (area script, needed by the window's timing), 4,923 flops; sign-off's own count passes its ceiling | partition sign-off, `size`; `runs/synthesis_settings.rst` |
-| top's own size | 13,000 cells planned, 26,000 ceiling | 11,991 in synthesis, 11,445 by sign-off's count | top sign-off, `size` |
-| partition setup at ss, routed, 5% OCV, 0.4 ns | 0 or better | +0.102 ns (6c1b532) | partition sign-off, `slack` |
-| partition hold, routed | 0 or better | +0.077 ns (6c1b532) | partition sign-off, `slack` |
-| top setup at ss, routed | 0 or better | **-0.0967 ns** from `rd_ready` (flow of 492d538); -0.284 ns at b044717, +0.185 ns at 71a0dda | top sign-off, `slack` |
-| top hold, routed | 0 or better | +0.028 ns (492d538) | top sign-off, `slack` |
-| top antenna | none | 0 nets (492d538); 1 net at b044717 | top sign-off, `antenna` |
-| top DRC, LVS, IR (2.0% share), routing, slew, clocks | clean, within limits | pass; worst slew 0.347 ns at ss, IR 0.286% (VDD), 0.285% (VSS) (492d538) | top sign-off |
-| power | none | 13.43 mW per partition (6c1b532), 154.09 mW for the top with its partitions (492d538) (tt, workload) | sign-off, `power` |
-| partition utilization | 50% | **55.4%** of the core after routing, 49.7% placed (die 905.28 x 905.76 um) (6c1b532); 51.7% at 375f517 | `scripts/check_floorplan.py --final`, listed in `signoff/pending`; partition sign-off, `goals` |
+| mutants, partition draw | 85% all, 70% control | 29 of 30 (survivor 18, review D16); control 19 of 20 (survivor 93, review C11) (2a7f3dd) | partition sign-off, `mutants` |
+| mutants, top draw | 85% all, 70% control | 30 of 30; control 20 of 20 (2a7f3dd) | top sign-off, `mutants` |
+| coverage, lines and branches | 90% | pass at both levels (top 99.2% of lines, 98.8% of branches; 2a7f3dd) | sign-off, `coverage` |
+| partition size | 16,000 cells planned, 32,000 ceiling | 48,277 cells in the flow's synthesis (area script, needed by the window's timing), 4,807 flops (2a7f3dd); sign-off's own count passes its ceiling | partition sign-off, `size`; `runs/synthesis_settings.rst` |
+| top's own size | 13,000 cells planned, 26,000 ceiling | 12,275 in synthesis (2a7f3dd) | top sign-off, `size` |
+| partition setup at ss, routed, 5% OCV, 0.4 ns | 0 or better | +0.098 ns (2a7f3dd) | partition sign-off, `slack` |
+| partition hold, routed | 0 or better | +0.071 ns (2a7f3dd) | partition sign-off, `slack` |
+| top setup at ss, routed | 0 or better | +0.0042 ns at `u_queue.read_pointer[10]` (2a7f3dd); -0.0967 ns at 492d538 | top sign-off, `slack` |
+| top hold, routed | 0 or better | +0.0837 ns (2a7f3dd) | top sign-off, `slack` |
+| top antenna | none | **1 net** (`u_bridge.hold_wdata[12]`, ratio 692.56 against 400) (2a7f3dd); 0 at 492d538 | top sign-off, `antenna` |
+| top DRC, LVS, IR (2.0% share), routing, slew, clocks | clean, within limits | pass; IR 0.286% (VDD), 0.285% (VSS) (2a7f3dd) | top sign-off |
+| power | none | 12.92 mW per partition, 151.99 mW for the top with its partitions (2a7f3dd) (tt, workload) | sign-off, `power` |
+| partition utilization | 50% | 52.9% of the core after routing, 48.2% placed (die 905.28 x 905.76 um) (2a7f3dd); 55.4% at 6c1b532 | `scripts/check_floorplan.py --final`; partition sign-off, `goals` |
 | top die | goal 7,950,000 um2 | 2,191.44 x 3,606.72 um, 7,903,910 um2 | top sign-off, `goals` |
-| partition DRC, LVS, antenna, IR (1.0% share), port clock spread | clean, within limits | pass; port registers within 0.152 ns of the mean at ss, IR 0.006% and 0.008% (6c1b532) | partition sign-off |
-| IR drop of both levels added, per rail | 3% or less | VDD 0.293%, VSS 0.293% (partition 0.006% and 0.008%, top 0.286% and 0.285%; 6c1b532 and 492d538) | `make check-targets` |
-| insertion delay from the corner pin | 6.0 ns or less | **6.3453 ns** (flat, extracted, 492d538), at the top's `u_transform.result_data[23]`; taps at 3.25 ns; 7.2665 ns at b044717, 6.629 ns at 1ab3879 | flat timing |
-| skew across both levels | 0.7 ns or less | 0.5889 ns at ss, 0.208 ns at ff (flat, extracted, 492d538); 0.7345 ns at b044717, 0.652 ns at 1ab3879 | flat timing |
-| spread of the four taps | 0.1 ns or less | 0.005 ns at ss (492d538) | flat timing |
-| hold buffers, top | under 8% of cell area | 0.51% (142 hold cells; 423 other delay cells, 291 of them the tree's) (492d538) | `make check-targets` |
-| hold buffers, partition | under 8% of cell area | 0.70% (300 hold cells) (6c1b532) | `make check-targets` |
-| channels between partitions | 100 um at most | 79.6 um centre, 81.6 um between the rows (492d538) | `scripts/check_floorplan.py --final` |
-| trunk, H-tree and top branch on met4 and met5 | met4 and met5 | 4,090 of 4,195 um, the rest within the check's allowance for pin access (492d538) | `scripts/check_floorplan.py --final` |
-| H-tree rebuild on a clean copy | equal to the flow's tree | 133 figures compared, 0 differ (71a0dda) | `make htree-rebuild`, `scripts/compare_htree.py` |
-| scan shift, gate level, final netlists | every chain | partition 2 of 2; top 11 of 11 (6c1b532 and 492d538) | `make scan-shift-partition`, `scan-shift-top` |
-| four-state reset simulation | no unknown control output | 0 of 48 samples (d32a1ca's RTL) | `make four-state` |
-| flat setup and hold, both levels, every link and port group | 0 or better | **setup -0.0481 ns** at ss (`rd_ready` into the top's spare registers), hold +0.028 ns at ff; every link and port group met (492d538) | flat timing |
-| partition budgets in all four placements | every share within its budget | pass (492d538); the link budgets compose with 0.852 and 0.063 ns to spare; 0.907 and 0.019 ns at b044717 | `make check-budgets` |
+| partition DRC, LVS, antenna, IR (1.0% share), port clock spread | clean, within limits | pass; port registers within 0.165 ns of the mean at ss, IR 0.007% and 0.008% (2a7f3dd) | partition sign-off |
+| IR drop of both levels added, per rail | 3% or less | VDD 0.293%, VSS 0.293% (partition 0.007% and 0.008%, top 0.286% and 0.285%; 2a7f3dd) | `make check-targets` |
+| insertion delay from the corner pin | 6.0 ns or less | **6.4622 ns** (flat, extracted, 2a7f3dd), at `u_part1`'s window register; taps at 3.31 ns; 6.3453 ns at 492d538, 6.629 ns at 1ab3879 | flat timing |
+| skew across both levels | 0.7 ns or less | **0.7739 ns** at ss, 0.2869 ns at ff (flat, extracted, 2a7f3dd); 0.5889 ns at 492d538 | flat timing |
+| spread of the four taps | 0.1 ns or less | 0.006 ns at ss (2a7f3dd) | flat timing |
+| hold buffers, top | under 8% of cell area | 0.50% (141 hold cells; 468 other delay cells, 334 of them the tree's) (2a7f3dd) | `make check-targets` |
+| hold buffers, partition | under 8% of cell area | 0.74% (302 hold cells) (2a7f3dd) | `make check-targets` |
+| channels between partitions | 100 um at most | 79.6 um centre, 81.6 um between the rows (2a7f3dd) | `scripts/check_floorplan.py --final` |
+| trunk, H-tree and top branch on met4 and met5 | met4 and met5 | 4,083 of 4,195 um, the rest within the check's allowance for pin access (2a7f3dd) | `scripts/check_floorplan.py --final` |
+| H-tree rebuild on a clean copy | equal to the flow's tree | 142 figures compared, 0 differ (2a7f3dd) | `make htree-rebuild`, `scripts/compare_htree.py` |
+| scan shift, gate level, final netlists | every chain | partition 2 of 2; top 11 of 11 (2a7f3dd) | `make scan-shift-partition`, `scan-shift-top` |
+| four-state reset simulation | no unknown control output | 0 of 48 samples (2a7f3dd) | `make four-state` |
+| flat setup and hold, both levels, every link and port group | 0 or better | **setup -0.1179 ns** at ss (`rd_ready` into the top's read pointer), hold +0.0837 ns at ff; every link and port group met (2a7f3dd) | flat timing |
+| partition budgets in all four placements | every share within its budget | pass (2a7f3dd); the link budgets compose with 0.879 and 0.495 ns to spare | `make check-budgets` |
 
 ## What is closed and what is open
 
@@ -95,7 +89,8 @@ reference model, the RTL at `PAIR_DEPTH` 6, the self-checking testbench with
 mutants and coverage at both levels, constraints by mode, the flow of both
 levels to GDS with the partition's ECO round and hand-off views
 (`build/handoff/`), sign-off of both levels on the earlier RTL and of the
-partition on the current one, the H-tree script and its rebuild, the
+partition on the current one, the H-tree script and its rebuild on the
+current top, the
 hand-off package of the earlier RTL (`make handoff`, `runs/handoff.rst`),
 and the project's own checks: gate-level scan shift through all eleven chains
 (`scripts/scan_shift.py`), the four-state reset simulation
@@ -109,35 +104,31 @@ output, space-point output and event output to its budget
 
 Open, each with its figure in `signoff/pending`:
 
-- The top of the current RTL (flow of 492d538) misses setup by 0.0967 ns at
-  ss from `rd_ready` into the point queue's spare registers (34 endpoints).
-  The port's input delay counts from the registers' mean clock arrival, and
-  the path has nine levels of logic into an enable pin with 0.88 ns of
-  setup. The global route's useful skew moved the spare registers up to the
-  top's latest register and no further, because a later edge would raise
-  insertion. Flat timing reads the same path at -0.0481 ns.
-- Insertion, 6.3453 ns at ss against 6.0 ns (7.2665 ns on the top of
-  b044717, 6.629 ns at 1ab3879). The top's own tree is now built in three
-  regions, and its latest sink is at about the partitions' latest register;
-  the taps come 3.25 ns after the corner pin, with one delay cell, and the
-  partition's own tree adds up to 3.02 ns from its pin.
-- The partition's utilization after routing is 55.4% against 50% (49.7%
-  placed). Its repaired netlist is 430,354 um2 of cells, mostly the window's
-  timing repair: placement reads the window's search path at -4.80 ns, and
-  the repairs that close it resize cells and add buffers for about 88,000
-  um2 on top of the 310,900 um2 of synthesis. The
-  outline is at the locked die area. A placement without the placer's kept
-  repair moved the area after placement without reducing it, and setup then
-  did not close (`runs/region_tree_round.rst`). The floorplan check, in CI
-  too, reports the miss as listed under its row in `signoff/pending`.
-- Not run on the current RTL: the hand-off package, `signoff run
-  --release`, `make htree-rebuild`, and `make signoff` from a clean clone.
-  `make check-targets` fails on insertion; the rest passes, and the floorplan
-  check lists the partition's utilization.
+- One antenna net on the top of 2a7f3dd (`u_bridge.hold_wdata[12]` on met1
+  into a scan input, ratio 692.56 against 400), which the detailed router's
+  five antenna rounds left. It is the top's only sign-off failure; no ECO
+  round was run on the routed top.
+- Flat timing of the pair misses setup by 0.1179 ns at ss from `rd_ready`
+  into the point queue's read pointer, which the top's own sign-off passes
+  by 0.0042 ns. The pointer's increment still takes the pop as its enable,
+  where the level counter already selects between two values formed from
+  registers.
+- Skew across both levels is 0.7739 ns against 0.7 ns, and insertion
+  6.4622 ns against 6.0 ns (0.5889 and 6.3453 ns on the pair of 6c1b532 and
+  492d538). The partition's own registers spread from 2.53 to 3.12 ns after
+  its pin, and the top's tree is balanced to the partition's mean latency,
+  so the top's earliest registers sit 0.77 ns before the partitions'
+  latest. The taps come 3.31 ns after the corner pin.
+- Not run on the current RTL: the hand-off package, `signoff run --release`
+  and `make signoff` from a clean clone. Both levels were built in a fresh
+  worktree of commit 2a7f3dd by `make eco-partition`, `make final-top`,
+  `make htree-rebuild` and the sign-off steps one by one
+  (`runs/entry_number_round.rst`).
 - The top's ECO round is not part of the top's chain. Its incremental route
   stopped with DRT-1231 on earlier tops, and on the top of 71a0dda it stayed
   at 203 violations.
-- Mutant 93 survives (review C11).
+- Mutants 18 (review D16) and 93 (review C11) survive in the partition's
+  draw.
 - The partition is about three times its planned 16,000 cells at the
   smallest accepted `PAIR_DEPTH`; no function was cut.
 
@@ -166,10 +157,12 @@ copy that waited on the link while the receiving sides ended four events
 lost its pair to the flush of the later event of its tag (review D15);
 56c0b61 makes the read-ahead's spares a ring of three slots, because the
 top's sign-off of the flow of 492d538 missed setup by 0.0967 ns from
-`rd_ready` into the spare registers' enable pins (review C12). Each has a
-failing bench case in its commit's branch (`test=events`, `test=bridge`,
-`test=resets`, and the power-up check in every run), except 56c0b61, which
-changes no function.
+`rd_ready` into the spare registers' enable pins (review C12); 2a7f3dd forms
+the window's charge test on kQ in place of both scaled charges, because the
+routed partition of 6c1b532 missed the utilization target (55.4% against 50%
++/- 3). Each has a failing bench case in its commit's branch (`test=events`,
+`test=bridge`, `test=resets`, and the power-up check in every run), except
+56c0b61 and 2a7f3dd, which change no function.
 
 ## Layout of the repository
 
