@@ -245,3 +245,7 @@ clean clone, and an ECO round on the routed top for the antenna net. The
 levels were built in a fresh worktree of commit 2a7f3dd with ``make
 eco-partition``, ``make final-top`` and ``make htree-rebuild``, and the
 sign-off steps were run one by one from the checkout on that build.
+
+CI (``.ci/run`` on a fresh clone of 0f844de with an empty HOME) gave 8
+passed and 0 failed; its own placement of the partition came to 48.2%, as
+above.

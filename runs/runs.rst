@@ -1731,3 +1731,14 @@ Runs
      -
      - 142 figures compared, 0 differ
      - entry_number_round.rst
+   * - CI on a fresh clone, empty HOME
+     - 0f844de
+     - both
+     - CI
+     -
+     -
+     -
+     -
+     -
+     - 8 passed, 0 failed (48.2% placed, within the floorplan check)
+     - entry_number_round.rst

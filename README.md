@@ -119,11 +119,12 @@ Open, each with its figure in `signoff/pending`:
   its pin, and the top's tree is balanced to the partition's mean latency,
   so the top's earliest registers sit 0.77 ns before the partitions'
   latest. The taps come 3.31 ns after the corner pin.
-- Not run on the current RTL: the hand-off package, `signoff run --release`
-  and `make signoff` from a clean clone. Both levels were built in a fresh
-  worktree of commit 2a7f3dd by `make eco-partition`, `make final-top`,
-  `make htree-rebuild` and the sign-off steps one by one
-  (`runs/entry_number_round.rst`).
+- Not run on the current RTL: `signoff run --release` and `make signoff`
+  from a clean clone. Both levels were built in a fresh worktree of commit
+  2a7f3dd by `make eco-partition`, `make final-top`, `make htree-rebuild` and
+  the sign-off steps one by one (`runs/entry_number_round.rst`). `make
+  handoff` wrote the package of commit 0f844de, whose manifest shows the
+  top's sign-off as failed.
 - The top's ECO round is not part of the top's chain. Its incremental route
   stopped with DRT-1231 on earlier tops, and on the top of 71a0dda it stayed
   at 203 violations.
