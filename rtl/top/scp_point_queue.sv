@@ -61,6 +61,12 @@ module scp_point_queue (
   logic        spare_push_held;
   logic [10:0] level_written;
   logic [10:0] level_popped;
+  logic        read_issue_held;
+  logic        read_issue_ready;
+  logic        read_advance_popped;
+  logic        read_advance_held;
+  logic        read_advance_ready;
+  logic        read_advance;
 
   assign pop = rd_valid && rd_ready;
   assign stored = write_pointer != read_pointer;
@@ -69,9 +75,19 @@ module scp_point_queue (
   assign reserved = 2'(rd_valid) + spare_count + 2'(read_stage1) + 2'(read_stage2);
   assign room = reserved != 2'd3;
 
-  assign read_issue = stored && (room || pop);
   assign write_candidate = write_valid && !stored && !read_stage1 && !read_stage2;
   assign write_through = write_candidate && (room || pop);
+
+  // The read issue and the read pointer's enable are formed from flops for a
+  // pop and for none, and rd_ready only selects between them, because it
+  // arrives late in the cycle and the enable fans out to 11 registers.
+  assign read_issue_held = stored && room;
+  assign read_issue_ready = rd_valid ? stored : read_issue_held;
+  assign read_issue = rd_ready ? read_issue_ready : read_issue_held;
+  assign read_advance_popped = stored || write_candidate;
+  assign read_advance_held = read_advance_popped && room;
+  assign read_advance_ready = rd_valid ? read_advance_popped : read_advance_held;
+  assign read_advance = rd_ready ? read_advance_ready : read_advance_held;
 
   // Both level updates are summed from flops and pop only selects one, because
   // rd_ready arrives late in the cycle.
@@ -134,7 +150,7 @@ module scp_point_queue (
       if (write_valid) begin
         write_pointer <= write_pointer + 11'd1;
       end
-      if (read_issue || write_through) begin
+      if (read_advance) begin
         read_pointer <= read_pointer + 11'd1;
       end
       read_stage1 <= read_issue;
