@@ -27,15 +27,18 @@ export MIN_ROUTING_LAYER = met1
 export PLACE_DENSITY = 0.58
 export SCAN_CHAINS = clk_core {0 1}
 
-# Clock tree. Only the configuration gate is split by location, into groups
-# of at most 200 registers (flow/cts/scp_partition_gate_split.tcl). Its 410
-# registers lie across the whole partition, and the one subtree that the tool
-# built for them spread them over 0.61 ns at ss, which put the latest port
-# registers 0.44 ns after the mean. Every other gate has at most 118
-# registers, and each keeps its place and its own subtree.
+# Clock tree. Every clock gate whose registers spread over more than 700 um
+# (half perimeter) is split by location into groups within 700 um, and the
+# configuration gate into groups of at most 200 registers
+# (flow/cts/scp_partition_gate_split.tcl). A window slot's 69 registers lie
+# across most of the partition, and the tool's subtree under one gate put
+# seven of the side-b slots a buffer level deeper than the rest, at up to
+# 0.27 ns after the arrival that 90% of the registers meet. That tail set the
+# partition's latest register and so the insertion delay and skew across
+# both levels.
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts/scp_partition_gate_split.tcl
 export SCP_GATE_GROUP_SIZE = 200
-export SCP_GATE_GROUP_EXTENT = 2000
+export SCP_GATE_GROUP_EXTENT = 700
 export SCP_GATE_DIRECT_SINKS = 0
 export SCP_GATE_MOVE_DISTANCE = 2000
 
