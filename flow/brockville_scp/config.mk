@@ -86,3 +86,6 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Detailed route
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route/brockville_scp_pre_detail_route.tcl
+# A buffer beside each pin that the diode rounds leave over its antenna
+# ratio, and a route of the changed nets (one scan net on the top of 2a7f3dd)
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route/brockville_scp_post_detail_route.tcl
