@@ -292,8 +292,11 @@ covers it. Bench runs are named by their plusargs (``test=...``).
      - serious
      - Partition: slow leaves split, early subtrees padded whole and early
        port registers given a cell of their own
-       (``flow/cts/scp_partition_clock_balance.tcl``). Top: the clock gates
-       split into groups of at most six that they drive directly, the tool's
+       (``flow/cts/scp_partition_clock_balance.tcl``), and every clock gate
+       whose registers spread over 700 um split by location before the
+       tree, so that no window slot's subtree is a buffer level deeper. Top:
+       the clock gates split into groups of at most six that they drive
+       directly, the tool's
        gate and SRAM clusters held within 50 um, its buffers left where its
        tree puts them and then moved to their loads' side of any SRAM, slow
        leaves split at their groups' centres, a clock buffer for each register
@@ -303,10 +306,11 @@ covers it. Bench runs are named by their plusargs (``test=...``).
        specification and the H-tree report.
      - partition sign-off, clocks item passes; top sign-off, clocks item
        passes (was 90 register pins over 150 ps) (runs/top_clock_antenna.rst);
-       skew 0.652 ns in flat timing of 1ab3879, met; open: skew 0.778 ns
-       and insertion 6.722 ns on the current RTL (375f517 and 71a0dda),
-       insertion 6.629 ns at 1ab3879 (6.68 ns at 41a9f33, 7.76 and 0.949 ns
-       at 367b908) (runs/flush_reset_round.rst, runs/partition_budgets.rst,
+       skew 0.5941 ns in flat timing of 544ec3b with d99f38b, met; open:
+       insertion 6.2934 ns there (runs/gate_split_round.rst), 6.4622 ns
+       and 0.7739 ns of skew at 2a7f3dd, 6.722 ns and 0.778 ns at 375f517
+       and 71a0dda, insertion 6.629 ns at 1ab3879 (6.68 ns at 41a9f33,
+       7.76 and 0.949 ns at 367b908) (runs/flush_reset_round.rst, runs/partition_budgets.rst,
        runs/top_tree_buffer_distance.rst)
    * - C3
      - The top's 950 slew pins after routing came from a repair on
@@ -413,10 +417,13 @@ covers it. Bench runs are named by their plusargs (``test=...``).
      - serious
      - The spares are a ring of three slots for up to two points, so the
        slot at the write pointer is always free and takes every arrival,
-       and the push only decides whether the point counts.
-     - every bench run; top sign-off of 2a7f3dd, setup +0.0042 ns (flat
-       timing still reads the read pointer at -0.1179 ns, listed)
-       (runs/entry_number_round.rst)
+       and the push only decides whether the point counts. The read issue
+       and the read pointer's advance are formed for a ready cycle and for
+       none, and ``rd_ready`` selects between them, because flat timing of
+       2a7f3dd still missed setup by 0.1179 ns into the read pointer.
+     - every bench run; top sign-off of d99f38b, setup +0.165 ns; flat
+       timing of 544ec3b with d99f38b, setup +0.1296 ns
+       (runs/gate_split_round.rst)
    * - D11
      - The queue rows started 30 um from the core's west edge with 60 um
        between a bank's SRAMs, so every wire from the band to row N1

@@ -11,12 +11,11 @@ edge. ``clk_core`` (80 MHz) enters at the southwest corner and ``clk_fabric``
 (40 MHz, AHB-Lite) on the west edge. The two are asynchronous. The block has
 two modes, ``func`` and scan ``shift``.
 
-On the current RTL (commit 2a7f3dd) the partition passes its sign-off. The
-top built on it meets setup and hold in its sign-off and fails on one
-antenna net, and flat timing of the pair misses setup (-0.1179 ns at ss from
-``rd_ready`` into the point queue's read pointer), insertion (6.4622 ns
-against 6.0 ns) and skew (0.7739 ns against 0.7 ns), so the block is not
-signed off (``runs/entry_number_round.rst``). The figures below that name
+On the current RTL (commit 0e9f490) the partition (commit 544ec3b) and
+the top (commit d99f38b) both pass their sign-off. Flat timing of the pair
+meets setup, hold, skew and the tap spread, and misses insertion
+(6.2934 ns against 6.0 ns), so the block is not signed off
+(``runs/gate_split_round.rst``). The figures below that name
 commits 375f517 and 71a0dda are of an earlier layout round
 (``runs/flush_reset_round.rst``). The outline, straps, feed points and pin
 positions below were printed by ``scripts/integration_figures.py`` from the
@@ -186,10 +185,10 @@ so it is not a feed point. Inside, met5 joins the top's met4 straps, the
 partitions' met4 supply pins and the SRAMs' met4 rings (``vccd1``, ``vssd1``).
 
 The specification allows 3% of static drop per rail, 1.0% inside a partition
-and 2.0% at the top. ``make check-targets`` on the sign-off runs of commit
-2a7f3dd added both levels to 0.293% on ``VDD`` (partition 0.007%, top
-0.286%) and 0.293% on ``VSS`` (0.008% and 0.285%). The top's sign-off run
-of 2a7f3dd puts the block at 151.99 mW on the bench's workload. Both figures
+and 2.0% at the top. ``make check-targets`` on the sign-off runs of commits
+544ec3b and d99f38b added both levels to 0.297% on ``VDD`` (partition 0.009%, top
+0.288%) and 0.297% on ``VSS`` (0.010% and 0.287%). The top's sign-off run
+of d99f38b puts the block at 153.88 mW on the bench's workload. Both figures
 take the SRAMs at the specification's 8 mW per 512x32 and 6 mW per 256x32,
 so they are estimates.
 
@@ -216,45 +215,45 @@ pin.
      - ff
      - run
    * - tap arrival at the partitions' ``clk_core`` pins
-     - 3.31 ns
-     - 1.25 ns
-     - flat timing on extracted parasitics (2a7f3dd)
+     - 3.30 ns
+     - 1.24 ns
+     - flat timing on extracted parasitics (d99f38b)
    * - tap arrival, placement parasitics with met4/met5 wire RC for the taps
-     - 3.37 ns
+     - 3.35 ns
      - 1.33 ns
-     - the top's clock-tree stage (2a7f3dd), ``htree_repaired.rpt``
+     - the top's clock-tree stage (d99f38b), ``htree_repaired.rpt``
    * - spread of the four taps
-     - 0.006 ns
-     - 0.003 ns
-     - flat timing (2a7f3dd)
+     - 0.005 ns
+     - 0.002 ns
+     - flat timing (d99f38b)
    * - latest register of either level (insertion)
-     - 6.46 ns
-     - 2.40 ns
-     - flat timing (2a7f3dd)
+     - 6.29 ns
+     - 2.36 ns
+     - flat timing (d99f38b)
    * - skew across both levels
-     - 0.774 ns
-     - 0.287 ns
-     - flat timing (2a7f3dd)
+     - 0.594 ns
+     - 0.245 ns
+     - flat timing (d99f38b)
    * - mean ``clk_core`` arrival at the top's registers
-     - 5.60 ns
-     - 2.08 ns
-     - top sign-off, port registers (2a7f3dd)
+     - 5.73 ns
+     - 2.13 ns
+     - top sign-off, port registers (d99f38b)
    * - mean ``clk_fabric`` arrival at the top's registers
      - 2.12 ns
      - 0.81 ns
-     - top sign-off, port registers (2a7f3dd)
+     - top sign-off, port registers (d99f38b)
 
 The top's tree is balanced so that its registers see the clock with the taps
 plus the partition's own insertion, which the H-tree script reads from
-``scp_partition.clock_latency`` (2.984 ns, the routed partition's mean
-arrival at ss on 2a7f3dd, of which 0.290 ns is the port driver that the
-script takes off, leaving 2.694 ns from the pin). The flow's tree and its rebuild (``make htree-rebuild``) were built
+``scp_partition.clock_latency`` (2.930 ns, the routed partition's mean
+arrival at ss on 544ec3b, of which 0.264 ns is the port driver that the
+script takes off, leaving 2.666 ns from the pin). The flow's tree and its rebuild (``make htree-rebuild``) were built
 with that same value.
 
 The port budgets count from the mean clock arrival at the top's registers,
 not from the clock pin. The chip should therefore balance its own flops on
-paths to and from the block against that arrival (a mean of 5.60 ns after
-the ``clk_core`` pin at ss at the top's port registers, on 2a7f3dd), not
+paths to and from the block against that arrival (a mean of 5.73 ns after
+the ``clk_core`` pin at ss at the top's port registers, on d99f38b), not
 against the pin.
 
 Resets
@@ -460,8 +459,8 @@ Open items
 ----------
 
 The figures are those of ``signoff/pending`` as it stands: the partition's
-and the top's sign-off of commit 2a7f3dd and flat timing on them
-(``runs/entry_number_round.rst``). Each limit is the specification's.
+sign-off of commit 544ec3b, the top's of commit d99f38b and flat timing on
+them (``runs/gate_split_round.rst``). Each limit is the specification's.
 
 .. list-table::
    :header-rows: 1
@@ -470,29 +469,14 @@ and the top's sign-off of commit 2a7f3dd and flat timing on them
      - figure
      - limit
      - effect on integration
-   * - ``brockville_scp:antenna:nets``
-     - 1 net, ``u_bridge.hold_wdata[12]`` on met1 into
-       ``u_ahb.held_address[13]``'s scan input, ratio 692.56
-     - 400
-     - a gate on that net may be damaged in manufacture; the net must be
-       repaired before tape-out
    * - ``clock_insertion``
-     - 6.4622 ns at ss from the corner pin to the latest register (taps at
-       3.31 ns, the partition's own tree up to 3.12 ns from its pin)
+     - 6.2934 ns at ss from the corner pin to the latest register, a bank-0
+       read register of the point queue (taps at 3.30 ns)
      - 6.0 ns
-     - the chip must allow 6.47 ns of insertion at ss, not the planned
-       6.0 ns; the tap spread (0.006 ns) is met
-   * - ``clock_skew``
-     - 0.7739 ns at ss across both levels, from the top's earliest register
-       to the partitions' latest
-     - 0.7 ns
-     - paths between the top and the partitions see up to 0.07 ns more skew
-       than planned; every link and port group still meets setup and hold
-       in flat timing
+     - the chip must allow 6.30 ns of insertion at ss, not the planned
+       6.0 ns; the tap spread (0.005 ns) and the skew (0.594 ns) are met
    * - ``flat_timing``
-     - fails on setup, -0.1179 ns at ss from ``rd_ready`` into the point
-       queue's read pointer, and on the insertion and skew above; hold
-       +0.0837 ns at ff, every link and port group met
-     - skew 0.7 ns, slack 0 or better
-     - ``rd_ready`` must arrive about 0.12 ns earlier than its 6.25 ns input
-       delay at ss, or the readout runs below 80 MHz at ss
+     - fails on the insertion above alone; setup +0.1296 ns at ss, hold
+       +0.0643 ns at ff, every link and port group met
+     - 6.0 ns
+     - none beyond the insertion above

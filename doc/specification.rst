@@ -132,7 +132,10 @@ keeps ``rd_ready`` off the 192 spare registers, whose enable pins would take
 0.88 ns of setup at ss. ``rd_ready`` arrives 6.25 ns into the cycle, so the
 head's load, the spares' push and the level counter's next value are each
 formed from registers for both outcomes, and the pop (``rd_valid`` and
-``rd_ready``) only selects between them.
+``rd_ready``) only selects between them. The read issue and the read
+pointer's advance go one step further: their values for a ready cycle are
+formed with ``rd_valid`` beforehand, so ``rd_ready`` itself drives the last
+select, ahead of the read pointer's 11 registers.
 
 Latency budget
 --------------
@@ -409,29 +412,29 @@ arrival to which the port budget refers, are the main users.
      - target
    * - corner pin to the taps
      - 2.95 ns
-     - 3.31 ns (flat, extracted), with one delay cell and one buffer to meet the top's tree
-     - taps within 0.1 ns (0.006 ns)
+     - 3.30 ns (flat, extracted), with one delay cell and one buffer to meet the top's tree
+     - taps within 0.1 ns (0.005 ns)
    * - partition's own tree
      - 1.3 ns
-     - 2.53 to 3.12 ns from its pin, 2.69 ns used for the match (routed partition)
+     - 2.48 to 2.89 ns from its pin, 2.67 ns used for the match (routed partition)
      -
    * - top's own sinks before balancing, from the corner pin
      -
-     - 4.49 to 6.34 ns (tree stage)
+     - 4.56 to 6.38 ns (tree stage)
      -
    * - insertion at any flop or SRAM pin
      - about 4.3 ns
-     - 6.46 ns (flat, extracted)
+     - 6.29 ns (flat, extracted)
      - 6.0 ns or less
    * - skew across both levels
      -
-     - 0.774 ns (flat, extracted)
+     - 0.594 ns (flat, extracted)
      - 0.7 ns or less
 
 The partition's figures are from its routed database with extracted
 parasitics (``flow/report/clock_report.tcl`` on the ECO round's
-``6_final``) of commit 2a7f3dd, the rest from flat timing of that partition
-with the routed top of the same commit (``runs/entry_number_round.rst``)
+``6_final``) of commit 544ec3b, the rest from flat timing of that partition
+with the routed top of commit d99f38b (``runs/gate_split_round.rst``)
 and from the top's H-tree report after the
 clock-tree stage (``htree.rpt``, placement parasitics). The
 partition's own tree is more than twice the plan's estimate, because most
@@ -439,27 +442,35 @@ of its 4,807 registers sit behind clock gates whose subtrees each spread
 over much of the block, and its balance delays the early subtrees to match
 (``flow/cts/scp_partition_clock_balance.tcl``: slow leaves split, every
 early subtree delayed ahead of its gate or buffer, early port registers
-given a cell of their own). Before the tree is built, the configuration
-gate, whose 410 registers lie across the whole block, is split by location
-into copies of at most 200 registers (seven in the current build). With one
-gate, the tool's subtree spread those registers over 0.61 ns at ss, and they
-ended up to 0.44 ns after the port registers' mean. The port registers must
-lie within 0.3 ns of the mean at sign-off.
+given a cell of their own). Before the tree is built, every gate whose
+registers spread over 700 um (half perimeter) is split by location into
+copies whose groups stay within 700 um, and the configuration gate, whose
+410 registers lie across the whole block, into copies of at most 200
+registers. A window slot's registers are placed with the compare matrix
+that reads them, across most of the block. With one gate per slot, the tool
+gave seven of the side-b slots a buffer level more than every other gate,
+and their registers ended up to 0.27 ns after the arrival that 90% of the
+registers meet, which set the partition's latest register. The port
+registers must lie within 0.3 ns of the mean at sign-off.
 
 Most of the top's registers sit behind clock gates. With each gate split
 into copies that drive at most six registers within 80 um, and the tool's
-tree built in three regions, the top's own sinks span 4.49 to 6.34 ns from
+tree built in three regions, the top's own sinks span 4.56 to 6.38 ns from
 the corner pin before balancing (5.21 to 6.77 ns with one tree), and the
 split takes one delay cell and one buffer on the H-tree to meet them.
-Insertion then misses 6.0 ns by 0.46 ns: the taps come 3.31 ns after the
-corner pin and the partition's own tree adds up to 3.12 ns from its pin.
-The top's tree is balanced to the partition's mean latency (2.69 ns from
-its pin), so with the partition's registers spread over 0.60 ns the top's
-earliest register (``u_transform.x0_3[0]``, 5.69 ns) sits 0.77 ns before
-the partitions' latest, and skew across both levels misses 0.7 ns. Both are
-listed in ``signoff/pending``. On the pair of 6c1b532 and 492d538 skew was
-0.589 ns and insertion 6.35 ns, and on the earlier RTL (commit 1ab3879)
-0.652 ns and 6.63 ns.
+The taps come 3.30 ns after the corner pin and the partition's own tree
+adds 2.48 to 2.89 ns from its pin. The top's tree is balanced to the
+partition's mean latency (2.67 ns from its pin), and after routing the
+top's own sinks spread from 5.70 to 6.29 ns, wider than the partitions'
+registers. Both ends of that spread are the bank-0 read registers of the
+point queue, whose gate copies hang on two of the top tree's regions: the
+latest (``bank_register[44]``, 6.29 ns) below the north region's buffers
+and the earliest (``bank_register[61]``, 5.70 ns) below the east strip's.
+So insertion misses 6.0 ns by 0.29 ns and is listed in ``signoff/pending``,
+and skew across both levels meets 0.7 ns at 0.594 ns. On the pair of
+2a7f3dd the partition's latest register set both, at 6.46 ns and
+0.774 ns, and on the pair of 6c1b532 and 492d538 they were 6.35 ns and
+0.589 ns.
 
 The insertion limit is shared out by stage, and the H-tree report holds
 each stage to its share after the clock-tree stage, before routing:
@@ -469,19 +480,19 @@ each stage to its share after the clock-tree stage, before routing:
 
    * - stage
      - budget at ss
-     - top of 2a7f3dd, tree stage
+     - top of d99f38b, tree stage
    * - corner pin to the taps
      - 2.4 ns
-     - 3.37 ns (one delay cell and one buffer to meet the top's sinks)
+     - 3.35 ns (one delay cell and one buffer to meet the top's sinks)
    * - tap to the partition's latest register
      - 3.6 ns
-     - 3.12 ns
+     - 2.89 ns
    * - corner pin to the top's root in the band
      - 2.6 ns
-     - 2.43 ns
+     - 2.46 ns
    * - top's root to its latest sink
      - 3.4 ns
-     - 3.69 ns
+     - 3.68 ns
 
 The corner pin to the taps and the top's own tree miss their shares
 (``runs/top_rebuild.rst``, ``runs/top_clock_antenna.rst`` and

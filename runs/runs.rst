@@ -1742,3 +1742,58 @@ Runs
      -
      - 8 passed, 0 failed (48.2% placed, within the floorplan check)
      - entry_number_round.rst
+   * - post-route antenna step on the routed top of 2a7f3dd
+     - 2a7f3dd (step of d99f38b)
+     - top
+     - detailed route, changed nets only
+     -
+     -
+     -
+     -
+     - 0
+     - 1 buf_8 beside the violating SCD pin; 0 antenna nets left (1 before)
+     - gate_split_round.rst
+   * - partition, clock gates split over 700 um
+     - 544ec3b
+     - partition
+     - routed, ECO round, sign-off (SIGNOFF PASS, 28)
+     - +0.083
+     - 0
+     - +0.075
+     -
+     - 0
+     - 48.2% placed, 52.8% routed; 409,090 um2 (sign-off's count)
+     - gate_split_round.rst
+   * - top of d99f38b on that partition
+     - d99f38b
+     - top
+     - routed, sign-off (SIGNOFF PASS, 30)
+     - +0.1646
+     - 0
+     - +0.0643
+     -
+     - 0
+     - 289,678 um2 of cells; power 153.88 mW
+     - gate_split_round.rst
+   * - flat timing of that pair
+     - d99f38b
+     - both
+     - flat
+     - +0.1296
+     -
+     - +0.0643
+     -
+     -
+     - insertion 6.2934 ns, skew 0.5941 ns, taps 0.0053 ns apart
+     - gate_split_round.rst
+   * - H-tree rebuild on a copy of the top's placement
+     - d99f38b
+     - top
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     - 140 figures compared, 0 differ
+     - gate_split_round.rst

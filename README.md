@@ -10,38 +10,36 @@ four space-point streams, applies each sensor segment's transform from three
 for a 64-bit readout port. Control and status use an AHB-Lite slave on a
 40 MHz fabric clock.
 
-![Routed top brockville_scp of commit 2a7f3dd, 2,191 x 3,607 um](runs/top_final.png)
+![Routed top brockville_scp of commit d99f38b, 2,191 x 3,607 um](runs/top_final.png)
 
-*The routed top `brockville_scp` of commit 2a7f3dd (`runs/entry_number_round.rst`):
+*The routed top `brockville_scp` of commit d99f38b (`runs/gate_split_round.rst`):
 the four partitions in a 2x2 array at the south, the band above them, the
 three tables in row N3, and the point queue in rows N2 and N1. The
 partition's picture is `runs/partition_final.png`, the top's congestion map
-after its clock tree `runs/top_congestion.png`.*
+after its clock tree `runs/top_congestion.png` (of commit 2a7f3dd).*
 
-The current RTL (commit 2a7f3dd) keeps each window entry's own event number,
-forms the window's charge test on kQ and keeps `rd_ready` off the
-read-ahead's spare registers. Both levels were laid out on it in one round
-(`runs/entry_number_round.rst`). The partition ends **SIGNOFF PASS** with 28
-checks, recorded in `runs/signoff.csv` (setup +0.098 ns, hold +0.071 ns, port
-registers within 0.165 ns of the mean, 52.9% utilization after routing). The
-top meets setup (+0.0042 ns at ss) and hold (+0.0837 ns at ff) in its
-sign-off and fails on one antenna net that the detailed router left. Flat
-timing of the pair meets every link and port group and the tap spread, and
-fails on setup (-0.1179 ns from `rd_ready` into the point queue's read
-pointer), insertion (6.4622 ns against 6.0 ns) and skew (0.7739 ns against
-0.7 ns). So the current RTL is **not signed off** at the top or as a whole.
-Each miss stands in `signoff/pending` with its figure and cause. Rows of the
-table below that name no commit are those of commit 1ab3879 and describe the
-earlier RTL.
+The current RTL (commit 0e9f490) keeps each window entry's own event
+number, forms the window's charge test on kQ and lets `rd_ready` only
+select the point queue's next values. Both levels were laid out on it in
+one round (`runs/gate_split_round.rst`), with the partition's window slot
+clock gates split by location (commit 544ec3b) and the top's post-route
+antenna step (commit d99f38b). Both levels end **SIGNOFF PASS**, recorded
+in `runs/signoff.csv`: the partition with 28 checks (setup +0.083 ns, hold
++0.075 ns, port registers within 0.222 ns of the mean, 52.8% utilization
+after routing), the top with 30 (setup +0.165 ns at ss, hold +0.064 ns at
+ff). Flat timing of the pair meets setup (+0.1296 ns), hold (+0.0643 ns),
+skew (0.5941 ns against 0.7 ns), the tap spread and every link and port
+group, and misses insertion: 6.2934 ns against 6.0 ns, at a point queue
+bank register of the top. That miss stands in `signoff/pending` with its
+figure and cause, so the design as a whole is **not signed off**. Rows of
+the table below that name no commit are those of commit 1ab3879 and
+describe the earlier RTL.
 
 On the earlier RTL both levels ended **SIGNOFF PASS** (commit 1ab3879), and
 flat timing missed insertion alone (6.629 ns). Release 1.0 (tag v1.0,
 figures of commit 41a9f33) was built without the budget limits; `make
 signoff` from a clean clone of it gave its figures again
-(`runs/clean_clone.rst`). On the build of 1ab3879, `signoff run --release`
-passed at both levels (29 and 31 checks) and `make handoff` wrote the package
-of commit e1e9575 (`runs/handoff.rst`); that build has not been made from a
-clean clone.
+(`runs/clean_clone.rst`).
 
 ## Targets and results
 
@@ -53,33 +51,33 @@ estimates.
 |---|---|---|---|
 | latency, later hit to stored point | 22 cycles at most | 21 (neighbor copy, T = 2) on the RTL and on the routed partition's netlist in the top's RTL (four seeds); 18 split, 16 unsplit | partition sign-off, `bench` and `gatesim` (`final/test=latency`; `FIGURE latency_cycles`) |
 | store rate, all partitions backed up | 100 per 100 cycles at least | 100 | partition and top sign-off, `bench` (`FIGURE store_rate_pct`) |
-| mutants, partition draw | 85% all, 70% control | 29 of 30 (survivor 18, review D16); control 19 of 20 (survivor 93, review C11) (2a7f3dd) | partition sign-off, `mutants` |
-| mutants, top draw | 85% all, 70% control | 30 of 30; control 20 of 20 (2a7f3dd) | top sign-off, `mutants` |
-| coverage, lines and branches | 90% | pass at both levels (top 99.2% of lines, 98.8% of branches; 2a7f3dd) | sign-off, `coverage` |
-| partition size | 16,000 cells planned, 32,000 ceiling | 48,277 cells in the flow's synthesis (area script, needed by the window's timing), 4,807 flops (2a7f3dd); sign-off's own count passes its ceiling | partition sign-off, `size`; `runs/synthesis_settings.rst` |
-| top's own size | 13,000 cells planned, 26,000 ceiling | 12,275 in synthesis (2a7f3dd) | top sign-off, `size` |
-| partition setup at ss, routed, 5% OCV, 0.4 ns | 0 or better | +0.098 ns (2a7f3dd) | partition sign-off, `slack` |
-| partition hold, routed | 0 or better | +0.071 ns (2a7f3dd) | partition sign-off, `slack` |
-| top setup at ss, routed | 0 or better | +0.0042 ns at `u_queue.read_pointer[10]` (2a7f3dd); -0.0967 ns at 492d538 | top sign-off, `slack` |
-| top hold, routed | 0 or better | +0.0837 ns (2a7f3dd) | top sign-off, `slack` |
-| top antenna | none | **1 net** (`u_bridge.hold_wdata[12]`, ratio 692.56 against 400) (2a7f3dd); 0 at 492d538 | top sign-off, `antenna` |
-| top DRC, LVS, IR (2.0% share), routing, slew, clocks | clean, within limits | pass; IR 0.286% (VDD), 0.285% (VSS) (2a7f3dd) | top sign-off |
-| power | none | 12.92 mW per partition, 151.99 mW for the top with its partitions (2a7f3dd) (tt, workload) | sign-off, `power` |
-| partition utilization | 50% | 52.9% of the core after routing, 48.2% placed (die 905.28 x 905.76 um) (2a7f3dd); 55.4% at 6c1b532 | `scripts/check_floorplan.py --final`; partition sign-off, `goals` |
+| mutants, partition draw | 85% all, 70% control | 29 of 30 (survivor 18, review D16); control 19 of 20 (survivor 93, review C11) (544ec3b) | partition sign-off, `mutants` |
+| mutants, top draw | 85% all, 70% control | 30 of 30; control 20 of 20 (d99f38b) | top sign-off, `mutants` |
+| coverage, lines and branches | 90% | pass at both levels (top 99.2% of lines, 98.8% of branches; d99f38b) | sign-off, `coverage` |
+| partition size | 16,000 cells planned, 32,000 ceiling | 48,277 cells in the flow's synthesis (area script, needed by the window's timing), 4,807 flops (544ec3b, the same netlist as 2a7f3dd); sign-off's own count passes its ceiling | partition sign-off, `size`; `runs/synthesis_settings.rst` |
+| top's own size | 13,000 cells planned, 26,000 ceiling | 12,305 in synthesis (d99f38b) | top sign-off, `size` |
+| partition setup at ss, routed, 5% OCV, 0.4 ns | 0 or better | +0.083 ns (544ec3b) | partition sign-off, `slack` |
+| partition hold, routed | 0 or better | +0.075 ns (544ec3b) | partition sign-off, `slack` |
+| top setup at ss, routed | 0 or better | +0.165 ns at `u_bridge.rdata[27]` from a table SRAM (d99f38b); +0.0042 ns at 2a7f3dd | top sign-off, `slack` |
+| top hold, routed | 0 or better | +0.064 ns (d99f38b) | top sign-off, `slack` |
+| top antenna | none | 0 nets (d99f38b); 1 at 2a7f3dd | top sign-off, `antenna` |
+| top DRC, LVS, IR (2.0% share), routing, slew, clocks | clean, within limits | pass; IR 0.288% (VDD), 0.287% (VSS) (d99f38b) | top sign-off |
+| power | none | 13.29 mW per partition, 153.88 mW for the top with its partitions (d99f38b) (tt, workload) | sign-off, `power` |
+| partition utilization | 50% | 52.8% of the core after routing, 48.2% placed (die 905.28 x 905.76 um) (544ec3b) | `scripts/check_floorplan.py --final`; partition sign-off, `goals` |
 | top die | goal 7,950,000 um2 | 2,191.44 x 3,606.72 um, 7,903,910 um2 | top sign-off, `goals` |
-| partition DRC, LVS, antenna, IR (1.0% share), port clock spread | clean, within limits | pass; port registers within 0.165 ns of the mean at ss, IR 0.007% and 0.008% (2a7f3dd) | partition sign-off |
+| partition DRC, LVS, antenna, IR (1.0% share), port clock spread | clean, within limits | pass; port registers within 0.222 ns of the mean at ss, IR 0.0094% and 0.0097% (544ec3b) | partition sign-off |
 | IR drop of both levels added, per rail | 3% or less | VDD 0.293%, VSS 0.293% (partition 0.007% and 0.008%, top 0.286% and 0.285%; 2a7f3dd) | `make check-targets` |
-| insertion delay from the corner pin | 6.0 ns or less | **6.4622 ns** (flat, extracted, 2a7f3dd), at `u_part1`'s window register; taps at 3.31 ns; 6.3453 ns at 492d538, 6.629 ns at 1ab3879 | flat timing |
-| skew across both levels | 0.7 ns or less | **0.7739 ns** at ss, 0.2869 ns at ff (flat, extracted, 2a7f3dd); 0.5889 ns at 492d538 | flat timing |
-| spread of the four taps | 0.1 ns or less | 0.006 ns at ss (2a7f3dd) | flat timing |
+| insertion delay from the corner pin | 6.0 ns or less | **6.2934 ns** (flat, extracted, d99f38b), at the top's `u_queue.g_bank[0].bank_register[44]`; taps at 3.30 ns; 6.4622 ns at 2a7f3dd, 6.3453 ns at 492d538 | flat timing |
+| skew across both levels | 0.7 ns or less | 0.5941 ns at ss, 0.2447 ns at ff (flat, extracted, d99f38b); 0.7739 ns at 2a7f3dd, 0.5889 ns at 492d538 | flat timing |
+| spread of the four taps | 0.1 ns or less | 0.0053 ns at ss (d99f38b) | flat timing |
 | hold buffers, top | under 8% of cell area | 0.50% (141 hold cells; 468 other delay cells, 334 of them the tree's) (2a7f3dd) | `make check-targets` |
 | hold buffers, partition | under 8% of cell area | 0.74% (302 hold cells) (2a7f3dd) | `make check-targets` |
 | channels between partitions | 100 um at most | 79.6 um centre, 81.6 um between the rows (2a7f3dd) | `scripts/check_floorplan.py --final` |
 | trunk, H-tree and top branch on met4 and met5 | met4 and met5 | 4,083 of 4,195 um, the rest within the check's allowance for pin access (2a7f3dd) | `scripts/check_floorplan.py --final` |
-| H-tree rebuild on a clean copy | equal to the flow's tree | 142 figures compared, 0 differ (2a7f3dd) | `make htree-rebuild`, `scripts/compare_htree.py` |
-| scan shift, gate level, final netlists | every chain | partition 2 of 2; top 11 of 11 (2a7f3dd) | `make scan-shift-partition`, `scan-shift-top` |
-| four-state reset simulation | no unknown control output | 0 of 48 samples (2a7f3dd) | `make four-state` |
-| flat setup and hold, both levels, every link and port group | 0 or better | **setup -0.1179 ns** at ss (`rd_ready` into the top's read pointer), hold +0.0837 ns at ff; every link and port group met (2a7f3dd) | flat timing |
+| H-tree rebuild on a clean copy | equal to the flow's tree | 140 figures compared, 0 differ (d99f38b) | `make htree-rebuild`, `scripts/compare_htree.py` |
+| scan shift, gate level, final netlists | every chain | partition 2 of 2; top 11 of 11 (d99f38b) | `make scan-shift-partition`, `scan-shift-top` |
+| four-state reset simulation | no unknown control output | 0 of 48 samples (d99f38b) | `make four-state` |
+| flat setup and hold, both levels, every link and port group | 0 or better | setup +0.1296 ns at ss, hold +0.0643 ns at ff; every link and port group met (d99f38b) | flat timing |
 | partition budgets in all four placements | every share within its budget | pass (2a7f3dd); the link budgets compose with 0.879 and 0.495 ns to spare | `make check-budgets` |
 
 ## What is closed and what is open
@@ -88,10 +86,10 @@ Closed: the specification, the interface and the review table (`doc/`), the
 reference model, the RTL at `PAIR_DEPTH` 6, the self-checking testbench with
 mutants and coverage at both levels, constraints by mode, the flow of both
 levels to GDS with the partition's ECO round and hand-off views
-(`build/handoff/`), sign-off of both levels on the earlier RTL and of the
-partition on the current one, the H-tree script and its rebuild on the
-current top, the
-hand-off package of the earlier RTL (`make handoff`, `runs/handoff.rst`),
+(`build/handoff/`), sign-off of both levels on the current RTL (and on the
+earlier RTL), the H-tree script and its rebuild on the current top, the
+hand-off package of the current layout (`make handoff`,
+`runs/gate_split_round.rst`),
 and the project's own checks: gate-level scan shift through all eleven chains
 (`scripts/scan_shift.py`), the four-state reset simulation
 (`scripts/four_state.py`), flat timing across both levels
@@ -102,32 +100,23 @@ budgets hold because the top's flow SDC holds each partition input, scan
 output, space-point output and event output to its budget
 (`runs/partition_budgets.rst`, `runs/flush_reset_round.rst`).
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` where it is a miss:
 
-- One antenna net on the top of 2a7f3dd (`u_bridge.hold_wdata[12]` on met1
-  into a scan input, ratio 692.56 against 400), which the detailed router's
-  five antenna rounds left. It is the top's only sign-off failure; no ECO
-  round was run on the routed top.
-- Flat timing of the pair misses setup by 0.1179 ns at ss from `rd_ready`
-  into the point queue's read pointer, which the top's own sign-off passes
-  by 0.0042 ns. The pointer's increment still takes the pop as its enable,
-  where the level counter already selects between two values formed from
-  registers.
-- Skew across both levels is 0.7739 ns against 0.7 ns, and insertion
-  6.4622 ns against 6.0 ns (0.5889 and 6.3453 ns on the pair of 6c1b532 and
-  492d538). The partition's own registers spread from 2.53 to 3.12 ns after
-  its pin, and the top's tree is balanced to the partition's mean latency,
-  so the top's earliest registers sit 0.77 ns before the partitions'
-  latest. The taps come 3.31 ns after the corner pin.
-- Not run on the current RTL: `signoff run --release` and `make signoff`
-  from a clean clone. Both levels were built in a fresh worktree of commit
-  2a7f3dd by `make eco-partition`, `make final-top`, `make htree-rebuild` and
-  the sign-off steps one by one (`runs/entry_number_round.rst`). `make
-  handoff` wrote the package of commit 0f844de, whose manifest shows the
-  top's sign-off as failed.
+- Insertion is 6.2934 ns against 6.0 ns in flat timing. The taps come
+  3.30 ns after the corner pin, and after routing the top's own sinks spread
+  from 5.70 to 6.29 ns. Both ends are bank-0 read registers of the point
+  queue, whose gate copies hang on two regions of the top's tree. The
+  partition's own registers, which set insertion and skew on the pair of
+  2a7f3dd, now lie 2.48 to 2.89 ns after its pin.
+- Skew across both levels (0.5941 ns) meets 0.7 ns, and is 0.005 ns more
+  than on the pair of 6c1b532 and 492d538 (0.5889 ns), because the top's
+  own sinks now set it.
+- `signoff run --release` was not run on this round.
 - The top's ECO round is not part of the top's chain. Its incremental route
   stopped with DRT-1231 on earlier tops, and on the top of 71a0dda it stayed
-  at 203 violations.
+  at 203 violations. The top's post-route antenna step in the chain
+  (`flow/route/brockville_scp_post_detail_route.tcl`) touches only the
+  nets of pins that the router's diode rounds leave.
 - Mutants 18 (review D16) and 93 (review C11) survive in the partition's
   draw.
 - The partition is about three times its planned 16,000 cells at the
@@ -161,9 +150,13 @@ top's sign-off of the flow of 492d538 missed setup by 0.0967 ns from
 `rd_ready` into the spare registers' enable pins (review C12); 2a7f3dd forms
 the window's charge test on kQ in place of both scaled charges, because the
 routed partition of 6c1b532 missed the utilization target (55.4% against 50%
-+/- 3). Each has a failing bench case in its commit's branch (`test=events`,
++/- 3); 0e9f490 forms the queue's read issue and read pointer advance for a
+ready cycle and for none and lets `rd_ready` select, because flat timing of
+2a7f3dd missed setup by 0.1179 ns from `rd_ready` into the read pointer.
+Each has a failing bench case in its commit's branch (`test=events`,
 `test=bridge`, `test=resets`, and the power-up check in every run), except
-56c0b61 and 2a7f3dd, which change no function.
+56c0b61, 2a7f3dd and 0e9f490, which change no function (0e9f490 is
+sequentially equivalent to the queue before it, by Yosys `equiv_induct`).
 
 ## Layout of the repository
 
