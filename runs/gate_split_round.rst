@@ -201,3 +201,44 @@ routing, channels 79.6 and 81.6 um, 4,083 of 4,195 um of the trunk, H-tree
 and top branch on met4 and met5). ``make scan-shift-partition`` passed 2 of
 2 chains, ``make scan-shift-top`` 11 of 11, and ``make four-state`` 48
 samples with no unknown.
+
+``make handoff`` wrote the package of commit afa659b (47 files and
+``MANIFEST.txt``, tree clean), whose manifest shows both levels' sign-off
+as passed.
+
+CI (``.ci/run`` on a fresh clone of afa659b with an empty HOME) gave 8
+passed and 0 failed in 17 minutes; its own placement of the partition came
+to 48.2%.
+
+make signoff from a clean clone
+-------------------------------
+
+``make signoff`` was run in a fresh clone of d99f38b with an empty build
+folder. It built both levels from synthesis to GDS (the partition with its
+ECO round), the views and the power sources, and its placed partition was
+the same file as the worktree's. Its first pass of the sign-off steps
+failed the partition's ``record`` item alone (``power_mw: 13.289, recorded
+as 12.918``), because ``runs/signoff.csv`` still held the previous round's
+figures. It was stopped there, the clone was brought to ed83ec0, which
+changes only ``signoff/pending`` and ``runs/signoff.csv``, and ``make
+signoff`` was run again on the built levels (85 minutes; the flow stages
+were up to date)::
+
+    SIGNOFF PASS scp_partition: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS brockville_scp: 31 passed; not applicable: frozen, rebuilt, faults
+    FLAT TIMING FAIL              (clock/insertion 6.2934 ns alone)
+    PORT BUDGETS PASS
+    FAIL  clock/insertion func/ss 6.293 ns, at most 6.0 ns
+    scan shift: PASS (2 of 2, then 11 of 11)
+    four-state: PASS
+    failed: flat-timing check-targets
+
+Its flat timing report equals the worktree's apart from run times, and both
+sign-off runs passed their ``record`` item against the figures recorded
+from the worktree's build.
+
+Not run
+-------
+
+``signoff run --release`` was not run on this round. The top's ECO round
+(``make eco-top``) was not run, as its route is not part of the chain.

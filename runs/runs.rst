@@ -1797,3 +1797,25 @@ Runs
      -
      - 140 figures compared, 0 differ
      - gate_split_round.rst
+   * - CI on a fresh clone, empty HOME
+     - afa659b
+     - both
+     - CI
+     -
+     -
+     -
+     -
+     -
+     - 8 passed, 0 failed in 17 min (48.2% placed, within the floorplan check)
+     - gate_split_round.rst
+   * - make signoff in a clean clone
+     - d99f38b (sign-off steps at ed83ec0)
+     - both
+     - GDS, sign-off, own checks
+     - +0.083 (partition), +0.1646 (top)
+     -
+     - +0.075, +0.0643
+     -
+     - 0
+     - SIGNOFF PASS at both levels; flat timing and check-targets failed on insertion alone (6.2934 ns)
+     - gate_split_round.rst

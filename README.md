@@ -66,19 +66,19 @@ estimates.
 | partition utilization | 50% | 52.8% of the core after routing, 48.2% placed (die 905.28 x 905.76 um) (544ec3b) | `scripts/check_floorplan.py --final`; partition sign-off, `goals` |
 | top die | goal 7,950,000 um2 | 2,191.44 x 3,606.72 um, 7,903,910 um2 | top sign-off, `goals` |
 | partition DRC, LVS, antenna, IR (1.0% share), port clock spread | clean, within limits | pass; port registers within 0.222 ns of the mean at ss, IR 0.0094% and 0.0097% (544ec3b) | partition sign-off |
-| IR drop of both levels added, per rail | 3% or less | VDD 0.293%, VSS 0.293% (partition 0.007% and 0.008%, top 0.286% and 0.285%; 2a7f3dd) | `make check-targets` |
+| IR drop of both levels added, per rail | 3% or less | VDD 0.297%, VSS 0.297% (partition 0.009% and 0.010%, top 0.288% and 0.287%; d99f38b) | `make check-targets` |
 | insertion delay from the corner pin | 6.0 ns or less | **6.2934 ns** (flat, extracted, d99f38b), at the top's `u_queue.g_bank[0].bank_register[44]`; taps at 3.30 ns; 6.4622 ns at 2a7f3dd, 6.3453 ns at 492d538 | flat timing |
 | skew across both levels | 0.7 ns or less | 0.5941 ns at ss, 0.2447 ns at ff (flat, extracted, d99f38b); 0.7739 ns at 2a7f3dd, 0.5889 ns at 492d538 | flat timing |
 | spread of the four taps | 0.1 ns or less | 0.0053 ns at ss (d99f38b) | flat timing |
-| hold buffers, top | under 8% of cell area | 0.50% (141 hold cells; 468 other delay cells, 334 of them the tree's) (2a7f3dd) | `make check-targets` |
-| hold buffers, partition | under 8% of cell area | 0.74% (302 hold cells) (2a7f3dd) | `make check-targets` |
-| channels between partitions | 100 um at most | 79.6 um centre, 81.6 um between the rows (2a7f3dd) | `scripts/check_floorplan.py --final` |
-| trunk, H-tree and top branch on met4 and met5 | met4 and met5 | 4,083 of 4,195 um, the rest within the check's allowance for pin access (2a7f3dd) | `scripts/check_floorplan.py --final` |
+| hold buffers, top | under 8% of cell area | 0.43% (127 hold cells; 416 other delay cells, 288 of them the tree's) (d99f38b) | `make check-targets` |
+| hold buffers, partition | under 8% of cell area | 0.61% (249 hold cells) (544ec3b) | `make check-targets` |
+| channels between partitions | 100 um at most | 79.6 um centre, 81.6 um between the rows (d99f38b) | `scripts/check_floorplan.py --final` |
+| trunk, H-tree and top branch on met4 and met5 | met4 and met5 | 4,083 of 4,195 um, the rest within the check's allowance for pin access (d99f38b) | `scripts/check_floorplan.py --final` |
 | H-tree rebuild on a clean copy | equal to the flow's tree | 140 figures compared, 0 differ (d99f38b) | `make htree-rebuild`, `scripts/compare_htree.py` |
 | scan shift, gate level, final netlists | every chain | partition 2 of 2; top 11 of 11 (d99f38b) | `make scan-shift-partition`, `scan-shift-top` |
 | four-state reset simulation | no unknown control output | 0 of 48 samples (d99f38b) | `make four-state` |
 | flat setup and hold, both levels, every link and port group | 0 or better | setup +0.1296 ns at ss, hold +0.0643 ns at ff; every link and port group met (d99f38b) | flat timing |
-| partition budgets in all four placements | every share within its budget | pass (2a7f3dd); the link budgets compose with 0.879 and 0.495 ns to spare | `make check-budgets` |
+| partition budgets in all four placements | every share within its budget | pass (d99f38b); the link budgets compose with 0.890 and 0.356 ns to spare | `make check-budgets` |
 
 ## What is closed and what is open
 
@@ -111,7 +111,10 @@ Open, each with its figure in `signoff/pending` where it is a miss:
 - Skew across both levels (0.5941 ns) meets 0.7 ns, and is 0.005 ns more
   than on the pair of 6c1b532 and 492d538 (0.5889 ns), because the top's
   own sinks now set it.
-- `signoff run --release` was not run on this round.
+- `signoff run --release` was not run on this round. `make signoff` in a
+  clean clone of d99f38b rebuilt both levels and passed both sign-offs,
+  and its flat timing and target checks failed on insertion alone
+  (`runs/gate_split_round.rst`).
 - The top's ECO round is not part of the top's chain. Its incremental route
   stopped with DRT-1231 on earlier tops, and on the top of 71a0dda it stayed
   at 203 violations. The top's post-route antenna step in the chain
