@@ -1,5 +1,5 @@
 Layout round: window slot gates split by location, the read pointer's ready select, and a buffer for the antenna pin that diodes leave
-=====================================================================================================================================
+======================================================================================================================================
 
 This round takes both levels through the flow again for three misses of the
 round of 2a7f3dd (``runs/entry_number_round.rst``): insertion (6.4622 ns)
