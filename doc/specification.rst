@@ -75,7 +75,7 @@ end-of-event flag after a core reset.
 Each entry keeps its sub-cluster's event number (8 bits), first and last
 strip, Q, S and the charge spread kQ. The interface's charge-fraction test,
 each Q(16 - k) at most the other's Q(16 + k), is the same as
-16 |Qa - Qb| <= kQa + kQb, so the window forms it from the charge difference
+``16 |Qa - Qb| <= kQa + kQb``, so the window forms it from the charge difference
 that its compare matrix needs anyway and keeps kQ (15 bits) in place of both
 scaled charges.
 

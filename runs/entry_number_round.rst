@@ -10,7 +10,7 @@ changes are functional or were called for by a report:
   newcomer of a later event with the same tag flushed the event holding it,
   finished or not, and a copy that had waited on the link behind its
   sender's other copies lost its pair;
-* the charge-fraction test is formed as 16 |Qa - Qb| <= kQa + kQb from the
+* the charge-fraction test is formed as ``16 |Qa - Qb| <= kQa + kQb`` from the
   charge difference of the compare matrix, so entries keep kQ (15 bits) in
   place of both scaled charges (32 bits) (commit 2a7f3dd);
 * the read-ahead's spares are a ring of three slots, so ``rd_ready`` no
