@@ -86,6 +86,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Detailed route
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route/brockville_scp_pre_detail_route.tcl
-# A buffer beside each pin that the diode rounds leave over its antenna
-# ratio, and a route of the changed nets (one scan net on the top of 2a7f3dd)
+# The top's tree balanced again on the routed top and the top routed again
+# (flow/route/clock_rebalance.tcl), then a buffer beside each pin that the
+# diode rounds leave over its antenna ratio, and a route of the changed nets
+# (one scan net on the top of 2a7f3dd)
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route/brockville_scp_post_detail_route.tcl

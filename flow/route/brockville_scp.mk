@@ -35,3 +35,11 @@ export TOP_SETUP_SLACK_MARGIN = 0.3
 # the point queue take rd_ready at their enable pins (0.88 ns of setup)
 # 0.15 ns before the registers' mean arrival, to which the port budget refers.
 export TOP_USEFUL_SKEW_LIMIT = 0.3
+
+# Leaf balance of the top's tree on the routed top (flow/route/clock_rebalance.tcl):
+# its sinks are brought within the partitions' registers, less this margin
+# at each end
+export TOP_CLOCK_REBALANCE_MARGIN = 0.02
+# The flow keeps GLOBAL_ROUTE_ARGS from the detailed route stage, where the
+# rebalance routes the top again
+export TOP_GLOBAL_ROUTE_ARGS = $(GLOBAL_ROUTE_ARGS)

@@ -1,5 +1,7 @@
-# Antenna nets that the diode rounds leave
-#
+# Leaf balance of the top's tree on the routed top, then the antenna nets
+# that the diode rounds leave
+source [file join [file dirname [info script]] clock_rebalance.tcl]
+
 # The router's repair adds a diode somewhere on a violating net, and on the
 # top of 2a7f3dd one net kept the same met1 side-area violation at a scan
 # flop's SCD pin through five rounds, each with a new diode that did not
