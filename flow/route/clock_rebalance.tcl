@@ -128,6 +128,18 @@ proc rebalance_apply {} {
   check_placement -verbose
   global_route -start_incremental
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_rebalance_antenna.rpt
+
+  # Slew and capacitance with the margin repair's diodes counted. Routed
+  # again without this, one net (a buf_2 into one gate and nine diodes,
+  # 0.534 ns at global route) came to 0.7545 ns at ss against 0.75.
+  estimate_parasitics -global_routing
+  set_dont_use $::env(DONT_USE_CELLS)
+  global_route -start_incremental
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_rebalance_repair.rpt
   foreach {net rule} $ruled { $net setNonDefaultRule [$block findNonDefaultRule $rule] }
   detailed_route {*}$::all_args
 

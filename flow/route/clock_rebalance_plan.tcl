@@ -171,8 +171,10 @@ proc rebalance_plan_early {net low high pad_delay} {
 
 # A late sink loses the deepest balance cell above it whose removal keeps
 # that cell's whole subtree in the window, so that as few sinks as possible
-# move. Where one chosen cell lies below another, only the lower one goes in
-# this round.
+# move. Where one chosen cell lies below another, only the lower one goes.
+# A cell whose input edge is slower than 0.15 ns at ss stays: its loads join
+# that net, and two point queue registers behind such a cell (0.25 ns at
+# ss) then saw 168 ps at tt in sign-off, against 150 ps.
 proc rebalance_input {inst} {
   foreach name {A CLK} {
     set iterm [$inst findITerm $name]
@@ -193,7 +195,8 @@ proc rebalance_plan_late {root_net low high} {
       if {$driver eq ""} break
       set input [rebalance_input $driver]
       if {$input eq ""} break
-      if {[rebalance_is_pad $driver] && $::subtree_high($input) > $high} {
+      if {[rebalance_is_pad $driver] && $::subtree_high($input) > $high
+          && [get_property [get_pins [$driver getName]/A] slew_max] <= 0.15} {
         set delay [rebalance_cell_delay $driver]
         if {$::subtree_low($input) - $delay >= $low} {
           dict set chosen [$driver getName] [list $delay $::subtree_low($input) $::subtree_high($input)]
