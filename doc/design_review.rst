@@ -306,8 +306,9 @@ covers it. Bench runs are named by their plusargs (``test=...``).
        specification and the H-tree report.
      - partition sign-off, clocks item passes; top sign-off, clocks item
        passes (was 90 register pins over 150 ps) (runs/top_clock_antenna.rst);
-       skew 0.5941 ns in flat timing of 544ec3b with d99f38b, met; open:
-       insertion 6.2934 ns there (runs/gate_split_round.rst), 6.4622 ns
+       skew 0.5156 ns in flat timing of 544ec3b with 2f90098, met; open:
+       insertion 6.2859 ns there (runs/clock_rebalance_round.rst), 6.2934 ns
+       and 0.5941 ns of skew with d99f38b, 6.4622 ns
        and 0.7739 ns of skew at 2a7f3dd, 6.722 ns and 0.778 ns at 375f517
        and 71a0dda, insertion 6.629 ns at 1ab3879 (6.68 ns at 41a9f33,
        7.76 and 0.949 ns at 367b908) (runs/flush_reset_round.rst, runs/partition_budgets.rst,

@@ -12,10 +12,10 @@ edge. ``clk_core`` (80 MHz) enters at the southwest corner and ``clk_fabric``
 two modes, ``func`` and scan ``shift``.
 
 On the current RTL (commit 0e9f490) the partition (commit 544ec3b) and
-the top (commit d99f38b) both pass their sign-off. Flat timing of the pair
+the top (commit 2f90098) both pass their sign-off. Flat timing of the pair
 meets setup, hold, skew and the tap spread, and misses insertion
-(6.2934 ns against 6.0 ns), so the block is not signed off
-(``runs/gate_split_round.rst``). The figures below that name
+(6.2859 ns against 6.0 ns), so the block is not signed off
+(``runs/clock_rebalance_round.rst``). The figures below that name
 commits 375f517 and 71a0dda are of an earlier layout round
 (``runs/flush_reset_round.rst``). The outline, straps, feed points and pin
 positions below were printed by ``scripts/integration_figures.py`` from the
@@ -186,9 +186,9 @@ partitions' met4 supply pins and the SRAMs' met4 rings (``vccd1``, ``vssd1``).
 
 The specification allows 3% of static drop per rail, 1.0% inside a partition
 and 2.0% at the top. ``make check-targets`` on the sign-off runs of commits
-544ec3b and d99f38b added both levels to 0.297% on ``VDD`` (partition 0.009%, top
+544ec3b and 2f90098 added both levels to 0.297% on ``VDD`` (partition 0.009%, top
 0.288%) and 0.297% on ``VSS`` (0.010% and 0.287%). The top's sign-off run
-of d99f38b puts the block at 153.88 mW on the bench's workload. Both figures
+of 2f90098 puts the block at 153.72 mW on the bench's workload. Both figures
 take the SRAMs at the specification's 8 mW per 512x32 and 6 mW per 256x32,
 so they are estimates.
 
@@ -215,9 +215,9 @@ pin.
      - ff
      - run
    * - tap arrival at the partitions' ``clk_core`` pins
-     - 3.30 ns
-     - 1.24 ns
-     - flat timing on extracted parasitics (d99f38b)
+     - 3.28 ns
+     - 1.23 ns
+     - flat timing on extracted parasitics (2f90098)
    * - tap arrival, placement parasitics with met4/met5 wire RC for the taps
      - 3.35 ns
      - 1.33 ns
@@ -225,15 +225,15 @@ pin.
    * - spread of the four taps
      - 0.005 ns
      - 0.002 ns
-     - flat timing (d99f38b)
+     - flat timing (2f90098)
    * - latest register of either level (insertion)
      - 6.29 ns
-     - 2.36 ns
-     - flat timing (d99f38b)
+     - 2.32 ns
+     - flat timing (2f90098)
    * - skew across both levels
-     - 0.594 ns
-     - 0.245 ns
-     - flat timing (d99f38b)
+     - 0.516 ns
+     - 0.182 ns
+     - flat timing (2f90098)
    * - mean ``clk_core`` arrival at the top's registers
      - 5.73 ns
      - 2.13 ns
@@ -459,8 +459,8 @@ Open items
 ----------
 
 The figures are those of ``signoff/pending`` as it stands: the partition's
-sign-off of commit 544ec3b, the top's of commit d99f38b and flat timing on
-them (``runs/gate_split_round.rst``). Each limit is the specification's.
+sign-off of commit 544ec3b, the top's of commit 2f90098 and flat timing on
+them (``runs/clock_rebalance_round.rst``). Each limit is the specification's.
 
 .. list-table::
    :header-rows: 1
@@ -470,13 +470,13 @@ them (``runs/gate_split_round.rst``). Each limit is the specification's.
      - limit
      - effect on integration
    * - ``clock_insertion``
-     - 6.2934 ns at ss from the corner pin to the latest register, a bank-0
-       read register of the point queue (taps at 3.30 ns)
+     - 6.2859 ns at ss from the corner pin to the latest register, a
+       transform register that useful skew clocks later (taps at 3.28 ns)
      - 6.0 ns
-     - the chip must allow 6.30 ns of insertion at ss, not the planned
-       6.0 ns; the tap spread (0.005 ns) and the skew (0.594 ns) are met
+     - the chip must allow 6.29 ns of insertion at ss, not the planned
+       6.0 ns; the tap spread (0.005 ns) and the skew (0.516 ns) are met
    * - ``flat_timing``
      - fails on the insertion above alone; setup +0.1296 ns at ss, hold
-       +0.0643 ns at ff, every link and port group met
+       +0.0921 ns at ff, every link and port group met
      - 6.0 ns
      - none beyond the insertion above

@@ -428,13 +428,13 @@ arrival to which the port budget refers, are the main users.
      - 6.0 ns or less
    * - skew across both levels
      -
-     - 0.594 ns (flat, extracted)
+     - 0.516 ns (flat, extracted)
      - 0.7 ns or less
 
 The partition's figures are from its routed database with extracted
 parasitics (``flow/report/clock_report.tcl`` on the ECO round's
 ``6_final``) of commit 544ec3b, the rest from flat timing of that partition
-with the routed top of commit d99f38b (``runs/gate_split_round.rst``)
+with the routed top of commit 2f90098 (``runs/clock_rebalance_round.rst``)
 and from the top's H-tree report after the
 clock-tree stage (``htree.rpt``, placement parasitics). The
 partition's own tree is more than twice the plan's estimate, because most
@@ -458,19 +458,21 @@ into copies that drive at most six registers within 80 um, and the tool's
 tree built in three regions, the top's own sinks span 4.56 to 6.38 ns from
 the corner pin before balancing (5.21 to 6.77 ns with one tree), and the
 split takes one delay cell and one buffer on the H-tree to meet them.
-The taps come 3.30 ns after the corner pin and the partition's own tree
+The taps come 3.28 ns after the corner pin and the partition's own tree
 adds 2.48 to 2.89 ns from its pin. The top's tree is balanced to the
-partition's mean latency (2.67 ns from its pin), and after routing the
-top's own sinks spread from 5.70 to 6.29 ns, wider than the partitions'
-registers. Both ends of that spread are the bank-0 read registers of the
-point queue, whose gate copies hang on two of the top tree's regions: the
-latest (``bank_register[44]``, 6.29 ns) below the north region's buffers
-and the earliest (``bank_register[61]``, 5.70 ns) below the east strip's.
-So insertion misses 6.0 ns by 0.29 ns and is listed in ``signoff/pending``,
-and skew across both levels meets 0.7 ns at 0.594 ns. On the pair of
-2a7f3dd the partition's latest register set both, at 6.46 ns and
-0.774 ns, and on the pair of 6c1b532 and 492d538 they were 6.35 ns and
-0.589 ns.
+partition's mean latency (2.67 ns from its pin) at the tree stage, and
+once routed its sinks spread wider than the partitions' registers, because
+placement parasitics misjudge the routed tree (on the top of d99f38b the
+sinks came 5.70 to 6.29 ns). The top's detailed route therefore ends with
+a second leaf balance on extracted parasitics
+(``flow/route/clock_rebalance.tcl``): a late sink loses the deepest
+balance cell above it whose subtree stays within the partitions' registers
+without it, unless that cell's input edge is slower than 0.15 ns at ss, an
+early subtree gets a clkbuf_8 ahead of it, and the top is routed again from
+a new global route. After it the top's sinks lie 5.78 to 6.29 ns from the
+corner pin, and the latest is a register that useful skew clocks later. So
+insertion misses 6.0 ns by 0.29 ns and is listed in ``signoff/pending``,
+and skew across both levels meets 0.7 ns at 0.516 ns.
 
 The insertion limit is shared out by stage, and the H-tree report holds
 each stage to its share after the clock-tree stage, before routing:

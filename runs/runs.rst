@@ -1819,3 +1819,58 @@ Runs
      - 0
      - SIGNOFF PASS at both levels; flat timing and check-targets failed on insertion alone (6.2934 ns)
      - gate_split_round.rst
+   * - rebalance of the top's leaves on a copy of the routed top, incremental route
+     - d99f38b (step before 2b79c69)
+     - top
+     - detailed route, stopped
+     -
+     -
+     -
+     -
+     - 56
+     - DRT-1231 at an untouched reset pin; the retry routed every net and kept 56 violations
+     - clock_rebalance_round.rst
+   * - the same, every net routed again, first route's diodes kept
+     - d99f38b (step before 2b79c69)
+     - top
+     - detailed route
+     -
+     -
+     - +0.061 (own extraction, flow SDC)
+     -
+     - 0
+     - top sinks 5.8094 to 6.2941 ns; 318 antenna nets after the route, 450 more diodes
+     - clock_rebalance_round.rst
+   * - top, leaves balanced again after routing, routed again
+     - 2b79c69
+     - top
+     - routed, sign-off (SIGNOFF FAIL: clocks, electrical)
+     - +0.194
+     - 0
+     - +0.056
+     -
+     - 0
+     - top sinks 5.7176 to 6.1697 ns (step's plan); 2 register clock pins at 168 ps at tt, one net at 0.7545 ns at ss; 738 diodes
+     - clock_rebalance_round.rst
+   * - top with the rebalance step, slew rule and repair
+     - 2f90098
+     - top
+     - routed, sign-off (SIGNOFF PASS, 30)
+     - +0.1061
+     - 0
+     - +0.0921
+     -
+     - 0
+     - 290,363 um2 of cells; power 153.72 mW; top sinks 5.7754 to 6.2859 ns
+     - clock_rebalance_round.rst
+   * - flat timing of the partition of 544ec3b with that top
+     - 2f90098
+     - both
+     - flat
+     - +0.1296
+     -
+     - +0.0921
+     -
+     -
+     - insertion 6.2859 ns, skew 0.5156 ns, taps 0.0050 ns apart; budgets pass (0.871 and 0.494 ns to spare)
+     - clock_rebalance_round.rst

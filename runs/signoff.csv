@@ -1,19 +1,19 @@
 name,figure,value
 brockville_scp,bench_latency_cycles,21
 brockville_scp,bench_store_rate_pct,100
-brockville_scp,cell_area_um2,289678
+brockville_scp,cell_area_um2,290363
 brockville_scp,core_area_um2,7.78367e+06
 brockville_scp,die_area_um2,7.90391e+06
 brockville_scp,excepted_endpoints,3652
 brockville_scp,exceptions,11
-brockville_scp,hold_slack_ns,0.064314
+brockville_scp,hold_slack_ns,0.092051
 brockville_scp,max_delays_ns,87.5
 brockville_scp,period_ns,12.5
-brockville_scp,power_mw,153.876
-brockville_scp,setup_slack_ns,0.164633
+brockville_scp,power_mw,153.725
+brockville_scp,setup_slack_ns,0.106132
 brockville_scp,synth_cells,12305
 brockville_scp,timed_endpoints,15310
-brockville_scp,wire_length_um,2.08406e+06
+brockville_scp,wire_length_um,2.08338e+06
 scp_partition,bench_latency_cycles,21
 scp_partition,bench_store_rate_pct,100
 scp_partition,cell_area_um2,409090

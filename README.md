@@ -10,9 +10,9 @@ four space-point streams, applies each sensor segment's transform from three
 for a 64-bit readout port. Control and status use an AHB-Lite slave on a
 40 MHz fabric clock.
 
-![Routed top brockville_scp of commit d99f38b, 2,191 x 3,607 um](runs/top_final.png)
+![Routed top brockville_scp of commit 2f90098, 2,191 x 3,607 um](runs/top_final.png)
 
-*The routed top `brockville_scp` of commit d99f38b (`runs/gate_split_round.rst`):
+*The routed top `brockville_scp` of commit 2f90098 (`runs/clock_rebalance_round.rst`):
 the four partitions in a 2x2 array at the south, the band above them, the
 three tables in row N3, and the point queue in rows N2 and N1. The
 partition's picture is `runs/partition_final.png`, the top's congestion map
@@ -34,6 +34,16 @@ bank register of the top. That miss stands in `signoff/pending` with its
 figure and cause, so the design as a whole is **not signed off**. Rows of
 the table below that name no commit are those of commit 1ab3879 and
 describe the earlier RTL.
+
+The top's detailed route ends with a step that balances the top's leaves
+again on extracted parasitics and routes the top again
+(`flow/route/clock_rebalance.tcl`, commit 2f90098,
+`runs/clock_rebalance_round.rst`). The top of 2f90098 ends **SIGNOFF PASS**
+with 30 checks (setup +0.106 ns at ss, hold +0.092 ns at ff), recorded in
+`runs/signoff.csv`, and flat timing of the pair meets skew at 0.5156 ns
+(0.5941 ns with the top of d99f38b) and misses insertion at 6.2859 ns. Top
+figures in the table below that name d99f38b are of the top before the
+step.
 
 On the earlier RTL both levels ended **SIGNOFF PASS** (commit 1ab3879), and
 flat timing missed insertion alone (6.629 ns). Release 1.0 (tag v1.0,
@@ -58,27 +68,27 @@ estimates.
 | top's own size | 13,000 cells planned, 26,000 ceiling | 12,305 in synthesis (d99f38b) | top sign-off, `size` |
 | partition setup at ss, routed, 5% OCV, 0.4 ns | 0 or better | +0.083 ns (544ec3b) | partition sign-off, `slack` |
 | partition hold, routed | 0 or better | +0.075 ns (544ec3b) | partition sign-off, `slack` |
-| top setup at ss, routed | 0 or better | +0.165 ns at `u_bridge.rdata[27]` from a table SRAM (d99f38b); +0.0042 ns at 2a7f3dd | top sign-off, `slack` |
-| top hold, routed | 0 or better | +0.064 ns (d99f38b) | top sign-off, `slack` |
-| top antenna | none | 0 nets (d99f38b); 1 at 2a7f3dd | top sign-off, `antenna` |
-| top DRC, LVS, IR (2.0% share), routing, slew, clocks | clean, within limits | pass; IR 0.288% (VDD), 0.287% (VSS) (d99f38b) | top sign-off |
-| power | none | 13.29 mW per partition, 153.88 mW for the top with its partitions (d99f38b) (tt, workload) | sign-off, `power` |
+| top setup at ss, routed | 0 or better | +0.106 ns (2f90098); +0.165 ns at d99f38b | top sign-off, `slack` |
+| top hold, routed | 0 or better | +0.092 ns (2f90098); +0.064 ns at d99f38b | top sign-off, `slack` |
+| top antenna | none | 0 nets (2f90098) | top sign-off, `antenna` |
+| top DRC, LVS, IR (2.0% share), routing, slew, clocks | clean, within limits | pass; IR 0.288% (VDD), 0.287% (VSS) (2f90098) | top sign-off |
+| power | none | 13.29 mW per partition (544ec3b), 153.72 mW for the top with its partitions (2f90098) (tt, workload) | sign-off, `power` |
 | partition utilization | 50% | 52.8% of the core after routing, 48.2% placed (die 905.28 x 905.76 um) (544ec3b) | `scripts/check_floorplan.py --final`; partition sign-off, `goals` |
 | top die | goal 7,950,000 um2 | 2,191.44 x 3,606.72 um, 7,903,910 um2 | top sign-off, `goals` |
 | partition DRC, LVS, antenna, IR (1.0% share), port clock spread | clean, within limits | pass; port registers within 0.222 ns of the mean at ss, IR 0.0094% and 0.0097% (544ec3b) | partition sign-off |
-| IR drop of both levels added, per rail | 3% or less | VDD 0.297%, VSS 0.297% (partition 0.009% and 0.010%, top 0.288% and 0.287%; d99f38b) | `make check-targets` |
-| insertion delay from the corner pin | 6.0 ns or less | **6.2934 ns** (flat, extracted, d99f38b), at the top's `u_queue.g_bank[0].bank_register[44]`; taps at 3.30 ns; 6.4622 ns at 2a7f3dd, 6.3453 ns at 492d538 | flat timing |
-| skew across both levels | 0.7 ns or less | 0.5941 ns at ss, 0.2447 ns at ff (flat, extracted, d99f38b); 0.7739 ns at 2a7f3dd, 0.5889 ns at 492d538 | flat timing |
-| spread of the four taps | 0.1 ns or less | 0.0053 ns at ss (d99f38b) | flat timing |
-| hold buffers, top | under 8% of cell area | 0.43% (127 hold cells; 416 other delay cells, 288 of them the tree's) (d99f38b) | `make check-targets` |
+| IR drop of both levels added, per rail | 3% or less | VDD 0.297%, VSS 0.297% (partition 0.009% and 0.010%, top 0.288% and 0.287%; 2f90098) | `make check-targets` |
+| insertion delay from the corner pin | 6.0 ns or less | **6.2859 ns** (flat, extracted, 2f90098), at the top's `u_transform.segment3[6]`; taps at 3.28 ns; 6.2934 ns at d99f38b | flat timing |
+| skew across both levels | 0.7 ns or less | 0.5156 ns at ss, 0.1817 ns at ff (flat, extracted, 2f90098); 0.5941 ns at d99f38b | flat timing |
+| spread of the four taps | 0.1 ns or less | 0.0050 ns at ss (2f90098) | flat timing |
+| hold buffers, top | under 8% of cell area | 0.43% (127 hold cells; 416 other delay cells, 288 of them the tree's) (2f90098) | `make check-targets` |
 | hold buffers, partition | under 8% of cell area | 0.61% (249 hold cells) (544ec3b) | `make check-targets` |
-| channels between partitions | 100 um at most | 79.6 um centre, 81.6 um between the rows (d99f38b) | `scripts/check_floorplan.py --final` |
-| trunk, H-tree and top branch on met4 and met5 | met4 and met5 | 4,083 of 4,195 um, the rest within the check's allowance for pin access (d99f38b) | `scripts/check_floorplan.py --final` |
-| H-tree rebuild on a clean copy | equal to the flow's tree | 140 figures compared, 0 differ (d99f38b) | `make htree-rebuild`, `scripts/compare_htree.py` |
-| scan shift, gate level, final netlists | every chain | partition 2 of 2; top 11 of 11 (d99f38b) | `make scan-shift-partition`, `scan-shift-top` |
+| channels between partitions | 100 um at most | 79.6 um centre, 81.6 um between the rows (2f90098) | `scripts/check_floorplan.py --final` |
+| trunk, H-tree and top branch on met4 and met5 | met4 and met5 | 4,099 of 4,195 um, the rest within the check's allowance for pin access (2f90098) | `scripts/check_floorplan.py --final` |
+| H-tree rebuild on a clean copy | equal to the flow's tree | 140 figures compared, 0 differ (tree stage of d99f38b and 2f90098) | `make htree-rebuild`, `scripts/compare_htree.py` |
+| scan shift, gate level, final netlists | every chain | partition 2 of 2 (544ec3b); top 11 of 11 (2f90098) | `make scan-shift-partition`, `scan-shift-top` |
 | four-state reset simulation | no unknown control output | 0 of 48 samples (d99f38b) | `make four-state` |
-| flat setup and hold, both levels, every link and port group | 0 or better | setup +0.1296 ns at ss, hold +0.0643 ns at ff; every link and port group met (d99f38b) | flat timing |
-| partition budgets in all four placements | every share within its budget | pass (d99f38b); the link budgets compose with 0.890 and 0.356 ns to spare | `make check-budgets` |
+| flat setup and hold, both levels, every link and port group | 0 or better | setup +0.1296 ns at ss, hold +0.0921 ns at ff; every link and port group met (2f90098) | flat timing |
+| partition budgets in all four placements | every share within its budget | pass (2f90098); the link budgets compose with 0.871 and 0.494 ns to spare | `make check-budgets` |
 
 ## What is closed and what is open
 
@@ -102,19 +112,16 @@ output, space-point output and event output to its budget
 
 Open, each with its figure in `signoff/pending` where it is a miss:
 
-- Insertion is 6.2934 ns against 6.0 ns in flat timing. The taps come
-  3.30 ns after the corner pin, and after routing the top's own sinks spread
-  from 5.70 to 6.29 ns. Both ends are bank-0 read registers of the point
-  queue, whose gate copies hang on two regions of the top's tree. The
-  partition's own registers, which set insertion and skew on the pair of
-  2a7f3dd, now lie 2.48 to 2.89 ns after its pin.
-- Skew across both levels (0.5941 ns) meets 0.7 ns, and is 0.005 ns more
-  than on the pair of 6c1b532 and 492d538 (0.5889 ns), because the top's
-  own sinks now set it.
-- `signoff run --release` was not run on this round. `make signoff` in a
-  clean clone of d99f38b rebuilt both levels and passed both sign-offs,
-  and its flat timing and target checks failed on insertion alone
-  (`runs/gate_split_round.rst`).
+- Insertion is 6.2859 ns against 6.0 ns in flat timing. The taps come
+  3.28 ns after the corner pin and the partition's own registers 2.48 to
+  2.89 ns after its pin, so the partition alone reaches 6.17 ns. The latest
+  sink is a top register that the global route's useful skew clocks later.
+- The top's rebalance leaves useful-skew cells alone, and the north region's
+  upper clock nets keep slow edges (0.60 ns at ss), so a new route moves
+  those sinks by a few hundredths of a nanosecond.
+- `make signoff` from a clean clone and `signoff run --release` were not
+  run on the top of 2f90098; the clean clone of d99f38b passed both
+  sign-offs (`runs/gate_split_round.rst`).
 - The top's ECO round is not part of the top's chain. Its incremental route
   stopped with DRT-1231 on earlier tops, and on the top of 71a0dda it stayed
   at 203 violations. The top's post-route antenna step in the chain
