@@ -163,7 +163,10 @@ each rail) and the hold buffers (0.61% and 0.43%) and failed insertion
 alone. ``scripts/check_floorplan.py --final`` passed. ``make
 scan-shift-top`` passed 11 of 11 chains on the new netlist. ``make
 htree-rebuild`` on the top's placement (the same tree stage) compared 140
-figures with 0 differences. The top's hand-off views were written again.
+figures with 0 differences. The top's hand-off views were written again,
+and ``make handoff`` wrote the package of commit 32c22b9 (47 files and
+``MANIFEST.txt``, tree clean), whose manifest shows both levels' sign-off
+as passed.
 
 Not run
 -------

@@ -99,7 +99,7 @@ levels to GDS with the partition's ECO round and hand-off views
 (`build/handoff/`), sign-off of both levels on the current RTL (and on the
 earlier RTL), the H-tree script and its rebuild on the current top, the
 hand-off package of the current layout (`make handoff`,
-`runs/gate_split_round.rst`),
+`runs/clock_rebalance_round.rst`),
 and the project's own checks: gate-level scan shift through all eleven chains
 (`scripts/scan_shift.py`), the four-state reset simulation
 (`scripts/four_state.py`), flat timing across both levels
